@@ -104,6 +104,14 @@ scheme = "synchroniser"
 from   = ["u_core_reset.in_reset_q", "u_evt_reset.in_reset_q"]
 reason = "each domain's reset state reaches the other side of every event queue as a flush request"
 
+# ------------------------------ decks ---------------------------------
+
+# The kit's extra rule decks are left out of the whole run, as a release
+# run leaves them out above 10,000 cells; they ran single-threaded for
+# over 70 minutes each here before the main deck started
+[decks]
+extra_rules = false
+
 # ------------------------------ power ---------------------------------
 
 # Activity is taken over the window in which the workload run measures
