@@ -512,15 +512,17 @@ module anise_evc_tb;
       while (queues_busy()) @(posedge clk_core);
     endtask
 
-    task drain(int limit = 60000);
+    task drain(int limit = 60000, string name = "drain");
       int waited = 0;
       while (queues_busy() || outputs_pending()) begin
         @(posedge clk_core);
         waited++;
         if (waited > limit) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            fail($sformatf("lane %0d hung: %0d words unsent, %0d events outstanding, hit_ready %b",
-                           lane, hit_queue[lane].size(), model.lanes[lane].events.size(), hit_ready[lane]));
+            if (hit_queue[lane].size() > 0 || model.lanes[lane].events.size() > 0) begin
+              fail($sformatf("%s: lane %0d hung: %0d words unsent, %0d events outstanding, hit_ready %b",
+                             name, lane, hit_queue[lane].size(), model.lanes[lane].events.size(), hit_ready[lane]));
+            end
           end
           fail($sformatf("%0d replies outstanding", model.replies.size()));
           finish_run();
@@ -670,6 +672,8 @@ module anise_evc_tb;
       longint   end_words;
       longint   end_cycle;
       int       shortest;
+      real      rate;
+      real      lowest = 4.0;
 
       write_reg(0, 'h10, 31);
       load_models(0, 7, FLAT);
@@ -694,8 +698,10 @@ module anise_evc_tb;
       end
       end_words = accepted[0] + accepted[1] + accepted[2] + accepted[3];
       end_cycle = core_cycle;
+      rate = real'(end_words - start_words) / real'(end_cycle - start_cycle);
       $display("single_bin: %0d hit words in %0d cycles", end_words - start_words, end_cycle - start_cycle);
-      $display("FIGURE single_bin_hits_per_cycle %.3f", real'(end_words - start_words) / real'(end_cycle - start_cycle));
+      $display("FIGURE single_bin_hits_per_cycle %.3f", rate);
+      if (rate < 3.96) fail($sformatf("single_bin: %.3f hits per cycle, below 3.96", rate));
 
       final_checks();
       for (int cls = 0; cls < 3; cls++) begin
@@ -704,6 +710,51 @@ module anise_evc_tb;
             fail($sformatf("single_bin stimulus reached class %0d bin %0d", cls, bin));
           end
         end
+      end
+
+      // One bin of each bank in turn, at a third of an update per cycle and
+      // lane. That is more than a bank retires, so only merging keeps the rate.
+      // A lane may wait for credit here, which the latency check can't see.
+      write_reg(0, 'h10, 511);
+      drain();
+      latency_off = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send_bank_bin(bank);
+        cycles(300);
+        start_words = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+        start_cycle = core_cycle;
+        while (hit_queue[0].size() > 0 && hit_queue[1].size() > 0 && hit_queue[2].size() > 0 && hit_queue[3].size() > 0) begin
+          @(posedge clk_core);
+        end
+        end_words = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+        end_cycle = core_cycle;
+        rate = real'(end_words - start_words) / real'(end_cycle - start_cycle);
+        $display("single_bin bank %0d: %0d hit words in %0d cycles", bank, end_words - start_words, end_cycle - start_cycle);
+        if (rate < 3.96) fail($sformatf("single_bin bank %0d: %.3f hits per cycle, below 3.96", bank, rate));
+        if (rate < lowest) lowest = rate;
+        drain();
+      end
+      $display("FIGURE single_bin_lowest_bank_hits_per_cycle %.3f", lowest);
+      latency_off = 0;
+      final_checks();
+    endtask
+
+    // A run of three pixels per row and lane, alternating between two places
+    // so that every row closes one cluster. Under the flat model every sum
+    // falls in one bin of the given bank.
+    task send_bank_bin(int bank);
+      int bank_bins [BANKS] = '{100, 101, 200, 201, 50, 51};
+      int sum = bank_bins[bank] * 16 + 5;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] words[$];
+        for (int row = 0; row < 512; row++) begin
+          int col = model.own_lo[lane] + ((row % 2 == 0) ? 10 : 60);
+          words.push_back(pixel_word(row, col, sum - 2 * (sum / 3)));
+          words.push_back(pixel_word(row, col + 1, sum / 3));
+          words.push_back(pixel_word(row, col + 2, sum / 3, 1));
+        end
+        send_words(lane, words);
       end
     endtask
 
@@ -847,8 +898,9 @@ module anise_evc_tb;
       expect_clusters(name, count, received_before);
     endtask
 
+    // A directed case drains in a few hundred cycles, so a longer wait is a hang
     task expect_clusters(string name, int count, int received_before [LANES]);
-      drain();
+      drain(4000, name);
       for (int lane = 0; lane < LANES; lane++) begin
         if (received[lane].size() - received_before[lane] != count) begin
           fail($sformatf("%s on lane %0d gave %0d clusters, expected %0d", name, lane,
@@ -902,11 +954,50 @@ module anise_evc_tb;
       run_case("ring and centre after a marker", 2, '{1, 10, 400, 1, 11, 400, 1, 12, 400, 1, 13, 400, 1, 14, 400,
                                                      2, 10, 400, 2, 14, 400, 4, 12, 900});
 
+      // Entries 0 to 5 open in row 0, entry 6 in row 1 and entry 7 in row 2.
+      // Row 3 closes 3 and 7, then 6, then 4 and 5, and gives entries 3, 6
+      // and 4 new clusters. Row 4 closes entry 6 again while 5 still waits.
+      run_case("slot filled again ahead of a waiting close", 12,
+               '{0, 10, 400, 0, 14, 400, 0, 18, 400, 0, 22, 400, 0, 48, 400, 0, 58, 400,
+                 1, 10, 400, 1, 14, 400, 1, 18, 400, 1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
+                 2, 10, 400, 2, 14, 400, 2, 18, 400, 2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
+                 3, 10, 400, 3, 14, 400, 3, 18, 400, 3, 29, 400, 3, 36, 400, 3, 63, 400,
+                 4, 38, 400, 4, 64, 400});
+
       // dense random traffic with a busy event port
       ready_percent = 70;
       random_frames(random, 10, 16, 6, 10);
       drain();
       ready_percent = 100;
+
+      // A merge at every column of the overlapped band. The pixel under the
+      // far end of the merged-away cluster comes two words after the merge
+      // and must join the merged cluster.
+      write_reg(0, 'h10, 399);
+      drain();
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] words[$];
+        int          first = model.outer_lo[lane];
+        int          row   = 0;
+        for (int col = first + 5; col <= model.outer_hi[lane] && col < first + 144; col++) begin
+          words.push_back(pixel_word(row, col - 5, 400));
+          words.push_back(pixel_word(row, col - 2, 200));
+          words.push_back(pixel_word(row, col - 1, 200));
+          words.push_back(pixel_word(row, col, 200, 1));
+          words.push_back(pixel_word(row + 1, col - 4, 200));
+          words.push_back(pixel_word(row + 1, col - 3, 200));
+          words.push_back(pixel_word(row + 1, col - 2, 200));
+          words.push_back(pixel_word(row + 1, col, 300, 1));
+          words.push_back(marker_word(row + 2, first));
+          row += 3;
+        end
+        while (row < 400) begin
+          words.push_back(marker_word(row, first));
+          row++;
+        end
+        send_words(lane, words);
+      end
+      drain();
       final_checks();
     endtask
 
