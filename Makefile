@@ -26,11 +26,12 @@ export RTL_FILES
 # A stage reruns only when the content of its inputs changes: its
 # scripts, the files it reads and the values of its own settings. Each
 # stamp holds these sums and values and is rewritten only when they
-# differ.
+# differ. Paths in the build folder are kept relative to it, so that a
+# build that is moved or copied stays current.
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $$@.new
+	@{ sha256sum $(2) | sed 's| $(BUILD)/| BUILD/|'; $(foreach name,$(3),echo '$(name)=$($(name))';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
