@@ -10,23 +10,54 @@ set build  $::env(BUILD)
 
 # ------------------------------ kit views -----------------------------
 
-proc read_kit {} {
+# With one corner the slow views are read alone. The stages that repair
+# hold read the fast views as a second corner, so that hold is repaired
+# at the corner where sign-off finds it short.
+proc read_kit {{corners slow}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty $::env(SLOW_LIB)
-  foreach lib $::env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    read_liberty $::env(SLOW_LIB)
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set name [string toupper $corner]
+    read_liberty -corner $corner $::env(${name}_LIB)
+    foreach lib $::env(MACRO_${name}_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc load_stage {stage} {
-  read_kit
+proc load_stage {stage {corners slow}} {
+  read_kit $corners
   read_db $::build/$stage/$::design.odb
   read_constraints
   source $::env(RC_SCRIPT)
+}
+
+# Load limit of the SRAM outputs, below the Liberty's, for repair alone
+proc limit_sram_outputs {limit} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_max_capacitance $limit $pins
+  puts "SRAM outputs held to $limit pF: [llength $pins] pins"
 }
 
 # ------------------------------ constraints ---------------------------

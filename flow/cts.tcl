@@ -6,7 +6,8 @@
 source flow/common.tcl
 source flow/clocks.tcl
 
-load_stage place
+load_stage place $::env(REPAIR_CORNERS)
+limit_sram_outputs $::env(SRAM_OUTPUT_MAX_CAP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Wire estimates by the extraction rules

@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/clocks.tcl
 
 set ::clock_tree_built 1
-load_stage groute
+load_stage groute $::env(REPAIR_CORNERS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Wire estimates by the extraction rules
@@ -56,7 +56,9 @@ check_antennas -report_file $build/route/antenna.rpt
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/route/$design.spef
-read_spef $build/route/$design.spef
+foreach corner $::env(REPAIR_CORNERS) {
+  read_spef -corner $corner $build/route/$design.spef
+}
 source flow/reports.tcl
 report_stage route
 report_clock_spread $build/route/clocks.rpt

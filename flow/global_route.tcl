@@ -9,7 +9,8 @@ source flow/clocks.tcl
 # Read with the tree built, so that the port budgets count from the
 # mean clock arrival.
 set ::clock_tree_built 1
-load_stage cts
+load_stage cts $::env(REPAIR_CORNERS)
+limit_sram_outputs $::env(SRAM_OUTPUT_MAX_CAP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Wire estimates by the extraction rules

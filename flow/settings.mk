@@ -128,6 +128,19 @@ export CTS_SETUP_MARGIN = 0.0
 export CTS_HOLD_MARGIN  = 0.03
 export RCX_RULES        = $(PLATFORM)/rcx_patterns.rules
 
+# From the tree on, the stages time the fast corner beside the slow one,
+# so that hold is repaired where sign-off finds it shortest: hold repair
+# at the slow corner alone left four scan inputs 0.030 ns short at the
+# fast corner.
+export REPAIR_CORNERS = slow fast
+
+# Sign-off extracts the slow corner at 1.12 times the nominal
+# capacitance. The SRAM outputs are the only drivers that end near their
+# load limit of 64 fF, so repair holds them to 55 fF: one drove 68.8 fF
+# at sign-off. A margin on every net instead stretched the test_mode
+# trees, and the flow's setup repair then stopped 1.4 ns short.
+export SRAM_OUTPUT_MAX_CAP = 0.055
+
 # Delay cells are free from here on, for hold repair.
 export CTS_DONT_USE = sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp \
                       sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* \
