@@ -83,12 +83,13 @@ $(eval $(call stamp,place,$(BUILD)/stitch/$(TOP).odb $(SDC_FILES) flow/place.tcl
 $(eval $(call stamp,cts,$(BUILD)/place/$(TOP).odb $(SDC_FILES) flow/cts.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(CTS_VARS)))
 $(eval $(call stamp,groute,$(BUILD)/cts/$(TOP).odb $(SDC_FILES) flow/global_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(GROUTE_VARS)))
 $(eval $(call stamp,route,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(ROUTE_VARS)))
-$(eval $(call stamp,final,$(BUILD)/route/$(TOP).def flow/gds.py,$(GDS_VARS)))
+$(eval $(call stamp,post_route,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).spef flow/post_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(ROUTE_VARS)))
+$(eval $(call stamp,final,$(BUILD)/post_route/$(TOP).def flow/gds.py,$(GDS_VARS)))
 $(eval $(call stamp,picture,$(BUILD)/place/$(TOP).def flow/picture.tcl,))
 
 # ------------------------------ stages --------------------------------
 
-.PHONY: synth floorplan scan pdn global stitch place cts groute route gds picture FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts groute route post_route gds picture FORCE
 
 synth:     $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -100,6 +101,7 @@ place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 groute:    $(BUILD)/groute/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
+post_route: $(BUILD)/post_route/$(TOP).odb
 gds:       $(BUILD)/final/$(TOP).gds
 picture:   $(BUILD)/place/$(TOP).png
 
@@ -138,15 +140,22 @@ $(BUILD)/groute/$(TOP).odb $(BUILD)/groute/$(TOP).def: $(BUILD)/groute/inputs.sh
 	$(call stage_picture,groute)
 	@cat $(BUILD)/groute/summary.rpt $(BUILD)/groute/clocks.rpt $(BUILD)/groute/overflow.rpt
 
-$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).spef: $(BUILD)/route/inputs.sha256
 	$(call run_stage,route,$(LAYOUT_RUN) flow/detail_route.tcl)
 	$(call stage_picture,route)
 	@cat $(BUILD)/route/summary.rpt $(BUILD)/route/clocks.rpt $(BUILD)/route/drc_count.rpt
 
+# The last misses of the routed block are repaired by a scripted ECO on
+# its database, which routes again only the nets that it changes.
+$(BUILD)/post_route/$(TOP).odb $(BUILD)/post_route/$(TOP).def $(BUILD)/post_route/$(TOP).spef: $(BUILD)/post_route/inputs.sha256
+	$(call run_stage,post_route,$(LAYOUT_RUN) flow/post_route.tcl)
+	$(call stage_picture,post_route)
+	@cat $(BUILD)/post_route/summary.rpt $(BUILD)/post_route/clocks.rpt $(BUILD)/post_route/drc_count.rpt
+
 # The GDS is merged by KLayout from the routed DEF and the kit's cell and
 # SRAM layouts.
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
-	$(call run_stage,final,GDS_DEF=$(BUILD)/route/$(TOP).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
+	$(call run_stage,final,GDS_DEF=$(BUILD)/post_route/$(TOP).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
 
 # The picture is drawn by OpenROAD from the DEF, because the layout
 # tool draws none and its database is not OpenROAD's.
@@ -234,8 +243,8 @@ test-check-floorplan: $(BUILD)/place/$(TOP).def
 .PHONY: check-clocks test-check-clocks
 
 CLOCK_CORNERS    = slow fast
-CLOCK_CHECK_ODB  = $(BUILD)/route/$(TOP).odb
-CLOCK_CHECK_SPEF = $(BUILD)/route/$(TOP).spef
+CLOCK_CHECK_ODB  = $(BUILD)/post_route/$(TOP).odb
+CLOCK_CHECK_SPEF = $(BUILD)/post_route/$(TOP).spef
 CLOCK_CHECK_DIR  = $(BUILD)/clocks
 
 # The check reads the routed files as they stand and never rebuilds them.
@@ -268,7 +277,7 @@ check-clocks:
 # leaves the four changed nets without wires.
 test-check-clocks:
 	@mkdir -p $(BUILD)/tests
-	CASE_IN=$(BUILD)/route/$(TOP).odb CASE_OUT=$(BUILD)/tests/late_leaf.odb \
+	CASE_IN=$(BUILD)/post_route/$(TOP).odb CASE_OUT=$(BUILD)/tests/late_leaf.odb \
 	  $(LAYOUT_RUN) tests/cases/late_leaf.tcl > $(BUILD)/tests/late_leaf.log 2>&1
 	@if $(MAKE) --no-print-directory check-clocks CLOCK_CHECK_ODB=$(BUILD)/tests/late_leaf.odb \
 	      CLOCK_CHECK_DIR=$(BUILD)/tests/late_leaf_clocks > $(BUILD)/tests/check_late_leaf.log 2>&1; then \

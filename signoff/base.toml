@@ -8,5 +8,5 @@ port_budget_pct = "40"
 
 [files]
 synth = "build/synth/anise_evc.v"
-def   = "build/route/anise_evc.def"
+def   = "build/post_route/anise_evc.def"
 gds   = "build/final/anise_evc.gds"
