@@ -964,6 +964,15 @@ module anise_evc_tb;
                  3, 10, 400, 3, 14, 400, 3, 18, 400, 3, 29, 400, 3, 36, 400, 3, 63, 400,
                  4, 38, 400, 4, 64, 400});
 
+      // The same order with entries 2 and 3 closing behind entry 6, so that
+      // entry 3 is the close that still waits
+      run_case("slot filled again ahead of a waiting close, entry 3 waits", 12,
+               '{0, 10, 400, 0, 14, 400, 0, 48, 400, 0, 58, 400,
+                 1, 10, 400, 1, 14, 400, 1, 18, 400, 1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
+                 2, 10, 400, 2, 14, 400, 2, 18, 400, 2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
+                 3, 10, 400, 3, 14, 400, 3, 18, 400, 3, 29, 400, 3, 36, 400, 3, 63, 400,
+                 4, 38, 400, 4, 64, 400});
+
       // dense random traffic with a busy event port
       ready_percent = 70;
       random_frames(random, 10, 16, 6, 10);
