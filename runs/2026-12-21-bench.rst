@@ -53,22 +53,178 @@ reset_core  1.5
 reset_evt   1.5
 ==========  ========  ===================================
 
-5. Open
+5. Surviving mutants
+====================
+
+The last whole mutant run left five survivors. Each was traced in the RTL to
+what it changes at the ports, then applied by hand to a copy of the RTL
+outside the repository and run with the bench. The copies were built
+without the RTL's assertions and started from all ones, as the mutant check
+builds and starts them, so only the testbench's own checks could fail. The
+excerpts below are from the bench of commits ``798fa3c`` and ``d066bad``. The survivors and their outcome are given below.
+
+======  =================================  ==============================================  ==============
+Number  Place                              Change at the ports                             Outcome
+======  =================================  ==============================================  ==============
+101     ``cluster_table.sv:56``, lane 3,   After a merge, a pixel under the merged-away    Caught by
+        ``prev_owner`` at offset 131       cluster's pixel at column 511 joins the freed   ``rows``
+                                           entry, so one electron leaves as two events
+102     ``close_select.sv:105``, lane 2,   A slot served and filled again while a later    Caught by
+        order bit of slot 3 behind slot 6  close still waits leaves both records waiting   ``rows``
+                                           on each other, and the lane hangs               (``d066bad``)
+28      ``hist_xbar.sv:262``, lane 3,      One queue entry takes no merge, which costs a   Open
+        bank 3, entry 2                    queue entry in the traffic tried, and nothing
+                                           at the ports
+16      ``evt_reset.sv:20``                The event logic leaves reset at the first       Open
+                                           ``clk_evt`` edge instead of the second, so the
+                                           first word after an event reset comes one
+                                           period earlier
+10      ``sync_bit.sv:18``, lane 2 read    None at the specified clocks                    Open
+        flush synchronizer
+======  =================================  ==============================================  ==============
+
+5.1 Tests added
+---------------
+
+``rows`` now sweeps a merge across every column of each lane's overlapped
+band from offset 5 on. The pixel at the far end of the merged-away cluster's
+row is sent two words after the merging pixel, so that it reads the owner
+arrays after they were renamed. With survivor 101 the sweep fails at column
+511 of lane 3.
+
+.. code-block:: text
+
+   BENCH FAIL 79596300 ns: lane 3: event 0x17afd640, expected 0x17afd76c (class 0 row 378 col 506 energy 1900)
+   BENCH FAIL 79606300 ns: lane 3: event 0x97bffb84 that the model did not produce
+
+``rows`` also runs a directed case in which entries 0 to 7 are opened in a
+set order, entry 6 closes behind entry 7, entries 4 and 5 close behind entry
+6, and entry 6 takes a new cluster that closes while entry 5 still waits. A
+directed case now gives up after 4,000 cycles and names itself, instead of
+running into the watchdog. With the order bits of every slot behind slot 6
+left uncleared, lane 2 hangs.
+
+.. code-block:: text
+
+   BENCH FAIL 89958750 ns: slot filled again ahead of a waiting close: lane 2 hung: 7 words unsent, 8 events outstanding, hit_ready 0
+   BENCH FAIL 89958750 ns: lane 2: 8 expected events never arrived
+
+The mutant check of section 5.3 still kept survivor 102, because it changes
+only the bit of slot 3 behind slot 6 (``ahead[3][6]``), as its mutated
+netlist shows, and entry 5 waited in that case. A second case with the same
+order, in which entries 2 and 3 close behind entry 6 and entry 3 waits, was
+added in ``d066bad``. With exactly that bit left uncleared, lane 2 hangs.
+
+.. code-block:: text
+
+   BENCH FAIL 90851250 ns: slot filled again ahead of a waiting close, entry 3 waits: lane 2 hung: 7 words unsent, 8 events outstanding, hit_ready 0
+   BENCH FAIL 90851250 ns: lane 2: 8 expected events never arrived
+
+``single_bin`` now fails below 3.96 hits per cycle, and then sends
+three-pixel runs on every lane with every sum in one bin of one bank, for
+each of the six banks. That is a third of an update per cycle and lane, more
+than a bank retires, so the lanes keep their rate only when the crossbar
+queues merge. The latency check is off in these phases, because a lane may
+wait for credit there. A queue of lane 3 to bank 3 that never merges (the
+comparison stuck at 0 for all four entries) fails.
+
+.. code-block:: text
+
+   single_bin bank 3: 4638 hit words in 1237 cycles
+   BENCH FAIL 112121250 ns: single_bin bank 3: 3.749 hits per cycle, below 3.96
+
+The runs changed as follows on the RTL (Verilator, ``make bench``).
+
+==========  ===============  ==============  =============================================
+Run         Before (s)       After (s)       Figures after
+==========  ===============  ==============  =============================================
+single_bin  0.9              2.5             4.000, and 4.000 in the lowest bank
+rows        1.3              1.4
+All runs    15.2             17.0            every run passes
+==========  ===============  ==============  =============================================
+
+5.2 Mutants that stay open
+--------------------------
+
+Survivor 28 as drawn disables the comparison of entry 2 only, as the mutated
+netlist of the mutant check shows. Updates of one bin need at most the
+requesting head and one entry to merge into, so a queue that can't merge
+into entry 2 takes a third entry and never fills. Every bank phase of
+``single_bin`` gives 4.000 hits per cycle with it. A trial outside the
+repository, with lane 3 spread over three bins of bank 3 while the other
+lanes sent one, also gave 4.000 with and without the mutant. Traffic that
+fills the queue needs more queued bins than the queue has entries, which is
+the stated limit of doc/interface.rst, section 9 (more than one update per
+cycle to different bins of one bank), where a slowdown is allowed. No check
+derived from the specification can fail on it.
+
+Survivor 16 releases the event logic one ``clk_evt`` edge early. The
+specification gives the second edge after the pin rises, but the first
+event word after the reset is the earliest thing the ports show of it. The
+stated release, the two-stage flush and the minimum crossing of three
+``clk_evt`` edges (doc/spec.rst, section 2.4) allow that word two edges
+earlier than the RTL presents it, and one edge earlier than the mutant does.
+A tighter bound would come from the RTL's pipeline rather than from the
+specification.
+
+Survivor 10 loses the reset of lane 2's read-side flush synchronizer. Its
+reset value acts only at the two ``clk_evt`` edges after the event logic
+leaves reset. At those edges the write pointer is still zero, because the
+write side stays flushed for two ``clk_core`` edges after the event reset
+state falls, and a write comes one edge later still. The mutant could see a
+written word one edge early only with ``clk_core`` faster than twice
+``clk_evt``, and even then an earlier word breaks no rule.
+
+For survivors 10 and 16, ``reset_evt`` and ``reset_core`` were repeated with
+seeds 1 and 2 and with all-zero, all-one and random start states, with every
+event transfer and ``hit_ready`` edge printed and compared against the
+unchanged RTL. Every run passed. Survivor 10 gave identical traces in all
+twelve runs. Survivor 16 gave identical traces after a core reset, and after
+an event reset its first word came one period earlier (61,776.3 ns against
+61,786.3 ns with seed 1), with a different set of words lost to the flush.
+
+5.3 Mutant check
+----------------
+
+``signoff run signoff/anise_evc.toml --only bench,coverage,mutants -j 4`` was
+run on the working tree at commit ``798fa3c``, before the second close order
+case. Survivor 101 was caught. Survivors 10, 16 and 28 stayed, as section
+5.2 expects, and 102 stayed for the reason given in section 5.1. The check
+has not been run again on ``d066bad``.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 105 s
+   PASS  mutants      2 of 2 items passed, 789 s
+           note: survivor 10 (all): rtl/sync_bit.sv:18: g_lane[2].u_lane.u_event_queue.u_read_flush_sync.sync_q is never reset
+           note: survivor 16 (all): rtl/evt_reset.sv:20: u_evt_reset.sync_q[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 2)
+           note: survivor 28 (all): rtl/hist_xbar.sv:266: 'entry_addr[i] == head_addr' stuck at 0, in the logic of u_hist_xbar.g_lane[3].g_voq[3].match
+           note: survivor 102 (control): rtl/close_select.sv:105: g_lane[2].u_lane.u_close_select.slot[6].u_gate.enable stuck at 0 as the condition of 'ahead[i][j] <= 1'b0;', in the logic of g_lane[2].u_lane.u_close_select.ahead
+
+The mutants caught before and after are given below. The survivors carry
+the same numbers as in the last whole run.
+
+=============  =====  ======  =====
+Draw           Bar    Before  After
+=============  =====  ======  =====
+All modules    26/30  27/30   27/30
+Control logic  14/20  18/20   19/20
+=============  =====  ======  =====
+
+6. Open
 =======
 
-Five mutants survive within the bars. Each needs a better test:
-
-* ``sync_bit.sv``: a flush synchronizer of lane 2's event queue that is
-  never reset.
-* ``evt_reset.sv``: the first stage of the event reset synchronizer stuck
-  at 1.
-* ``hist_xbar.sv``: the merge match of one queue stuck at 0, which costs
-  queue entries but loses no count.
-* ``cluster_table.sv``: the rename of one owner element (lane 3, column
-  131) stuck at 0.
-* ``close_select.sv``: the clock gate enable of slot 6 stuck at 0 in the
-  order matrix of lane 2.
+Survivors 28, 16 and 10 have no test that fails on them, for the reasons of
+section 5.2. The mutant check must be run again on ``d066bad`` to show
+survivor 102 caught there. The close order cases cover slots 5 and 3 behind
+slot 6 of every lane only, and the merge sweep starts at offset 5 of each
+band, so the same faults at other slots or in the first five columns have no
+directed case.
 
 The latency check at the ports cannot see a lane waiting for crossbar
 credit, so it assumes contention while seven earlier words are queued.
-No run starts from a random state with assertions on.
+No run starts from a random state with assertions on. Started from all ones
+with assertions on, ``reset_evt`` and ``reset_core`` stop at 4 ns on the
+``close_all_before`` assertion of ``cluster_table`` (line 705), which is
+checked before the synchronous core reset has acted.
