@@ -297,7 +297,8 @@ test-check-clocks:
 SIGNOFF_CORES = 12
 
 OWN_CHECKS = check-floorplan test-check-floorplan check-clocks test-check-clocks \
-             scan-sim test-scan-sim xcheck test-xcheck whatif bench
+             scan-sim test-scan-sim xcheck test-xcheck check-power-sources test-check-power-sources \
+             whatif bench
 
 .PHONY: signoff own-checks
 
@@ -314,6 +315,45 @@ own-checks:
 	  done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	  echo "own checks passed: $(OWN_CHECKS)"
+
+# ------------------------------ supply feed points --------------------
+
+# The sign-off configuration includes the feed points generated from the
+# routed layout. The check fails when the committed list no longer
+# matches the layout, and its test feeds it a list with one point moved.
+POWER_SOURCES = signoff/power_sources.toml
+
+.PHONY: power-sources check-power-sources test-check-power-sources
+
+power-sources: $(BUILD)/post_route/$(TOP).odb
+	SOURCES_ODB=$< SOURCES_OUT=$(POWER_SOURCES) \
+	  $(LAYOUT_RUN) scripts/power_sources.tcl > $(BUILD)/post_route/power_sources.log 2>&1 || { tail $(BUILD)/post_route/power_sources.log; exit 1; }
+	@grep 'feed points' $(BUILD)/post_route/power_sources.log
+
+COMPARE_SOURCES ?= $(POWER_SOURCES)
+
+check-power-sources: $(BUILD)/post_route/$(TOP).odb
+	@mkdir -p $(BUILD)/sources
+	@SOURCES_ODB=$< SOURCES_OUT=$(BUILD)/sources/power_sources.toml \
+	  $(LAYOUT_RUN) scripts/power_sources.tcl > $(BUILD)/sources/power_sources.log 2>&1 || { tail $(BUILD)/sources/power_sources.log; exit 1; }
+	@if cmp -s $(BUILD)/sources/power_sources.toml $(COMPARE_SOURCES); then \
+	  echo "supply feed points: $(COMPARE_SOURCES) matches the routed layout"; \
+	else \
+	  diff $(BUILD)/sources/power_sources.toml $(COMPARE_SOURCES) | head -5; \
+	  echo "supply feed points: $(COMPARE_SOURCES) does not match the routed layout, run make power-sources"; exit 1; \
+	fi
+
+test-check-power-sources: $(BUILD)/post_route/$(TOP).odb
+	@mkdir -p $(BUILD)/tests
+	@sed '0,/TopMetal1", \([0-9.]*\),/s//TopMetal1", 1.000,/' $(POWER_SOURCES) > $(BUILD)/tests/moved_source.toml
+	@if $(MAKE) --no-print-directory check-power-sources COMPARE_SOURCES=$(BUILD)/tests/moved_source.toml \
+	      > $(BUILD)/tests/check_moved_source.log 2>&1; then \
+	  echo "the feed point check passed a moved point"; exit 1; \
+	elif grep -q "does not match the routed layout" $(BUILD)/tests/check_moved_source.log; then \
+	  echo "the feed point check refused the moved point, as it must"; \
+	else \
+	  echo "the feed point check failed for another reason"; cat $(BUILD)/tests/check_moved_source.log; exit 1; \
+	fi
 
 # ------------------------------ housekeeping --------------------------
 

@@ -98,8 +98,9 @@ the crossing to ``clk_evt`` (doc/interface.rst, section 9).
 ========
 
 The block's supply pins are its TopMetal1 stripes, which run north-south. The
-chip's TopMetal2 straps are assumed every 150 um, and their crossings with the
-stripes are the feed points at which the block's static IR drop is measured.
+chip's TopMetal2 straps are assumed to run east-west every 150 um for each
+net, VSS half a pitch above VDD, and their crossings with the stripes of the
+same net are the feed points at which the block's static IR drop is measured.
 The chip must place its straps across the block at that pitch or finer. The
 block keeps its drop within 3% of the supply on each rail, counted from those
 feed points. The chip's own drop up to the feed points adds to it, so the

@@ -423,8 +423,11 @@ mid-height on Metal3. Every port register is placed at its pin.
 
 Metal1 rails follow the rows, Metal5 stripes run east-west and TopMetal1
 stripes run north-south. The block's supply pins are its TopMetal1 stripes.
-TopMetal2 belongs to the chip, whose straps are assumed every 150 um, and their
-crossings with TopMetal1 are the feed points given to sign-off. A turned
+TopMetal2 belongs to the chip, whose straps are assumed to run east-west every
+150 um for each net, with the VSS straps half a pitch above the VDD straps.
+Their crossings with TopMetal1 stripes of the same net are the feed points
+given to sign-off (``signoff/power_sources.toml``, generated from the routed
+layout by ``make power-sources``). A turned
 macro's Metal4 supply pins run east-west. ``VDD!`` lies within 47 um of the pin
 edge, ``VDDARRAY!`` from 46 um (model) or 53 um (histogram) to the far side,
 and ``VSS!`` across the whole depth. Stripes placed by query from each macro's

@@ -102,6 +102,11 @@ export STRIPE_TM1_PITCH  = 75.6
 export MACRO_TM1_WIDTH   = 2.2
 export MACRO_TM1_SPACING = 4.0
 
+# The chip's TopMetal2 straps, every 150 um for each net, feed the
+# TopMetal1 stripes where they cross. Sign-off takes these points as
+# the supply sources of its IR drop analysis.
+export FEED_PITCH = 150
+
 # ------------------------------ placement -----------------------------
 
 export PLACE_DENSITY       = 0.62
