@@ -89,7 +89,7 @@ $(eval $(call stamp,picture,$(BUILD)/place/$(TOP).def flow/picture.tcl,))
 
 # ------------------------------ stages --------------------------------
 
-.PHONY: synth floorplan scan pdn global stitch place cts groute route post_route gds picture FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts groute route post_route gds picture picture-routed FORCE
 
 synth:     $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -169,6 +169,10 @@ endef
 $(BUILD)/place/$(TOP).png: $(BUILD)/picture/inputs.sha256
 	$(call run_stage,picture,$(PICTURE_RUN))
 	convert $@ -resize 800x -colors 64 PNG8:$(BUILD)/place/$(TOP)_small.png
+
+# The routed picture, drawn by the post-route stage, reduced for the README.
+picture-routed: $(BUILD)/post_route/$(TOP).odb
+	convert $(BUILD)/post_route/$(TOP).png -resize 800x -colors 64 PNG8:$(BUILD)/post_route/$(TOP)_small.png
 
 # ------------------------------ what-if -------------------------------
 

@@ -5,10 +5,12 @@ Run table
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures at the slow corner
 (``slow_1p08V_125C``), as the flow's last stage of that run reported them,
-and for runs 5 and 6 as sign-off reported them (run 5's setup is the
-route stage's ``clk_core`` group, as its sign-off report was not kept whole;
-DRC never finished, so its column says none). Cell area is the standard-cell
-area without the macros (861,000 um2).
+and for runs 5 to 10 as sign-off reported them (run 5's setup is the
+route stage's ``clk_core`` group, as its sign-off report was not kept
+whole). Hold is sign-off's worst over every corner from run 5 on. A run
+that ended before its DRC says none in that column, and n/a stands where
+the run's figure was lost with it. Cell area is the standard-cell area
+without the macros (861,000 um2).
 
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cell area   Util.
@@ -20,11 +22,20 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 4    2026-12-21-clock-tree.rst         7f4a927  detail route   +0.400    0.000     +0.130     0         0      n/a         53.1
 5    2026-12-21-signoff-base.rst       92ee157  sign-off       +0.363    0.000     -0.010     0         none   2,391,900   54.2
 6    2026-12-21-signoff-base.rst       1e86df7  sign-off part  +0.150    0.000     -0.030     0         none   2,352,346   53.6
+7    2026-12-21-signoff-closure.rst    6a96d7c  sign-off, cut  n/a       n/a       -0.030     0         none   2,352,346   53.6
+8    2026-12-21-signoff-closure.rst    8538957  sign-off, cut  n/a       n/a       n/a        0         none   2,333,079   53.2
+9    2026-12-21-signoff-closure.rst    8538957  sign-off       +0.217    0.000     +0.048     0         0      2,333,079   53.2
+10   2026-12-21-signoff-closure.rst    8538957  sign-off       +0.217    0.000     +0.048     0         0      2,333,079   53.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that tested the design without a layout are recorded as well:
 ``2026-12-21-bench.rst`` (testbench, mutants and coverage on the RTL) and
 ``2026-12-21-equivalence.rst`` (the proof of the placed netlist).
+
+``signoff.csv`` holds the main figures of the last run recorded with
+``signoff run signoff/anise_evc.toml --record`` (run 10); it is written by
+that command, and sign-off's ``record`` check compares each whole run
+with it.
 
 RTL freeze: declared at commit ``1e86df7``. After it, an RTL change needs a
 reason from a report, a review or a failing test.

@@ -11,47 +11,57 @@ banks behind a four-to-six crossbar. Configuration packets arrive in-band on
 hit lane 0 and are answered on event lane 0. The block is one flat level with
 ten SRAMs.
 
-![Placed anise_evc](doc/images/anise_evc_placed.png)
+![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the placement density of the base revision (run 5 in
-`runs/`, drawn by `flow/picture.tcl` and reduced by `make picture`): the model SRAM pairs and the three histogram bank pairs hang from
-the north edge, with the logic of the four lanes between and below them.
+The picture shows the routed base revision after its post-route ECO (run 9
+in `runs/`, drawn by `flow/picture.tcl` and reduced by `make
+picture-routed`): the model SRAM pairs and the three histogram bank pairs
+hang from the north edge, with the logic of the four lanes between and
+below them. The placement density of run 5 is in
+`doc/images/anise_evc_placed.png`.
 
 ## Status
 
-The design is **not signed off**. The base revision is routed and has a
-GDS. Its first whole sign-off run (run 5, commit `92ee157`) was stopped in
-DRC after about 100 minutes, before its verdict, with rtl, electrical and
-slack failed and every other check passed. A check of the fixes on commit
-`1e86df7` (run 6, not a whole run) is recorded beside it. The ECO
-revision is not started. RTL freeze is declared at commit `1e86df7`: after
-it, an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**: the base revision's verdict is SIGNOFF
+OPEN, because its cell count is over the sign-off bar and stands on the
+pending list. Every other check of the whole sign-off run passes (runs 9
+and 10, commit `8538957`, built from a clean checkout): both modes at
+every corner, DRC of the main deck, LVS, IR drop at the chip's feed
+points, the register check against the RTL and the equivalence proof.
+The ECO revision is not started. RTL freeze is declared at commit
+`1e86df7`: after it, an RTL change needs a reason from a report, a review
+or a failing test.
 
 The table below compares the targets with the measured results. Every figure
 names its run in `runs/`, and each run names the commit it was built from.
+Runs 9 and 10 read the same layout of commit `8538957`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at slow_1p08V_125C, placed, functional mode | WNS >= -0.375 ns at 7.5 ns | -0.167 ns (TNS -0.276 ns) | 5 |
-| Setup, routed, sign-off, both modes, every corner | slack >= 0 | +0.150 ns (func, slow_1p08V_125C) | 6 |
-| Hold, routed, sign-off, both modes, every corner | slack >= 0 | -0.030 ns at fast_1p32V_m40C on 4 scan inputs (open) | 6 |
+| Setup, routed, sign-off, both modes, every corner | slack >= 0 | +0.217 ns (func, slow_1p08V_125C) | 9 |
+| Hold, routed, sign-off, both modes, every corner | slack >= 0 | +0.048 ns (func and shift, fast_1p32V_m40C) | 9 |
+| Capacitance, slew and fanout limits, every corner | no pin over | none over; worst SRAM output 52.2 fF of 64 fF | 9 |
 | Hit and event port budgets at 40%, placed | slack >= 0 | +1.147 ns (worst, hit_ready) | 5 |
-| What-if: port budgets at 50% (eco revision), placed | slack >= 0 | +0.397 ns (worst, hit_ready) | 5 |
-| Clock skew per domain, routed, slow and fast | <= 0.6 ns | 0.338 ns (own check, clk_core, slow), 0.222 ns (sign-off) | 5, 6 |
-| Clock insertion delay, routed, slow and fast | <= 3.0 ns | 2.755 ns (own check, clk_core, slow), 2.392 ns (sign-off, mean) | 5, 6 |
-| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 5 |
-| Throughput, single-bin workload | stated limit | 4.000 | 5 |
+| What-if: port budgets at 50% (eco revision), placed | slack >= 0 | +1.125 ns (worst port path, evt_ready to registers) | 9 |
+| Clock skew per domain, routed, slow and fast | <= 0.6 ns | 0.332 ns slow, 0.160 ns fast (own check, clk_core), 0.162 ns (sign-off) | 9 |
+| Clock insertion delay, routed, slow and fast | <= 3.0 ns | 2.417 ns slow, 1.105 ns fast (own check, clk_core, latest sink), 2.408 ns (sign-off, mean) | 9 |
+| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 9 |
+| Throughput, single-bin workload | stated limit | 4.000 | 9 |
 | Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 5 |
-| Cells, logic, synthesis | about 32,000 (sign-off bar 96,000) | 104,432 at TABLE_DEPTH 8 | 1 |
-| Utilization at floorplan | 52% | 52.3% placed, 54.2% routed | 5 |
-| Outline | 4:1 | core 4,899.8 x 1,224.7 um (4.00) | 5 |
-| Static IR drop per rail (fed over every strap) | <= 3% | 0.09% (VDD), 0.08% (VSS) | 5 |
-| Routing, antennas, LVS | clean | clean | 5 |
-| DRC | clean | not finished: the run was stopped in DRC's extra rule decks | 5 |
-| Register check of the final netlist against the RTL | pass | pass | 6 |
+| Cells, logic, synthesis | about 32,000 (sign-off bar 96,000) | 104,071 at TABLE_DEPTH 8 (open) | 9 |
+| Utilization at floorplan | 52% | 52.3% placed, 53.2% routed | 5, 9 |
+| Outline | 4:1 | core 4,897.9 x 1,224.7 um (4.00) | 9 |
+| Static IR drop per rail, at the chip's feed points | <= 3% | 0.112% (VDD), 0.094% (VSS) | 9 |
+| Routing, antennas, LVS | clean | clean | 9 |
+| DRC, the kit's main deck | clean | clean (extra rule decks not run, density not checked) | 9 |
+| Register check of the final netlist against the RTL | pass | pass | 9 |
+| Equivalence of the final netlist with the synthesized one | pass | pass | 9 |
 | Equivalence of the placed netlist with the RTL (CI) | proved | proved | `runs/2026-12-21-equivalence.rst` |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | 3 |
-| Sign-off, base revision | SIGNOFF PASS | no verdict (run stopped in DRC); rtl, electrical, slack failed | 5, 6 |
+| Line and branch coverage | >= 90% | 99.4% lines, 96.9% branches | 9 |
+| Mutants caught | >= 85% | 90% (27 of 30; survivors 10, 16 and 28 open) | 9 |
+| Sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN (size on the pending list) | 10 |
 | Sign-off, eco revision | SIGNOFF PASS | not started | |
 
 What is closed:
@@ -62,21 +72,27 @@ What is closed:
   gate-level runs passing in sign-off.
 - The whole RTL (`rtl/`) at `TABLE_DEPTH` 8, frozen.
 - Constraints by mode (`constraints/`) and the sign-off configuration
-  (`signoff/`).
-- The flow from synthesis through scan stitching, clock trees, routing and
-  GDS (`flow/`, `Makefile`), and the project's own checks of the floorplan,
-  the clock trees, scan shift and four-state outputs (`scripts/`, `tests/`).
+  (`signoff/`), with the chip's feed points for the IR analysis.
+- The flow from synthesis through scan stitching, clock trees, routing, a
+  post-route ECO stage and GDS (`flow/`, `Makefile`), repairing hold at the
+  slow and fast corners, and the project's own checks of the floorplan,
+  the clock trees, scan shift, four-state outputs and the feed points
+  (`scripts/`, `tests/`).
+- Every check of the whole sign-off run of the base but the cell count
+  (runs 9 and 10), with the run's main figures recorded in
+  `runs/signoff.csv`.
 
 What is open, with the reasons in `signoff/pending` and the run records:
 
 - The cell count is over the sign-off bar, because the exact adjacency of
-  the grow loop needs per-column owner arrays (run 1).
-- Hold at the fast corner misses by up to 30 ps on four scan inputs, and
-  one SRAM output drives more than its capacitance limit (run 6). The flow
-  repairs hold at the slow corner only.
-- The IR drop is fed over every strap, not over the chip's feed points.
-- DRC of the GDS has no result yet: the whole run was stopped while the kit's
-  extra rule decks were still running, and the main deck had not started.
+  the grow loop needs per-column owner arrays (run 1). Synthesis at high
+  effort takes it to 102,108 only (`runs/2026-12-21-signoff-closure.rst`).
+- DRC ran the kit's main deck only: the extra rule decks are left out of
+  the whole run, and sign-off did not check metal density.
+- Three mutants survive within the bar (`runs/2026-12-21-bench.rst`).
+- The flow times `scan_en` and `test_mode` as `clk_core` inputs with a
+  3.0 ns budget, and sign-off holds both pins in both modes, so a
+  shift-to-capture change of `scan_en` is timed nowhere.
 - The ECO revision and the hand-off views (LEF, Liberty) are not built.
 
 ## Use
@@ -101,6 +117,7 @@ Other targets:
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make place` | floorplan, scan flops, power grid, scan chains and placement |
 | `make route` | clock trees, global and detailed routing |
+| `make post_route` | the scripted ECO of the last load and hold misses on the routed database |
 | `make gds` | the GDS of the routed base |
 | `make signoff` | everything above, the whole sign-off and every own check |
 | `make whatif` | placed timing against the eco revision's 50% port budgets |
@@ -109,6 +126,13 @@ Other targets:
 | `make scan-sim`, `make xcheck` | scan shift and four-state simulations |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off's early check on the placed DEF |
+| `make power-sources` | the chip's feed points for the IR analysis, from the routed layout |
+| `make picture-routed` | the reduced picture of the routed layout for this README |
+
+Sign-off compares the run's main figures with `runs/signoff.csv`, which
+`signoff run signoff/anise_evc.toml --record` writes. After a change that
+moves them, run it with `--record` and commit the file with the run's
+record.
 
 `build/` holds every output. It may be a link to a folder elsewhere.
 
