@@ -125,10 +125,30 @@ module cluster_table
     end
   end
 
+  // The window is read in two steps: a block of BLOCK_W + 2 padded
+  // columns chosen by the upper bits of k, then three of them by the
+  // lower bits. This equals reading padded columns k to k + 2 directly.
+  localparam int BLOCK_W  = 16;
+  localparam int BLOCK_LO = $clog2(BLOCK_W);
+  localparam int BLOCKS   = (PAD_N + BLOCK_W - 1) / BLOCK_W;
+
+  owner_t prev_block [BLOCK_W + 2];
+  owner_t curr_block [BLOCK_W + 2];
+
   always_comb begin
+    for (int i = 0; i < BLOCK_W + 2; i++) begin
+      prev_block[i] = '0;
+      curr_block[i] = '0;
+      for (int m = 0; m < BLOCKS; m++) begin
+        if (int'(b_k[K_W-1:BLOCK_LO]) == m && m * BLOCK_W + i < PAD_N) begin
+          prev_block[i] = prev_padded[m * BLOCK_W + i];
+          curr_block[i] = curr_padded[m * BLOCK_W + i];
+        end
+      end
+    end
     for (int w = 0; w < 3; w++) begin
-      prev_window[w] = prev_padded[int'(b_k) + w];
-      curr_window[w] = curr_padded[int'(b_k) + w];
+      prev_window[w] = prev_block[int'(b_k[BLOCK_LO-1:0]) + w];
+      curr_window[w] = curr_block[int'(b_k[BLOCK_LO-1:0]) + w];
     end
   end
 
@@ -218,7 +238,7 @@ module cluster_table
   owner_t          near_right;
   logic [ID_W-1:0] member_a;
   logic [ID_W-1:0] member_b;
-  logic [ID_W-1:0] member_low;
+  (* keep *) logic [ID_W-1:0] member_low;
   logic [ID_W-1:0] member_high;
   logic            any_member;
   logic            two_members;
@@ -252,7 +272,7 @@ module cluster_table
   logic [ID_W-1:0]  free_low;
   logic             alloc;
   logic             need_evict;
-  logic [ID_W-1:0]  target;
+  (* keep *) logic [ID_W-1:0]  target;
   logic [DEPTH-1:0] target_mask;
   logic [DEPTH-1:0] victim_mask;
 
@@ -342,7 +362,7 @@ module cluster_table
   // array updates
   logic            pixel_commit;
   logic            victim_valid;
-  logic [ID_W-1:0] victim;
+  (* keep *) logic [ID_W-1:0] victim;
   logic            shift;
   logic            clear;
   logic            array_change;
@@ -356,11 +376,14 @@ module cluster_table
 
   // The owner arrays load only through their clock gates, whose enables
   // carry the commit. Their data inputs assume the commit, which keeps the
-  // slot and eviction checks off the wide fanout to every column.
-  logic d_victim_valid;
-  logic d_pixel;
-  logic d_shift;
-  logic d_clear;
+  // slot and eviction checks off the wide fanout to every column. These
+  // controls, and the victim and the ids that every column reads, are kept
+  // as nets, so that synthesis builds them once instead of into each of
+  // the 288 columns.
+  (* keep *) logic d_victim_valid;
+  (* keep *) logic d_pixel;
+  (* keep *) logic d_shift;
+  (* keep *) logic d_clear;
 
   assign d_victim_valid = two_members || need_evict;
   assign d_pixel        = eff_pixel && !need_evict;

@@ -170,22 +170,31 @@ module hist_xbar
     logic                head_valid;
     hist_upd_t           head;
     logic                head_leaves;
-    logic                buffer_clk;
 
     assign head_valid = buffer_count != '0;
     assign head       = (int'(buffer_read) < CREDITS) ? buffer_data[buffer_read] : '0;
 
-    clock_gate u_buffer_gate (
-      .clk     (clk),
-      .enable  (receive_valid),
-      .test_en (test_en),
-      .gclk    (buffer_clk)
-    );
+    // Each buffer slot has its own clock gate, open when the received
+    // update is written into it. The slots are separate registers rather
+    // than one array, because an array written under several clocks reads
+    // as a memory.
+    for (genvar i = 0; i < CREDITS; i++) begin : g_slot
+      logic slot_clk;
 
-    always_ff @(posedge buffer_clk) begin
-      if (receive_valid) begin
-        buffer_data[buffer_write] <= receive_upd;
+      clock_gate u_slot_gate (
+        .clk     (clk),
+        .enable  (receive_valid && int'(buffer_write) == i),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      hist_upd_t slot_q;
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= receive_upd;
       end
+
+      assign buffer_data[i] = slot_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -239,7 +248,6 @@ module hist_xbar
       logic                 merge;
       logic [1:0]           merge_index;
       logic                 push;
-      logic                 voq_clk;
       logic [VOQ_DEPTH-1:0] match;
       logic [VOQ_DEPTH-1:0] head_select;
 
@@ -284,22 +292,34 @@ module hist_xbar
       assign push          = offered & ~merge & ~voq_full;
       assign head_taken[b] = offered & (merge | push);
 
-      clock_gate u_voq_gate (
-        .clk     (clk),
-        .enable  (head_taken[b]),
-        .test_en (test_en),
-        .gclk    (voq_clk)
-      );
+      // Each entry has its own clock gate, open when the update is pushed
+      // into it or merged into it. A merge finds the entry by an equal
+      // address, so the address is loaded from the head in both cases.
+      for (genvar i = 0; i < VOQ_DEPTH; i++) begin : g_entry
+        logic entry_push;
+        logic entry_merge;
+        logic entry_clk;
 
-      always_ff @(posedge voq_clk) begin
-        for (int i = 0; i < VOQ_DEPTH; i++) begin
-          if (push && voq_tail == 2'(i)) begin
-            entry_addr[i] <= head_addr;
-            entry_inc[i]  <= INC_W'(1);
-          end else if (offered && merge && merge_index == 2'(i)) begin
-            entry_inc[i]  <= entry_inc[i] + INC_W'(1);
-          end
+        assign entry_push  = push && voq_tail == 2'(i);
+        assign entry_merge = offered && merge && merge_index == 2'(i);
+
+        clock_gate u_entry_gate (
+          .clk     (clk),
+          .enable  (entry_push || entry_merge),
+          .test_en (test_en),
+          .gclk    (entry_clk)
+        );
+
+        logic [7:0]       addr_q;
+        logic [INC_W-1:0] inc_q;
+
+        always_ff @(posedge entry_clk) begin
+          addr_q <= head_addr;
+          inc_q  <= entry_push ? INC_W'(1) : inc_q + INC_W'(1);
         end
+
+        assign entry_addr[i] = addr_q;
+        assign entry_inc[i]  = inc_q;
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
