@@ -40,7 +40,10 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # ------------------------------ build ---------------------------------
 
-synthesize -stages $out_dir/stages
+# High effort builds at medium too and keeps the better netlist. On this
+# RTL it takes about a minute and gives some 3% fewer logic cells, which
+# the size check counts.
+synthesize -stages $out_dir/stages -effort high
 
 # ------------------------------ outputs -------------------------------
 
