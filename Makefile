@@ -65,6 +65,7 @@ CTS_VARS       = $(PLACE_VARS) CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_MAX_SKEW CT
 GROUTE_VARS    = $(CTS_VARS) ANTENNA_CELL GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 \
                  GROUTE_ADJUST_UPPER GROUTE_SETUP_MARGIN
 ROUTE_VARS     = $(GROUTE_VARS) FILL_CELLS ROUTE_TIME_LIMIT
+POST_ROUTE_VARS = $(ROUTE_VARS) POST_ROUTE_SETUP_MARGIN
 GDS_VARS       = TECH_LEF SC_LEF MACRO_LEFS GDS_TECH GDS_CELLS DESIGN_TOP
 
 STAGE_COMMON = flow/common.tcl tools/tools.mk
@@ -83,7 +84,7 @@ $(eval $(call stamp,place,$(BUILD)/stitch/$(TOP).odb $(SDC_FILES) flow/place.tcl
 $(eval $(call stamp,cts,$(BUILD)/place/$(TOP).odb $(SDC_FILES) flow/cts.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(CTS_VARS)))
 $(eval $(call stamp,groute,$(BUILD)/cts/$(TOP).odb $(SDC_FILES) flow/global_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(GROUTE_VARS)))
 $(eval $(call stamp,route,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(ROUTE_VARS)))
-$(eval $(call stamp,post_route,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).spef flow/post_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(ROUTE_VARS)))
+$(eval $(call stamp,post_route,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).spef flow/post_route.tcl flow/clocks.tcl flow/reports.tcl $(ESTIMATE_HOOK) $(STAGE_COMMON),$(POST_ROUTE_VARS)))
 $(eval $(call stamp,final,$(BUILD)/post_route/$(TOP).def flow/gds.py,$(GDS_VARS)))
 $(eval $(call stamp,picture,$(BUILD)/place/$(TOP).def flow/picture.tcl,))
 

@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # Nets on a new or resized cell lose their wires and are routed again.

@@ -166,6 +166,12 @@ export GROUTE_SETUP_MARGIN  = 0.0
 export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_TIME_LIMIT = 2400
 
+# ------------------------------ post route ----------------------------
+
+# Setup is repaired again on the extracted parasitics, because detailed
+# routing can lengthen a net that global routing priced short.
+export POST_ROUTE_SETUP_MARGIN = 0.05
+
 # ------------------------------ gds -----------------------------------
 
 export PYTHON_EXE ?= /opt/eda/bin/python3
