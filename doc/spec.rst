@@ -102,11 +102,23 @@ Unit                     Copies  Cells per copy  Plan, per copy
 SRAM wrappers            10      147 to 187
 =======================  ======  ==============  ===============
 
-The sign-off size bar is 96,000 logic cells (1.5 times the planned 64,000), so
-the design is 9% over it. ``TABLE_DEPTH`` 6 gives 98,167 logic cells but only
-3.926 hits per cycle in the workload run, below the goal of 3.96, so the depth
-stays at 8. A previous-row representation that costs fewer cells than the
-owner arrays is open work.
+The sign-off size bar is 96,000 logic cells (1.5 times the planned 64,000).
+The frozen RTL gave 104,071 logic cells, 8% over it. ``TABLE_DEPTH`` 6 gives
+98,167 logic cells but only 3.926 hits per cycle in the workload run, below the
+goal of 3.96, so the depth stays at 8. Three changes that keep the behaviour
+brought the count under the bar:
+
+* The owner window is read through an aligned block of 18 columns, chosen by
+  the upper bits of the column offset, instead of three reads across all 146
+  padded columns.
+* The controls that every owner column of a lane reads are kept as nets, so
+  that synthesis builds them once instead of into each of the 288 columns.
+* Each crossbar queue entry and each input buffer slot has its own clock gate,
+  so that its registers load without a hold multiplexer.
+
+With synthesis at high effort the block has 92,388 logic cells, 302 of them
+clock gates. The outline stays at the size that the frozen netlist gave, so
+the placed utilization falls to about 51%.
 
 2.2 Stage timing
 ----------------
