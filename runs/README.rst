@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures at the slow corner
 (``slow_1p08V_125C``), as the flow's last stage of that run reported them,
-and for runs 5 to 10 as sign-off reported them (run 5's setup is the
+and for runs 5 to 13 as sign-off reported them (run 5's setup is the
 route stage's ``clk_core`` group, as its sign-off report was not kept
 whole). Hold is sign-off's worst over every corner from run 5 on. A run
 that ended before its DRC says none in that column, and n/a stands where
@@ -26,6 +26,9 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 8    2026-12-21-signoff-closure.rst    8538957  sign-off, cut  n/a       n/a       n/a        0         none   2,333,079   53.2
 9    2026-12-21-signoff-closure.rst    8538957  sign-off       +0.217    0.000     +0.048     0         0      2,333,079   53.2
 10   2026-12-21-signoff-closure.rst    8538957  sign-off       +0.217    0.000     +0.048     0         0      2,333,079   53.2
+11   2026-12-21-size.rst               a916bf3  sign-off, cut  n/a       n/a       n/a        0         none   n/a         n/a
+12   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
+13   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that tested the design without a layout are recorded as well:
@@ -33,9 +36,11 @@ Runs that tested the design without a layout are recorded as well:
 ``2026-12-21-equivalence.rst`` (the proof of the placed netlist).
 
 ``signoff.csv`` holds the main figures of the last run recorded with
-``signoff run signoff/anise_evc.toml --record`` (run 10); it is written by
+``signoff run signoff/anise_evc.toml --record`` (run 12); it is written by
 that command, and sign-off's ``record`` check compares each whole run
-with it.
+with it. Run 11's commit ``a916bf3`` was rewritten before it landed.
 
 RTL freeze: declared at commit ``1e86df7``. After it, an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The one change since,
+commit ``42c6b81``, answers the size check of runs 9 and 10 and keeps the
+behaviour (``2026-12-21-size.rst``).

@@ -13,7 +13,7 @@ ten SRAMs.
 
 ![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the routed base revision after its post-route ECO (run 9
+The picture shows the routed base revision after its post-route ECO (run 12
 in `runs/`, drawn by `flow/picture.tcl` and reduced by `make
 picture-routed`): the model SRAM pairs and the three histogram bank pairs
 hang from the north edge, with the logic of the four lanes between and
@@ -22,46 +22,50 @@ below them. The placement density of run 5 is in
 
 ## Status
 
-The design is **not signed off**: the base revision's verdict is SIGNOFF
-OPEN, because its cell count is over the sign-off bar and stands on the
-pending list. Every other check of the whole sign-off run passes (runs 9
-and 10, commit `8538957`, built from a clean checkout): both modes at
-every corner, DRC of the main deck, LVS, IR drop at the chip's feed
-points, the register check against the RTL and the equivalence proof.
-The ECO revision is not started. RTL freeze is declared at commit
-`1e86df7`: after it, an RTL change needs a reason from a report, a review
-or a failing test.
+The base revision is **signed off**: its whole sign-off run gives SIGNOFF
+PASS (run 12, commit `739e455`, built from a clean checkout, recorded in
+`runs/signoff.csv`; run 13 compared a second whole run with that record,
+again SIGNOFF PASS). Both modes pass at every corner, with DRC of the kit's main
+deck, LVS, IR drop at the chip's feed points, the register check against
+the RTL, the equivalence proof, mutants and coverage, and the cell count
+under its bar. The ECO revision is not started.
+
+RTL freeze was declared at commit `1e86df7`. The size check of runs 9 and
+10 (104,071 logic cells against 96,000) was the reason for the one RTL
+change after it, at commit `42c6b81`, which keeps the behaviour
+(`runs/2026-12-21-size.rst`). Any further RTL change needs a reason from a
+report, a review or a failing test.
 
 The table below compares the targets with the measured results. Every figure
 names its run in `runs/`, and each run names the commit it was built from.
-Runs 9 and 10 read the same layout of commit `8538957`.
+Runs 12 and 13 read the same layout of commit `739e455`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow_1p08V_125C, placed, functional mode | WNS >= -0.375 ns at 7.5 ns | -0.167 ns (TNS -0.276 ns) | 5 |
-| Setup, routed, sign-off, both modes, every corner | slack >= 0 | +0.217 ns (func, slow_1p08V_125C) | 9 |
-| Hold, routed, sign-off, both modes, every corner | slack >= 0 | +0.048 ns (func and shift, fast_1p32V_m40C) | 9 |
-| Capacitance, slew and fanout limits, every corner | no pin over | none over; worst SRAM output 52.2 fF of 64 fF | 9 |
-| Hit and event port budgets at 40%, placed | slack >= 0 | +1.147 ns (worst, hit_ready) | 5 |
-| What-if: port budgets at 50% (eco revision), placed | slack >= 0 | +1.125 ns (worst port path, evt_ready to registers) | 9 |
-| Clock skew per domain, routed, slow and fast | <= 0.6 ns | 0.332 ns slow, 0.160 ns fast (own check, clk_core), 0.162 ns (sign-off) | 9 |
-| Clock insertion delay, routed, slow and fast | <= 3.0 ns | 2.417 ns slow, 1.105 ns fast (own check, clk_core, latest sink), 2.408 ns (sign-off, mean) | 9 |
-| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 9 |
-| Throughput, single-bin workload | stated limit | 4.000 | 9 |
-| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 5 |
-| Cells, logic, synthesis | about 32,000 (sign-off bar 96,000) | 104,071 at TABLE_DEPTH 8 (open) | 9 |
-| Utilization at floorplan | 52% | 52.3% placed, 53.2% routed | 5, 9 |
-| Outline | 4:1 | core 4,897.9 x 1,224.7 um (4.00) | 9 |
-| Static IR drop per rail, at the chip's feed points | <= 3% | 0.112% (VDD), 0.094% (VSS) | 9 |
-| Routing, antennas, LVS | clean | clean | 9 |
-| DRC, the kit's main deck | clean | clean (extra rule decks not run, density not checked) | 9 |
-| Register check of the final netlist against the RTL | pass | pass | 9 |
-| Equivalence of the final netlist with the synthesized one | pass | pass | 9 |
-| Equivalence of the placed netlist with the RTL (CI) | proved | proved | `runs/2026-12-21-equivalence.rst` |
-| Scan shift through all 8 chains, four-state outputs | pass | pass | 3 |
-| Line and branch coverage | >= 90% | 99.4% lines, 96.9% branches | 9 |
-| Mutants caught | >= 85% | 90% (27 of 30; survivors 10, 16 and 28 open) | 9 |
-| Sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN (size on the pending list) | 10 |
+| Setup at slow_1p08V_125C, placed, functional mode | WNS >= -0.375 ns at 7.5 ns | +0.432 ns | 12 |
+| Setup, routed, sign-off, both modes, every corner | slack >= 0 | +0.269 ns (func, slow_1p08V_125C) | 12 |
+| Hold, routed, sign-off, both modes, every corner | slack >= 0 | +0.046 ns (func and shift, fast_1p32V_m40C) | 12 |
+| Capacitance, slew and fanout limits, every corner | no pin over | none over; worst SRAM output 48.3 fF of 64 fF | 12 |
+| Hit and event port budgets at 40%, routed, sign-off | slack >= 0 | pass (sign-off's constrained and slack checks) | 12 |
+| What-if: port budgets at 50% (eco revision), placed | slack >= 0 | +1.051 ns (worst port path, hit_ready) | 12 |
+| Clock skew per domain, routed, slow and fast | <= 0.6 ns | 0.325 ns slow, 0.143 ns fast (own check, clk_core), 0.178 ns (sign-off) | 12 |
+| Clock insertion delay, routed, slow and fast | <= 3.0 ns | 2.439 ns slow, 1.106 ns fast (own check, clk_core, latest sink), 2.419 ns (sign-off, mean) | 12 |
+| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 12 |
+| Throughput, single-bin workload | stated limit | 4.000 | 12 |
+| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 12 |
+| Cells, logic, synthesis | about 32,000 (sign-off bar 96,000) | 92,388 at TABLE_DEPTH 8 | 12 |
+| Utilization at floorplan | 52% | 50.5% placed, 52.2% routed (outline frozen at RTL freeze) | 12 |
+| Outline | 4:1 | core 4,897.9 x 1,224.7 um (4.00) | 12 |
+| Static IR drop per rail, at the chip's feed points | <= 3% | 0.112% (VDD), 0.072% (VSS) | 12 |
+| Routing, antennas, LVS | clean | clean | 12 |
+| DRC, the kit's main deck | clean | clean (extra rule decks not run, density not checked) | 12 |
+| Register check of the final netlist against the RTL | pass | pass | 12 |
+| Equivalence of the final netlist with the synthesized one | pass | pass | 12 |
+| Equivalence of the placed netlist with the RTL (CI) | proved | proved | `runs/2026-12-21-equivalence.rst`, CI |
+| Scan shift through all 8 chains, four-state outputs | pass | pass | 12 (own checks) |
+| Line and branch coverage | >= 90% | 99.4% lines, 97.2% branches | 12 |
+| Mutants caught | >= 85% | 90% (27 of 30; survivors 10, 16 and 25 open) | 12 |
+| Sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS | 12, 13 |
 | Sign-off, eco revision | SIGNOFF PASS | not started | |
 
 What is closed:
@@ -70,23 +74,24 @@ What is closed:
 - Reference model (`model/`) and the self-checking testbench (`tb/`), eleven
   runs passing in Verilator and in the simulator, with mutants, coverage and
   gate-level runs passing in sign-off.
-- The whole RTL (`rtl/`) at `TABLE_DEPTH` 8, frozen.
+- The whole RTL (`rtl/`) at `TABLE_DEPTH` 8, frozen, with the one change
+  after freeze for the cell count.
 - Constraints by mode (`constraints/`) and the sign-off configuration
-  (`signoff/`), with the chip's feed points for the IR analysis.
+  (`signoff/`), with the chip's feed points for the IR analysis and an
+  empty pending list.
 - The flow from synthesis through scan stitching, clock trees, routing, a
   post-route ECO stage and GDS (`flow/`, `Makefile`), repairing hold at the
-  slow and fast corners, and the project's own checks of the floorplan,
-  the clock trees, scan shift, four-state outputs and the feed points
-  (`scripts/`, `tests/`).
-- Every check of the whole sign-off run of the base but the cell count
-  (runs 9 and 10), with the run's main figures recorded in
-  `runs/signoff.csv`.
+  slow and fast corners and setup again after routing, and the project's
+  own checks of the floorplan, the clock trees, scan shift, four-state
+  outputs and the feed points (`scripts/`, `tests/`).
+- The base revision's sign-off (runs 12 and 13).
 
-What is open, with the reasons in `signoff/pending` and the run records:
+What is open:
 
-- The cell count is over the sign-off bar, because the exact adjacency of
-  the grow loop needs per-column owner arrays (run 1). Synthesis at high
-  effort takes it to 102,108 only (`runs/2026-12-21-signoff-closure.rst`).
+- The proof that the final netlist equals the frozen RTL ends
+  INCONCLUSIVE on the crossbar registers that the change renamed; an
+  earlier netlist of the change, with the old names, was proved equal
+  (`runs/2026-12-21-size.rst`).
 - DRC ran the kit's main deck only: the extra rule decks are left out of
   the whole run, and sign-off did not check metal density.
 - Three mutants survive within the bar (`runs/2026-12-21-bench.rst`).
@@ -117,7 +122,7 @@ Other targets:
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make place` | floorplan, scan flops, power grid, scan chains and placement |
 | `make route` | clock trees, global and detailed routing |
-| `make post_route` | the scripted ECO of the last load and hold misses on the routed database |
+| `make post_route` | the scripted ECO of the last load, setup and hold misses on the routed database |
 | `make gds` | the GDS of the routed base |
 | `make signoff` | everything above, the whole sign-off and every own check |
 | `make whatif` | placed timing against the eco revision's 50% port budgets |
