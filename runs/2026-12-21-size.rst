@@ -79,7 +79,10 @@ test enable is ``scan_en``, so the proof covers capture in test mode too.
 With the slots and entries renamed, the same proof found no partner for
 the renamed registers and ended INCONCLUSIVE after 15 minutes, and again
 with both resets named and in the checker's settled mode (its random runs
-found no difference); it is not counted here as a pass. Sign-off's own
+found no difference); it is not counted here as a pass. The message of
+commit ``42c6b81`` says that its netlist is proved equal to the frozen
+RTL: that proof was made on the first version of the change and does not
+cover the commit as it landed. Sign-off's own
 equivalence and register checks compare the final netlist with the
 changed RTL, and both pass (section 6).
 
