@@ -32,7 +32,9 @@ under its bar. The ECO revision is not started.
 
 RTL freeze was declared at commit `1e86df7`. The size check of runs 9 and
 10 (104,071 logic cells against 96,000) was the reason for the one RTL
-change after it, at commit `42c6b81`, which keeps the behaviour
+change after it, at commit `42c6b81`. It restructures logic and clock
+gating only: every bench run passes with the same figures, while the
+proof of the final netlist against the frozen RTL is open
 (`runs/2026-12-21-size.rst`). Any further RTL change needs a reason from a
 report, a review or a failing test.
 
