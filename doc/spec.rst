@@ -105,8 +105,8 @@ SRAM wrappers            10      147 to 187
 The sign-off size bar is 96,000 logic cells (1.5 times the planned 64,000).
 The frozen RTL gave 104,071 logic cells, 8% over it. ``TABLE_DEPTH`` 6 gives
 98,167 logic cells but only 3.926 hits per cycle in the workload run, below the
-goal of 3.96, so the depth stays at 8. Three changes that keep the behaviour
-brought the count under the bar:
+goal of 3.96, so the depth stays at 8. Three changes to the structure, which
+leave every bench run with the same figures, brought the count under the bar:
 
 * The owner window is read through an aligned block of 18 columns, chosen by
   the upper bits of the column offset, instead of three reads across all 146

@@ -42,5 +42,6 @@ with it. Run 11's commit ``a916bf3`` was rewritten before it landed.
 
 RTL freeze: declared at commit ``1e86df7``. After it, an RTL change needs a
 reason from a report, a review or a failing test. The one change since,
-commit ``42c6b81``, answers the size check of runs 9 and 10 and keeps the
-behaviour (``2026-12-21-size.rst``).
+commit ``42c6b81``, answers the size check of runs 9 and 10. Every bench
+run passes with the same figures after it; its proof against the frozen
+RTL is open (``2026-12-21-size.rst``).
