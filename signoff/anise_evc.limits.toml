@@ -71,3 +71,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_hits_per_cycle"
 min    = 3.96
+
+# Outline at RTL freeze: 52% utilization at floorplan, 4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 6135000
