@@ -301,7 +301,7 @@ test-check-clocks:
 # target fails if any of them failed.
 SIGNOFF_CORES = 12
 
-OWN_CHECKS = check-floorplan test-check-floorplan check-clocks test-check-clocks \
+OWN_CHECKS += check-floorplan test-check-floorplan check-clocks test-check-clocks \
              scan-sim test-scan-sim xcheck test-xcheck check-power-sources test-check-power-sources \
              whatif bench
 
@@ -368,3 +368,8 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
 	       $(BUILD)/global $(BUILD)/stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/picture $(BUILD)/tests \
 	       $(BUILD)/equiv
+
+# ------------------------------ further rules ---------------------------
+
+# Checks, revisions and views each keep their rules in a file of their own.
+include $(sort $(wildcard mk/*.mk))
