@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# views.mk
+# Hand-off views and pin orders of both revisions
+# ----------------------------------------------------------------------
+
+VIEWS        = $(BUILD)/views
+VIEW_SCRIPT  = scripts/write_views.tcl
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export VIEW_CORNERS
+
+# ------------------------------ corners -------------------------------
+
+# The SRAMs have no view at -40 C, so the fast corner takes their -55 C
+# view, as the flow does.
+export VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+export VIEW_LIBS_typ_1p20V_25C   = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                   $(SRAM_DIR)/lib/$(MODEL_MACRO)_typ_1p20V_25C.lib \
+                                   $(SRAM_DIR)/lib/$(HIST_MACRO)_typ_1p20V_25C.lib
+export VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+# The rules file holds one nominal model. Sign-off takes the slow corner
+# at 1.12 times the extracted capacitance and the fast corner at 0.88,
+# with the resistance unchanged, and the views do the same.
+VIEW_CAP_SCALE_slow_1p08V_125C = 1.12
+VIEW_CAP_SCALE_typ_1p20V_25C   = 1
+VIEW_CAP_SCALE_fast_1p32V_m40C = 0.88
+
+export VIEW_PHYSICAL_CELLS = $(FILL_CELLS)
+
+# ------------------------------ revisions -----------------------------
+
+VIEW_ODB_base    = $(BUILD)/post_route/$(TOP).odb
+VIEW_SPEF_base   = $(BUILD)/post_route/$(TOP).spef
+VIEW_GDS_base    = $(BUILD)/final/$(TOP).gds
+VIEW_BUDGET_base = 40
+
+# The eco revision is built by make eco from the base's routed database.
+ECO_DIR         = $(BUILD)/eco
+VIEW_ODB_eco    = $(ECO_DIR)/$(TOP).odb
+VIEW_SPEF_eco   = $(ECO_DIR)/$(TOP).spef
+VIEW_GDS_eco    = $(ECO_DIR)/$(TOP).gds
+VIEW_BUDGET_eco = 50
+VIEW_FIRST_eco  = eco
+
+# Without the eco's own rules nothing here can build it.
+ifeq ($(wildcard mk/eco.mk),)
+.PHONY: eco
+eco:
+	@echo "eco: mk/eco.mk is not in this tree, so the eco revision can't be built"; exit 1
+endif
+
+# A missing eco file that its rules did not write stops the views.
+$(ECO_DIR)/%:
+	@echo "views-eco: $@ is missing, and make eco (mk/eco.mk) builds it"; exit 1
+
+# ------------------------------ sessions ------------------------------
+
+# One layout session of the view script, logged and timed under log/.
+define view_session
+	@mkdir -p $(VIEWS)/$(1)/log
+	@echo "== views $(1): $(2)"
+	@start=$$(date +%s); \
+	  if ! VIEW_STEP=$(3) VIEW_ODB=$(VIEW_ODB_$(1)) VIEW_DIR=$(VIEWS)/$(1) VIEW_BUDGET_PCT=$(VIEW_BUDGET_$(1)) $(4) \
+	       $(LAYOUT_RUN) $(VIEW_SCRIPT) > $(VIEWS)/$(1)/log/$(2).log 2>&1; then \
+	    tail -n 20 $(VIEWS)/$(1)/log/$(2).log; echo "views $(1): $(2) failed, see $(VIEWS)/$(1)/log/$(2).log"; exit 1; \
+	  fi; \
+	  echo $$(( $$(date +%s) - start )) > $(VIEWS)/$(1)/log/$(2).seconds
+endef
+
+define revision_views
+VIEW_FILES_$(1) = $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef \
+                  $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP)_pg.v \
+                  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP)_$(mode).sdc) \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef) \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib)
+
+.PHONY: views-$(1)
+views-$(1): $$(VIEW_FILES_$(1))
+	@cd $(VIEWS)/$(1) && ls -l $$(notdir $$(VIEW_FILES_$(1))) | awk '{printf "%14d  %s\n", $$$$5, $$$$9}'
+
+$(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1)) | $(VIEW_FIRST_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP)_pg.v &: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) | $(VIEW_FIRST_$(1))
+	$$(call view_session,$(1),physical,physical)
+
+# Each corner's SPEF is the revision's extraction with its capacitance
+# scaled in the header, which keeps every value as extracted.
+$(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEW_SPEF_$(1)) | $(VIEW_FIRST_$(1))
+	@mkdir -p $$(@D)
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(VIEW_CAP_SCALE_$$*) PF/' $$< > $$@.new
+	@grep -q '^\*C_UNIT $$(VIEW_CAP_SCALE_$$*) PF$$$$' $$@.new || { echo "$$<: no *C_UNIT 1 PF line to scale"; exit 1; }
+	@mv $$@.new $$@
+
+$(VIEWS)/$(1)/$(TOP)_func.sdc $(VIEWS)/$(1)/clocks_driven.rpt &: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) $(FLOW_SDC) $(SDC_FILES) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef)
+	$$(call view_session,$(1),sdc_func,sdc,VIEW_MODE=func VIEW_MODE_SDC=constraints/func.sdc)
+
+$(VIEWS)/$(1)/$(TOP)_shift.sdc: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) constraints/shift.sdc constraints/common.tcl \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef)
+	$$(call view_session,$(1),sdc_shift,sdc,VIEW_MODE=shift VIEW_MODE_SDC=constraints/shift.sdc)
+
+# The timing models are written without the SDC's driving cell, which
+# the model would otherwise count into every arc of the clock port.
+$(VIEWS)/$(1)/$(TOP)_func_undriven.sdc: $(VIEWS)/$(1)/$(TOP)_func.sdc
+	@grep -q '^set_driving_cell' $$< || { echo "$$<: no set_driving_cell line to drop"; exit 1; }
+	grep -v '^set_driving_cell' $$< > $$@.new
+	@mv $$@.new $$@
+
+$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) $(VIEWS)/$(1)/$(TOP)_func_undriven.sdc $(VIEWS)/$(1)/$(TOP)_%.spef
+	$$(call view_session,$(1),timing_$$*,timing,VIEW_CORNER=$$*)
+endef
+
+$(eval $(call revision_views,base))
+$(eval $(call revision_views,eco))
+
+.PHONY: views
+views: views-base views-eco
