@@ -73,7 +73,8 @@ VIEW_FILES_$(1) = $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef \
                   $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP)_pg.v \
                   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP)_$(mode).sdc) \
                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef) \
-                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib)
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib) \
+                  $(VIEWS)/$(1)/$(TOP).pins
 
 .PHONY: views-$(1)
 views-$(1): $$(VIEW_FILES_$(1))
@@ -118,3 +119,49 @@ $(eval $(call revision_views,eco))
 
 .PHONY: views
 views: views-base views-eco
+
+# ------------------------------ pin order -----------------------------
+
+PIN_SCRIPT = scripts/pin_order.py
+
+# The pin order of a revision, from its built LEF
+$(VIEWS)/%/$(TOP).pins: $(VIEWS)/%/$(TOP).lef $(PIN_SCRIPT)
+	python3 $(PIN_SCRIPT) write --lef $< --command "make pin-order-$*" --out $@
+
+# pin-order-REV writes the committed file, and check-pin-order-REV fails
+# when that file differs from the order regenerated from the built LEF,
+# or from PIN_CHECK_LEF where one is given.
+define revision_pins
+.PHONY: pin-order-$(1) check-pin-order-$(1)
+
+pin-order-$(1): $(VIEWS)/$(1)/$(TOP).pins
+	@mkdir -p doc/pins
+	cp $$< doc/pins/$(TOP)_$(1).pins
+
+check-pin-order-$(1): $(VIEWS)/$(1)/$(TOP).lef $(PIN_SCRIPT)
+	python3 $(PIN_SCRIPT) check --lef $$(or $$(PIN_CHECK_LEF),$(VIEWS)/$(1)/$(TOP).lef) \
+	  --command "make pin-order-$(1)" --pins doc/pins/$(TOP)_$(1).pins
+endef
+
+$(eval $(call revision_pins,base))
+$(eval $(call revision_pins,eco))
+
+.PHONY: check-pin-order test-check-pin-order
+
+check-pin-order: check-pin-order-base check-pin-order-eco
+
+# The check must refuse a LEF with one pin moved along its edge.
+test-check-pin-order: $(VIEWS)/base/$(TOP).lef
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/moved_lef_pin.py --lef $< --pin 'hit1_data[5]' --dx 9.6 --out $(BUILD)/tests/moved_pin.lef
+	@if $(MAKE) --no-print-directory check-pin-order-base PIN_CHECK_LEF=$(BUILD)/tests/moved_pin.lef \
+	      > $(BUILD)/tests/check_moved_pin_order.log 2>&1; then \
+	  echo "the pin order check passed a moved pin"; exit 1; \
+	elif grep -q '^FAIL hit1_data\[5\]: ' $(BUILD)/tests/check_moved_pin_order.log; then \
+	  grep '^FAIL' $(BUILD)/tests/check_moved_pin_order.log; \
+	  echo "the pin order check refused the moved pin, as it must"; \
+	else \
+	  echo "the pin order check failed for another reason"; cat $(BUILD)/tests/check_moved_pin_order.log; exit 1; \
+	fi
+
+OWN_CHECKS += check-pin-order test-check-pin-order
