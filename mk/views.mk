@@ -40,7 +40,7 @@ ECO_DIR         = $(BUILD)/eco
 VIEW_ODB_eco    = $(ECO_DIR)/$(TOP).odb
 VIEW_SPEF_eco   = $(ECO_DIR)/$(TOP).spef
 VIEW_GDS_eco    = $(ECO_DIR)/$(TOP).gds
-VIEW_BUDGET_eco = 50
+VIEW_BUDGET_eco = $(or $(ECO_PORT_BUDGET_PCT),50)
 VIEW_FIRST_eco  = eco
 
 # Without the eco's own rules nothing here can build it.
@@ -165,3 +165,4 @@ test-check-pin-order: $(VIEWS)/base/$(TOP).lef
 	fi
 
 OWN_CHECKS += check-pin-order test-check-pin-order
+
