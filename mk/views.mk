@@ -166,3 +166,57 @@ test-check-pin-order: $(VIEWS)/base/$(TOP).lef
 
 OWN_CHECKS += check-pin-order test-check-pin-order
 
+# ------------------------------ timing model check --------------------
+
+# Each corner's model, instantiated alone in a chip-side netlist, must
+# give every lane and scan port the setup and hold slack of flat timing
+# with the same plain constraints.
+MODEL_CHECK_SCRIPT = scripts/check_timing_model.tcl
+export VIEW_LIBS_slow_1p08V_125C VIEW_LIBS_typ_1p20V_25C VIEW_LIBS_fast_1p32V_m40C
+
+# One session of the check: revision, corner, step, model, report
+define model_check_session
+	CHECK_STEP=$(3) CHECK_CORNER=$(2) CHECK_ODB=$(VIEW_ODB_$(1)) CHECK_SPEF=$(VIEWS)/$(1)/$(TOP)_$(2).spef \
+	  CHECK_LEF=$(VIEWS)/$(1)/$(TOP).lef CHECK_MODEL=$(4) CHECK_WRAPPER=$(VIEWS)/$(1)/check/chip_$(2).v \
+	  CHECK_FLAT=$(VIEWS)/$(1)/check/flat_$(2).txt CHECK_REPORT=$(5) \
+	  $(LAYOUT_RUN) $(MODEL_CHECK_SCRIPT) > $(5).log 2>&1 || { tail -n 5 $(5).log; exit 1; }
+endef
+
+define revision_model_check
+.PHONY: check-timing-model-$(1)
+
+check-timing-model-$(1): $$(filter-out %.pins,$$(VIEW_FILES_$(1))) $(MODEL_CHECK_SCRIPT)
+	@mkdir -p $(VIEWS)/$(1)/check
+	@rm -f $(VIEWS)/$(1)/check/*.rpt
+	@for corner in $(VIEW_CORNERS); do \
+	  $$(call model_check_session,$(1),$$$$corner,flat,,$(VIEWS)/$(1)/check/flat_$$$$corner.txt); \
+	  $$(call model_check_session,$(1),$$$$corner,model,$(VIEWS)/$(1)/$(TOP)_$$$$corner.lib,$(VIEWS)/$(1)/check/model_$$$$corner.rpt); \
+	done
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/model_$(corner).rpt)
+	@if grep -q '^FAIL' $(VIEWS)/$(1)/check/model_*.rpt; then \
+	  echo "timing models of $(1): some port slack differs from flat timing"; exit 1; \
+	fi
+endef
+
+$(eval $(call revision_model_check,base))
+$(eval $(call revision_model_check,eco))
+
+.PHONY: check-timing-model test-check-timing-model
+
+check-timing-model: check-timing-model-base check-timing-model-eco
+
+# The check must refuse the fast corner's model in place of the slow one.
+test-check-timing-model: $(filter-out %.pins,$(VIEW_FILES_base)) $(MODEL_CHECK_SCRIPT)
+	@mkdir -p $(VIEWS)/base/check $(BUILD)/tests
+	@$(call model_check_session,base,slow_1p08V_125C,flat,,$(VIEWS)/base/check/flat_slow_1p08V_125C.txt)
+	@$(call model_check_session,base,slow_1p08V_125C,model,$(VIEWS)/base/$(TOP)_fast_1p32V_m40C.lib,$(BUILD)/tests/swapped_model.rpt)
+	@if ! grep -q '^slow_1p08V_125C: ' $(BUILD)/tests/swapped_model.rpt; then \
+	  echo "the timing model check did not finish"; cat $(BUILD)/tests/swapped_model.rpt.log; exit 1; \
+	elif grep -q '^FAIL hit.*: setup slack flat' $(BUILD)/tests/swapped_model.rpt; then \
+	  grep -c '^FAIL' $(BUILD)/tests/swapped_model.rpt | sed 's/$$/ misses/'; tail -n 1 $(BUILD)/tests/swapped_model.rpt; \
+	  echo "the timing model check refused the fast model at the slow corner, as it must"; \
+	else \
+	  echo "the timing model check passed the fast model at the slow corner"; exit 1; \
+	fi
+
+OWN_CHECKS += check-timing-model test-check-timing-model
