@@ -33,7 +33,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 
 Runs that tested the design without a layout are recorded as well:
 ``2026-12-21-bench.rst`` (testbench, mutants and coverage on the RTL) and
-``2026-12-21-equivalence.rst`` (the proof of the placed netlist).
+``2026-12-21-equivalence.rst`` (the proof of the placed netlist). The
+hand-off views of the base are recorded in ``2026-12-21-views.rst``.
 
 ``signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run signoff/anise_evc.toml --record`` (run 12); it is written by

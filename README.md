@@ -100,7 +100,10 @@ What is open:
 - The flow times `scan_en` and `test_mode` as `clk_core` inputs with a
   3.0 ns budget, and sign-off holds both pins in both modes, so a
   shift-to-capture change of `scan_en` is timed nowhere.
-- The ECO revision and the hand-off views (LEF, Liberty) are not built.
+- The ECO revision and its hand-off views are not built. The base's views
+  (GDS, LEF abstract, timing models and SPEF at three corners, netlists,
+  mode SDC) and its pin order file are built and checked
+  (`runs/2026-12-21-views.rst`).
 
 ## Use
 
@@ -135,6 +138,9 @@ Other targets:
 | `make early` | sign-off's early check on the placed DEF |
 | `make power-sources` | the chip's feed points for the IR analysis, from the routed layout |
 | `make picture-routed` | the reduced picture of the routed layout for this README |
+| `make views`, `make views-base`, `make views-eco` | the hand-off views of both revisions, or of one, in `build/views/` |
+| `make pin-order-base`, `make pin-order-eco` | the committed pin order file of a revision, from its built LEF |
+| `make check-pin-order`, `make check-timing-model` | the pin order files against the LEF, the timing models against flat timing |
 
 Sign-off compares the run's main figures with `runs/signoff.csv`, which
 `signoff run signoff/anise_evc.toml --record` writes. After a change that
@@ -156,5 +162,5 @@ record.
 | `scripts/` | the project's own checks |
 | `tests/` | own test benches and the bad inputs that each own check must refuse |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, pin order files |
 | `runs/` | run table and run records |
