@@ -26,6 +26,7 @@ VIEW_CAP_SCALE_slow_1p08V_125C = 1.12
 VIEW_CAP_SCALE_typ_1p20V_25C   = 1
 VIEW_CAP_SCALE_fast_1p32V_m40C = 0.88
 
+# Filler cells hold no logic and stay out of the netlist without supplies.
 export VIEW_PHYSICAL_CELLS = $(FILL_CELLS)
 
 # ------------------------------ revisions -----------------------------
@@ -172,7 +173,6 @@ OWN_CHECKS += check-pin-order test-check-pin-order
 # give every lane and scan port the setup and hold slack of flat timing
 # with the same plain constraints.
 MODEL_CHECK_SCRIPT = scripts/check_timing_model.tcl
-export VIEW_LIBS_slow_1p08V_125C VIEW_LIBS_typ_1p20V_25C VIEW_LIBS_fast_1p32V_m40C
 
 # One session of the check: revision, corner, step, model, report
 define model_check_session

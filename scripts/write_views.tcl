@@ -33,7 +33,7 @@ proc read_corners {corners} {
 
 proc read_corner_spefs {corners} {
   foreach corner $corners {
-    read_spef -corner $corner $::out/$::design\_$corner.spef
+    read_spef -corner $corner $::out/${::design}_$corner.spef
   }
 }
 
