@@ -33,8 +33,8 @@ longer applies.
 ==========================  ======================  ======================
 Figure                      Base                    ECO revision
 ==========================  ======================  ======================
-Outline (LEF ``SIZE``)      4,918.08 x 1,247.40 um  same as base
-Core (sign-off run 12)      4,897.92 x 1,224.72 um  same as base
+Outline (LEF ``SIZE``)      4,918.08 x 1,247.40 um  kept, to be filled
+Core (sign-off run 12)      4,897.92 x 1,224.72 um  kept, to be filled
 Signal pins                 294                     294
 Supply pin shapes           154 on TopMetal1        to be filled
 ==========================  ======================  ======================
