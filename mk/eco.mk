@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# eco.mk
+# Eco revision built on the base's routed database
+# ----------------------------------------------------------------------
+
+include eco/settings.mk
+
+ECO_VARS = $(POST_ROUTE_VARS) ECO_PORT_BUDGET_PCT ECO_PIN_LAYERS ECO_PIN_PITCH \
+           ECO_PIN_TOP_OFFSET ECO_STRIPE_CLEARANCE ECO_MAX_WIRE_LENGTH ECO_REPAIR_ROUNDS
+
+$(eval $(call stamp,eco,$(BUILD)/post_route/$(TOP).odb $(BUILD)/post_route/$(TOP).spef eco/eco.tcl $(SDC_FILES) flow/clocks.tcl flow/reports.tcl $(STAGE_COMMON),$(ECO_VARS)))
+$(eval $(call stamp,eco_final,$(BUILD)/eco/$(TOP).def flow/gds.py,$(GDS_VARS)))
+
+.PHONY: eco
+
+eco: $(BUILD)/eco/$(TOP).gds
+
+# The eco starts from the base's routed database and leaves the base's
+# own stages untouched.
+$(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).spef: $(BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,PORT_BUDGET_PCT=$(ECO_PORT_BUDGET_PCT) $(LAYOUT_RUN) eco/eco.tcl)
+	$(call stage_picture,eco)
+	@cat $(BUILD)/eco/summary.rpt $(BUILD)/eco/changes.rpt $(BUILD)/eco/drc_count.rpt
+
+$(BUILD)/eco/$(TOP).gds: $(BUILD)/eco_final/inputs.sha256
+	$(call run_stage,eco_final,GDS_DEF=$(BUILD)/eco/$(TOP).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
