@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------
 # eco.toml
-# Eco revision: layout files and port budgets
+# Eco revision: layout files, frozen parts and port budgets
 # ----------------------------------------------------------------------
 
-# The locked bars stay at 40%, and the eco SDC is read at 50% against them
 [vars]
 port_budget_pct = "50"
 
@@ -11,3 +10,26 @@ port_budget_pct = "50"
 synth = "build/synth/anise_evc.v"
 def   = "build/eco/anise_evc.def"
 gds   = "build/eco/anise_evc.gds"
+
+# ------------------------------ frozen --------------------------------
+
+[frozen]
+start  = "build/post_route/anise_evc.def"
+keep   = ["ports", "logic", "clock_tree", "outline"]
+reason = "the eco is a script on the base's routed layout that moves the event pins of lanes 2 and 3 and adds buffers and sizes for the tighter budgets, so pins and pin order change by design and nothing else may"
+
+# ------------------------------ ports ---------------------------------
+
+# The eco revision's own budgets: every hit and event port at 50% of its
+# clock's period in functional mode
+[[timing.port]]
+name       = "hit*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "evt*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
