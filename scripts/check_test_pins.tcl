@@ -88,6 +88,7 @@ proc trace_tree {net} {
   set levels 0
   set loads {}
   set area 0.0
+  set prefixes [dict create]
   set frontier [list $net]
   while {[llength $frontier]} {
     set next {}
@@ -103,6 +104,8 @@ proc trace_tree {net} {
         }
         set master [$inst getMaster]
         incr cells
+        regexp {^[^0-9]*} [$inst getName] prefix
+        dict incr prefixes $prefix
         if {[string match sg13g2_inv* [$master getName]]} {
           incr inverters
         }
@@ -119,7 +122,7 @@ proc trace_tree {net} {
     }
     set frontier $next
   }
-  return [list $cells $inverters $levels $loads $area]
+  return [list $cells $inverters $levels $loads $area $prefixes]
 }
 
 # Repeaters that a fanout of 8 needs for this many loads
@@ -274,6 +277,11 @@ foreach {port group} $groups {
   }
   say [format "%-6s %-9s %-11s %9d %9d %10s %10s %9s %9s  %s" \
     $corner $port $group [llength $pins] $reached {*}$figures $verdict]
+  foreach {check worst} [list setup $worst_setup hold $worst_hold] {
+    if {$worst ne ""} {
+      say [format "%-6s %-21s worst %-5s at %s" "" "" $check [lindex $worst 1]]
+    }
+  }
 }
 
 # Endpoints outside the expected pins would sit in no group
@@ -304,10 +312,13 @@ say ""
 say [format "%-6s %-24s %7s %7s %9s %7s %7s %9s" \
   corner tree loads cells inverters levels least "area um2"]
 
+# The name prefixes tell which repair step added each repeater
 proc tree_figures {label net} {
-  lassign [trace_tree $net] cells inverters levels loads area
+  lassign [trace_tree $net] cells inverters levels loads area prefixes
   say [format "%-6s %-24s %7d %7d %9d %7d %7d %9.0f" \
     $::corner $label [llength $loads] $cells $inverters $levels [least_repeaters [llength $loads]] $area]
+  set names [lmap {prefix count} [lsort -stride 2 -index 1 -integer -decreasing $prefixes] { list $prefix $count }]
+  say [format "%-6s %-24s names: %s" "" "" [join $names {, }]]
   return $loads
 }
 
