@@ -82,13 +82,14 @@ count from the mean clock arrival at the block's registers of that clock, so
 the block's insertion delay does not enter them. Both directions use the same
 share, and every port assumes a ``sg13g2_buf_4`` driver and a 10 fF load.
 
-=========================  ============  ============  =============
-Ports                      Clock         Base          ECO revision
-=========================  ============  ============  =============
-``hitN_*``                 ``clk_core``  40% (3.0 ns)  50% (3.75 ns)
-``evtN_*``                 ``clk_evt``   40% (4.0 ns)  50% (5.0 ns)
-``scan_in``, ``scan_out``  Shift clock   40% (20 ns)   40% (20 ns)
-=========================  ============  ============  =============
+==========================  ============  ============  =============
+Ports                       Clock         Base          ECO revision
+==========================  ============  ============  =============
+``hitN_*``                  ``clk_core``  40% (3.0 ns)  50% (3.75 ns)
+``evtN_*``                  ``clk_evt``   40% (4.0 ns)  50% (5.0 ns)
+``scan_in``, ``scan_out``   Shift clock   40% (20 ns)   40% (20 ns)
+``scan_en``, ``test_mode``  Shift clock   40% (20 ns)   40% (20 ns)
+==========================  ============  ============  =============
 
 The frame builder files events into sub-frames by the block's latency bound,
 L0 + k core cycles from the word that closes a cluster to its queue write, plus

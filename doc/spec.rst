@@ -281,6 +281,13 @@ domain and no lockup latch is needed. No chain ends on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on
 the test enable.
 
+Because both modes hold ``scan_en`` and ``test_mode``, the fall of ``scan_en``
+from shift to capture and the path of ``test_mode`` through the reset bypass
+are timed by an own check on the routed layout. It puts the tester clock on both
+clock ports, gives both pins the scan ports' input budget, and must reach the
+scan enable of every scan flip-flop and clock gate and every reset pin behind
+the bypass, with no negative setup or hold slack at the slow and fast corners.
+
 4. Units and pipeline
 =====================
 
@@ -469,13 +476,14 @@ The port budgets are given below as the share of the clock period that lies
 outside the block. Every port is driven by ``sg13g2_buf_4`` and loaded with
 10 fF.
 
-=========================  ============  ============  =============
-Ports                      Clock         Base          ECO revision
-=========================  ============  ============  =============
-``hitN_*``                 ``clk_core``  40% (3.0 ns)  50% (3.75 ns)
-``evtN_*``                 ``clk_evt``   40% (4.0 ns)  50% (5.0 ns)
-``scan_in``, ``scan_out``  Shift clock   40% (20 ns)   40% (20 ns)
-=========================  ============  ============  =============
+==========================  ============  ============  =============
+Ports                       Clock         Base          ECO revision
+==========================  ============  ============  =============
+``hitN_*``                  ``clk_core``  40% (3.0 ns)  50% (3.75 ns)
+``evtN_*``                  ``clk_evt``   40% (4.0 ns)  50% (5.0 ns)
+``scan_in``, ``scan_out``   Shift clock   40% (20 ns)   40% (20 ns)
+``scan_en``, ``test_mode``  Shift clock   40% (20 ns)   40% (20 ns)
+==========================  ============  ============  =============
 
 Port budgets count from the mean clock arrival at the block's registers, to
 which the chip balances its own tree, so the insertion delay cancels. The port

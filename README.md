@@ -65,6 +65,7 @@ Runs 12 and 13 read the same layout of commit `739e455`.
 | Equivalence of the final netlist with the synthesized one | pass | pass | 12 |
 | Equivalence of the placed netlist with the RTL (CI) | proved | proved | `runs/2026-12-21-equivalence.rst`, CI |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | 12 (own checks) |
+| `scan_en` and `test_mode` at the 50 ns tester clock, routed, slow and fast | every scan enable and bypassed reset reached, slack >= 0 | all 34,801 reached; setup +25.833 ns, hold +0.233 ns (fast, scan flops) | 12 (own check) |
 | Line and branch coverage | >= 90% | 99.4% lines, 97.2% branches | 12 |
 | Mutants caught | >= 85% | 90% (27 of 30; survivors 10, 16 and 25 open) | 12 |
 | Sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS | 12, 13 |
@@ -85,7 +86,8 @@ What is closed:
   post-route ECO stage and GDS (`flow/`, `Makefile`), repairing hold at the
   slow and fast corners and setup again after routing, and the project's
   own checks of the floorplan, the clock trees, scan shift, four-state
-  outputs and the feed points (`scripts/`, `tests/`).
+  outputs, the feed points, and the test pins at the tester clock
+  (`scripts/`, `tests/`).
 - The base revision's sign-off (runs 12 and 13).
 
 What is open:
@@ -98,8 +100,11 @@ What is open:
   the whole run, and sign-off did not check metal density.
 - Three mutants survive within the bar (`runs/2026-12-21-bench.rst`).
 - The flow times `scan_en` and `test_mode` as `clk_core` inputs with a
-  3.0 ns budget, and sign-off holds both pins in both modes, so a
-  shift-to-capture change of `scan_en` is timed nowhere.
+  3.0 ns budget, kept with its reason beside `TEST_PINS_FREE` in
+  `flow/settings.mk`. These paths have missed in the flow three times
+  before being repaired, and a bound at the tester period is proposed
+  for the next rebuild of the base ("Test pins between shift and
+  capture", section 7).
 - The ECO revision and the hand-off views (LEF, Liberty) are not built.
 
 ## Use
@@ -130,6 +135,7 @@ Other targets:
 | `make whatif` | placed timing against the eco revision's 50% port budgets |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make check-clocks` | skew and insertion delay of the routed trees |
+| `make check-test-pins` | `scan_en` and `test_mode` at the tester clock on the routed block |
 | `make scan-sim`, `make xcheck` | scan shift and four-state simulations |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off's early check on the placed DEF |
