@@ -187,6 +187,7 @@ module anise_evc
       .clk_core        (clk_core),
       .core_rst_n      (core_rst_n),
       .core_in_reset   (core_in_reset),
+      .rst_core_pin_n  (rst_core_n),
       .clk_evt         (clk_evt),
       .evt_rst_n       (evt_rst_n),
       .evt_in_reset    (evt_in_reset),

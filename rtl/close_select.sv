@@ -10,6 +10,7 @@ module close_select
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             test_en,
   input  lane_cfg_t        lane_cfg,
   input  logic [DEPTH-1:0] close_valid,
@@ -199,16 +200,18 @@ module close_select
 
   // ---------------------------- assertions ----------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Off while either core reset is low
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     $onehot0(head));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     |slot_full |-> |head);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     (close_valid & slot_full) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     lk_valid && !lk_ready |=> lk_valid && $stable(lk_rec));
 
 endmodule

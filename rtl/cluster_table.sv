@@ -10,6 +10,7 @@ module cluster_table
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
   input  logic                test_en,
   input  logic [ENERGY_W-1:0] high_threshold,
   input  logic [COL_W-1:0]    outer_lo,
@@ -695,41 +696,44 @@ module cluster_table
 
   // ---------------------------- assertions ----------------------------
 
+  // Off while either core reset is low
+
   for (genvar j = 0; j < BAND_W; j++) begin : owner_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
       curr_owner[j].valid |-> open[curr_owner[j].id]);
   end
 
   // window shape that the match relies on
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     eff_pixel && fixed_prev[1].valid |->
       (!fixed_prev[0].valid || fixed_prev[0].id == fixed_prev[1].id)
       && (!fixed_prev[2].valid || fixed_prev[2].id == fixed_prev[1].id)
       && (!fixed_curr[0].valid || fixed_curr[0].id == fixed_prev[1].id));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     eff_pixel && fixed_prev[0].valid && fixed_curr[0].valid |-> fixed_prev[0].id == fixed_curr[0].id);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     near_left.valid |-> open[near_left.id] && !early[near_left.id]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     near_right.valid |-> open[near_right.id] && !early[near_right.id]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     (close_valid & slot_full) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(do_commit && do_evict));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     do_commit && alloc |-> free_mask[target]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    c_valid && c_op.close_all_before |-> !c_op.pixel && !c_op.row_end);
+  close_all_alone: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    c_valid && c_op.close_all_before |-> !c_op.pixel && !c_op.row_end)
+    else $error("close_all_before operation carries a pixel or a row end");
 
   // An eviction frees the entry that the held pixel takes next cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     do_evict |=> !need_evict);
 
 endmodule

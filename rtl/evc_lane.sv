@@ -12,6 +12,7 @@ module evc_lane
   input  logic               clk_core,
   input  logic               core_rst_n,
   input  logic               core_in_reset,
+  input  logic               rst_core_pin_n,
   input  logic               clk_evt,
   input  logic               evt_rst_n,
   input  logic               evt_in_reset,
@@ -91,6 +92,7 @@ module evc_lane
   ) u_hit_input (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .rst_pin_n (rst_core_pin_n),
     .run       (run),
     .lane_cfg  (cfg_q),
     .last_row  (last_row_q),
@@ -117,6 +119,7 @@ module evc_lane
   ) u_cluster_table (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .rst_pin_n      (rst_core_pin_n),
     .test_en        (test_en),
     .high_threshold (cfg_q.high_threshold),
     .outer_lo       (cfg_q.outer_lo),
@@ -140,6 +143,7 @@ module evc_lane
   ) u_close_select (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .rst_pin_n       (rst_core_pin_n),
     .test_en         (test_en),
     .lane_cfg        (cfg_q),
     .close_valid     (close_valid),
@@ -163,6 +167,7 @@ module evc_lane
   model_lookup u_model_lookup (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .rst_pin_n    (rst_core_pin_n),
     .test_en      (test_en),
     .lk_valid     (lk_valid),
     .lk_rec       (lk_rec),
@@ -220,6 +225,7 @@ module evc_lane
   hist_link u_hist_link (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .rst_pin_n   (rst_core_pin_n),
     .upd_valid   (upd_valid),
     .upd         (upd),
     .upd_ready   (upd_ready),
@@ -245,6 +251,11 @@ module evc_lane
   );
 
   // ---------------------------- assertions ----------------------------
+
+  // The lane's checks are off while the core reset pin or the logic reset
+  // is low. From a power-up state the logic reset follows the pin only at
+  // the fourth clk_core edge, and the lane's registers are not cleared
+  // before then.
 
   // Latency of an uncontended cluster, in three fixed segments: a word taken
   // at the port is offered to the table two cycles later, the table closes
@@ -281,7 +292,8 @@ module evc_lane
 
   // A pixel word taken while the table keeps up is offered as its own
   // operation, unless a row repair goes first or it is packet payload.
-  port_to_table: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  port_to_table: assert property (@(posedge clk_core)
+    disable iff (!core_rst_n || !rst_core_pin_n)
     ($past(hit_valid && hit_ready, PORT_TO_TABLE) && $past(hit_data[11:0] != '0, PORT_TO_TABLE)
       && $past(hit_data[20:12] >= cfg_q.outer_lo && hit_data[20:12] <= cfg_q.outer_hi
                && hit_data[20:12] - cfg_q.outer_lo < COL_W'(BAND_W), PORT_TO_TABLE)
@@ -294,7 +306,8 @@ module evc_lane
 
   // A lone kept close into an idle lookup path, with no model write and no
   // hold on the way, is written into the event queue exactly on time.
-  close_to_queue: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  close_to_queue: assert property (@(posedge clk_core)
+    disable iff (!core_rst_n || !rst_core_pin_n)
     ($past($onehot(close_valid) && kept_record(closing_record, cfg_q)
             && slot_full == '0 && !lk_valid && !ev_valid, CLOSE_TO_QUEUE)
       && $past(!mw_valid, 1) && $past(!mw_valid, 2) && $past(!mw_valid, 3) && $past(!mw_valid, 4)

@@ -10,6 +10,7 @@ module hist_link
 ) (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      rst_pin_n,
 
   input  logic      upd_valid,
   input  hist_upd_t upd,
@@ -84,8 +85,9 @@ module hist_link
 
   // ----------------------------- checks -------------------------------
 
+  // Off while either core reset is low
   credit_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(credit_q && !send && credit_count_q == CREDIT_W'(CREDITS))
   );
 

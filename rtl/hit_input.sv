@@ -10,6 +10,7 @@ module hit_input
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             run,
   input  lane_cfg_t        lane_cfg,
   input  logic [ROW_W-1:0] last_row,
@@ -241,13 +242,15 @@ module hit_input
 
   // ---------------------------- assertions ----------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Off while either core reset is low
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     op_valid && !op_ready |=> op_valid && $stable(op));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     cfg_valid && !cfg_ready |=> cfg_valid && $stable(cfg_word));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(hit_ready && skid_valid));
 
 endmodule

@@ -8,6 +8,7 @@ module model_lookup
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         test_en,
 
   input  logic         lk_valid,
@@ -263,6 +264,8 @@ module model_lookup
 
   // ----------------------------- checks -------------------------------
 
+  // Off while either core reset is low
+
   logic hold;
   logic clean_take;
 
@@ -273,14 +276,14 @@ module model_lookup
   // presented exactly LOOKUP_LATENCY cycles later, straight from the
   // read data register.
   uncontended_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     ($past(clean_take, LOOKUP_LATENCY) && $past(!hold, 2) && $past(!hold, 1))
     |-> (ev_valid && !held_any &&
          ev_word[29:11] == $past({lk_rec.peak_row, lk_rec.peak_col}, LOOKUP_LATENCY))
   );
 
   no_overrun: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(valid_2_q && valid_3_q && !bypass && !push)
   );
 
