@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# assertions.mk
+# Bench runs from all ones with assertions on
+# ----------------------------------------------------------------------
+
+ASSERT_DIR       = $(BUILD)/assertions
+ASSERT_BINARY    = $(ASSERT_DIR)/verilator/$(BENCH_TOP)
+ASSERT_START     = +verilator+rand+reset+1
+ASSERT_CASE      = tests/cases/close_all_pixel.sed
+ASSERT_CASE_DIR  = $(BUILD)/tests/close_all_pixel
+ASSERT_CASE_RUN  = row_errors
+ASSERT_CASE_TEXT = close_all_alone: close_all_before operation carries a pixel or a row end
+
+.PHONY: bench-assertions test-bench-assertions
+
+# $(1) is the source list and $(2) the build folder
+assert_build = mkdir -p $(2) && \
+  verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module $(BENCH_TOP) --Mdir $(2)/verilator -o $(BENCH_TOP) \
+    $(1) > $(2)/verilator.log 2>&1 || { grep -m 20 '%Error' $(2)/verilator.log; exit 1; }
+
+# $(1) is the binary, $(2) the run and $(3) the log
+assert_run = $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) $(ASSERT_START) > $(3) 2>&1
+
+# ------------------------------ all runs ------------------------------
+
+$(ASSERT_BINARY): $(BENCH_SOURCES)
+	@$(call assert_build,$(BENCH_SOURCES),$(ASSERT_DIR))
+
+# A run passes only when it exits cleanly, ends on BENCH PASS and printed
+# no failed assertion or other error.
+bench-assertions: $(ASSERT_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(ASSERT_DIR)/$$run.log; \
+	  $(call assert_run,$(ASSERT_BINARY),$$run,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] \
+	     && grep -v '^- ' $$log | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS' \
+	     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    printf '%-12s pass\n' $$run; \
+	  else \
+	    printf '%-12s FAIL (exit %d)\n' $$run $$status; failed=$$((failed + 1)); \
+	    grep -m 3 'BENCH FAIL\|%Error' $$log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "bench from all ones with assertions: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------ own case ------------------------------
+
+# The close-all assertion must stop a run whose hit input puts a pixel
+# into the close-all operation of a row jump.
+test-bench-assertions: $(BENCH_SOURCES) $(ASSERT_CASE)
+	@rm -rf $(ASSERT_CASE_DIR) && mkdir -p $(ASSERT_CASE_DIR)/rtl
+	@cp $(RTL_FILES) $(ASSERT_CASE_DIR)/rtl/
+	@sed -f $(ASSERT_CASE) rtl/hit_input.sv > $(ASSERT_CASE_DIR)/rtl/hit_input.sv
+	@if cmp -s rtl/hit_input.sv $(ASSERT_CASE_DIR)/rtl/hit_input.sv; then \
+	  echo "$(ASSERT_CASE) no longer changes rtl/hit_input.sv"; exit 1; \
+	fi
+	@$(call assert_build,$(patsubst rtl/%,$(ASSERT_CASE_DIR)/rtl/%,$(BENCH_SOURCES)),$(ASSERT_CASE_DIR))
+	@log=$(ASSERT_CASE_DIR)/$(ASSERT_CASE_RUN).log; \
+	if $(call assert_run,$(ASSERT_CASE_DIR)/verilator/$(BENCH_TOP),$(ASSERT_CASE_RUN),$$log); then \
+	  echo "the bench passed a close-all operation with a pixel"; exit 1; \
+	elif grep -q 'Assertion failed' $$log && grep 'Assertion failed' $$log | head -n 1 | grep -qF '$(ASSERT_CASE_TEXT)'; then \
+	  grep -m 1 'Assertion failed' $$log; \
+	  echo "the close-all assertion stopped the run, as it must"; \
+	else \
+	  echo "the run failed for another reason"; tail -n 20 $$log; exit 1; \
+	fi
+
+OWN_CHECKS += bench-assertions test-bench-assertions

@@ -126,6 +126,7 @@ Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the simulator |
+| `make bench-assertions` | every testbench run in Verilator from an all-ones start, with assertions |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make place` | floorplan, scan flops, power grid, scan chains and placement |
 | `make route` | clock trees, global and detailed routing |
