@@ -32,10 +32,12 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that tested the design without a layout are recorded as well:
-``2026-12-21-bench.rst`` (testbench, mutants and coverage on the RTL) and
-``2026-12-21-equivalence.rst`` (the proof of the placed netlist). The
-test pins were timed at the tester clock on run 12's routed layout by an
-own check that rebuilds nothing (``2026-12-21-test-pins.rst``).
+``2026-12-21-bench.rst`` (testbench, mutants and coverage on the RTL),
+``2026-12-21-equivalence.rst`` (the proof of the placed netlist) and
+``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
+lane's assertions on). The test pins were timed at the tester clock on
+run 12's routed layout by an own check that rebuilds nothing
+(``2026-12-21-test-pins.rst``).
 
 ``signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run signoff/anise_evc.toml --record`` (run 12); it is written by
