@@ -420,6 +420,14 @@ grant pointer, and each lane accepts the granting bank at or after its accept
 pointer. A pointer moves to one past its partner only when the grant is
 accepted.
 
+Each queue has four entries, and an entry adds up to 255 updates of its bin.
+While a clear holds a bank (section 7.2), no update leaves that bank's queues,
+and an update to a queued bin always merges. A lane whose queued updates for a
+held bank fall in at most four bins, with at most 255 in each, therefore keeps
+its credits and its rate through the clear. Its first update to a fifth bin of
+a held bank waits in the input buffer until the clear has passed that bank, and
+the lane then holds its events for want of credit.
+
 7.2 Histogram reads and clears during traffic
 ---------------------------------------------
 
@@ -485,18 +493,24 @@ domain runs. A reset must be held low for at least 8 ``clk_core`` cycles and
 applied together, and every model entry that traffic can reach is then written.
 No port takes a transfer while the logic behind it is in reset.
 
+The edges in this section are counted from the first edge of the receiving
+clock after the change, whether the change is at a pin or at an edge of the
+other clock. When the change comes within 1 ns of that first edge, the step
+can take one edge more.
+
 The core reset is synchronized on assertion as well as on release. The core
 logic enters reset at the fourth ``clk_core`` edge after ``rst_core_n`` falls,
-and leaves it at the fourth edge after it rises, or one edge later when the pin
-changes close to an edge. The event reset takes the ``clk_evt`` logic into
-reset as soon as ``rst_evt_n`` falls and releases it at the second ``clk_evt``
-edge after the pin rises, or one edge later.
+and leaves it at the fourth edge after it rises. The event reset takes the
+``clk_evt`` logic into reset as soon as ``rst_evt_n`` falls and releases it at
+the second ``clk_evt`` edge after the pin rises. Its reset state, which the
+core side sees, ends at the third edge.
 
 Each event queue is cleared on each side only by its own domain's reset. The
-other domain's reset reaches it through a two-stage synchronizer as a flush,
-which empties the queue and lasts as long as that reset. A word presented on
-``evtN_valid`` before the flush arrives can still be taken in that cycle. No
-word is presented twice, and no word is presented that was not written.
+other domain's reset state reaches it through a two-stage synchronizer as a
+flush, which empties the queue and lasts as long as that reset state. A word
+presented on ``evtN_valid`` when the flush arrives can still be taken at that
+edge. No word is presented twice, and no word is presented that was not
+written.
 
 What a reset of each domain alone does is given in the following table.
 
@@ -504,11 +518,11 @@ What a reset of each domain alone does is given in the following table.
                             ``rst_core_n`` alone                                   ``rst_evt_n`` alone
 ==========================  =====================================================  ======================================================
 ``hitN_ready``              0 from the edge at which the core logic enters reset   Unchanged. Can fall when a lane is held by its full
-                            until the histogram sweep has ended. A hit offered     queue during the flush, which is ordinary back-pressure.
-                            in the cycle in which it rises is taken.
-``evtN_valid``              0 from the flush, 2 or 3 ``clk_evt`` edges after the   0 at once, until the logic leaves reset and a word
-                            core logic enters reset                                written after the flush has crossed. ``evtN_ready``
-                                                                                   may be 1 in the first cycle after release.
+                            until the histogram sweep has ended, then 1 from the   queue during the flush, which is ordinary back-pressure.
+                            267th ``clk_core`` edge after the pin rises
+``evtN_valid``              A presented word is held until the third ``clk_evt``   0 at once, until the logic leaves reset and a word
+                            edge after the core logic enters reset, and is 0       written after the flush has crossed. ``evtN_ready``
+                            from that edge on                                      may be 1 in the first cycle after release.
 Words in the event queues   Lost                                                   Lost. Their histogram counts stand. The write side
                                                                                    shows full during the flush, so later events wait.
 Clusters and packets        Open clusters, records in flight and a packet in       Unchanged
@@ -521,10 +535,20 @@ Model memories              Keep their contents                                 
 
 After the core logic leaves reset, the histogram sweep writes zero to all 256
 addresses of every bank, which takes 256 cycles. ``hitN_ready`` stays 0 during
-the sweep, because the sweep is part of the banks' reset, and rises no later
-than 280 ``clk_core`` cycles after ``rst_core_n`` rises. The core reset changes
-the model memories' inputs only at ``clk_core`` edges, so their contents
-survive a core reset during traffic.
+the sweep, because the sweep is part of the banks' reset. It rises at the 263rd
+``clk_core`` edge after the core logic leaves reset, which is the 267th after
+``rst_core_n`` rises, and a hit offered then is taken at the next edge. The
+core reset changes the model memories' inputs only at ``clk_core`` edges, so
+their contents survive a core reset during traffic.
+
+The first words after an event reset leave at fixed edges. The write side of
+each event queue ends its flush at the second ``clk_core`` edge after the
+event reset state ends, so an event that its lane holds is written at the
+third. The word is presented at the fourth ``clk_evt`` edge after its write
+and can be taken at the fifth. With the clock periods of section 2, a word
+waiting since the reset began is therefore taken at the 9th or 10th
+``clk_evt`` edge after ``rst_evt_n`` rises, depending on the phase of
+``clk_core``.
 
 9. Throughput and latency
 =========================
@@ -540,7 +564,8 @@ a frame-end word that carries a pixel. Hit lane 0 stalls while a packet waits
 for the one ahead of it (section 6). The stated limit is traffic that
 sends more than one update per cycle, to different bins, into one bank. A bank
 retires one update per cycle, so the lanes then slow to about three hits per
-cycle, and no count is lost. Updates to one bin merge and cost no throughput.
+cycle, and no count is lost. Updates to one bin merge and cost no throughput,
+and so does a clear during traffic within the four bins of section 7.1.
 
 Latency is counted in ``clk_core`` cycles from the edge that accepts the word
 that closes a cluster to the edge that writes its event word into the lane's
