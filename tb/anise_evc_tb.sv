@@ -18,6 +18,13 @@ module anise_evc_tb;
   // clk_evt edge after the write and taken at the sixth
   localparam real CROSSING_EVT_PERIODS = 6.0;
 
+  // A hit offered across a core reset is taken at this clk_core edge after
+  // the pin rises
+  localparam int READY_TAKE_EDGE = 268;
+
+  // Edges of the two clocks closer than this may resolve one edge later
+  localparam real CLOSE_EDGE_NS = 1.0;
+
   // ------------------------------ clocks --------------------------------
 
   real   core_period_ns = 7.5;
@@ -102,6 +109,7 @@ module anise_evc_tb;
   int     core_low_edges;
   int     core_release_edges;
   int     ready_percent;
+  int     ready_edge [LANES];
 
   // receive side
   realtime last_ready_low_ns [LANES];
@@ -116,6 +124,10 @@ module anise_evc_tb;
   int      lost_replies;
   int      discarded_words;
   logic [31:0] received [LANES][$];
+  longint      evt_edges;
+  realtime     evt_edge_ns;
+  realtime     first_rx_ns [LANES];
+  int          clear_replies;
 
   // counts read during traffic, checked at the next drain
   int          late_class[$];
@@ -209,6 +221,15 @@ module anise_evc_tb;
       if (monitor_on && hit_ready[lane] === 1'b1 && sweep_expected) begin
         fail($sformatf("hit%0d_ready high during core reset or histogram sweep", lane));
       end
+      if (!rst_core_n) begin
+        ready_edge[lane] = 0;
+      end else if (hit_ready[lane] === 1'b1 && ready_edge[lane] == 0) begin
+        ready_edge[lane] = core_release_edges;
+        if (monitor_on && ready_edge[lane] != READY_TAKE_EDGE) begin
+          fail($sformatf("hit%0d_ready first takes a hit at clk_core edge %0d after the reset pin rose, expected %0d",
+                         lane, ready_edge[lane], READY_TAKE_EDGE));
+        end
+      end
       if (monitor_on && hit_valid[lane] && hit_ready[lane] === 1'b1) begin
         model.put_word(lane, hit_data[lane], core_cycle, $realtime);
         accepted[lane]++;
@@ -227,11 +248,14 @@ module anise_evc_tb;
   // ---------------------------- event monitors --------------------------
 
   always @(posedge clk_evt) begin
+    evt_edges++;
+    evt_edge_ns = $realtime;
     for (int lane = 0; lane < LANES; lane++) begin
       if (monitor_on) begin
         if (!rst_evt_n && evt_valid[lane] !== 1'b0) begin
           fail($sformatf("evt%0d_valid not low during event reset", lane));
         end else if (evt_valid[lane] === 1'b1 && evt_ready[lane]) begin
+          if (first_rx_ns[lane] < 0) first_rx_ns[lane] = $realtime;
           receive(lane, evt_data[lane], $realtime);
         end
       end
@@ -366,7 +390,10 @@ module anise_evc_tb;
       reply_need   = word[7:0];
       reply_words  = 0;
       reply_values.delete();
-      if (word[28:25] == OP_CLEAR_HIST && word[15:8] == 0) model.clear_reply_seen(core_cycle);
+      if (word[28:25] == OP_CLEAR_HIST && word[15:8] == 0) begin
+        model.clear_reply_seen(core_cycle);
+        clear_replies++;
+      end
       if (reply_need == 0) finish_reply();
       return;
     end
@@ -735,8 +762,59 @@ module anise_evc_tb;
         drain();
       end
       $display("FIGURE single_bin_lowest_bank_hits_per_cycle %.3f", lowest);
+
+      for (int cls = 0; cls < 3; cls++) clear_four_bins(cls);
       latency_off = 0;
       final_checks();
+    endtask
+
+    // A clear of one class during traffic in four bins of each of its banks.
+    // While the clear holds the banks, every queue must take its four bins
+    // and merge all later updates into them, so no lane waits for credit.
+    task clear_four_bins(int cls);
+      int     first_bins [3] = '{100, 200, 30};
+      int     header_index   = 600;
+      int     replies_before = clear_replies;
+      longint header_taken;
+      longint start_words;
+      longint start_cycle;
+      longint end_words;
+      longint end_cycle;
+      real    rate;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] words[$];
+        for (int row = 0; row < 512; row++) begin
+          int sum  = (first_bins[cls] + (row + lane) % 8) * 16 + 5;
+          int side = sum / 3;
+          int col  = model.own_lo[lane] + ((row % 2 == 0) ? 10 : 60);
+          // keep the peak above the high threshold
+          if (sum - 2 * side <= 'h100) side = (sum - 300) / 2;
+          if (lane == 0 && words.size() == header_index) words.push_back(header_word(OP_CLEAR_HIST, cls, 0));
+          words.push_back(pixel_word(row, col, sum - 2 * side));
+          words.push_back(pixel_word(row, col + 1, side));
+          words.push_back(pixel_word(row, col + 2, side, 1));
+        end
+        send_words(lane, words);
+      end
+
+      header_taken = accepted[0] + header_index + 1;
+      while (accepted[0] < header_taken) @(posedge clk_core);
+      start_words = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+      start_cycle = core_cycle;
+      while (clear_replies == replies_before && core_cycle - start_cycle < 2000) @(posedge clk_core);
+      end_words = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+      end_cycle = core_cycle;
+
+      rate = real'(end_words - start_words) / real'(end_cycle - start_cycle);
+      $display("single_bin clear of class %0d: %0d hit words in %0d cycles", cls, end_words - start_words,
+               end_cycle - start_cycle);
+      if (clear_replies == replies_before) fail($sformatf("single_bin clear of class %0d: no reply", cls));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (hit_queue[lane].size() == 0) fail($sformatf("single_bin clear of class %0d: lane %0d ran dry before the reply", cls, lane));
+      end
+      if (rate < 3.96) fail($sformatf("single_bin clear of class %0d: %.3f hits per cycle, below 3.96", cls, rate));
+      drain();
     endtask
 
     // A run of three pixels per row and lane, alternating between two places
@@ -1350,6 +1428,130 @@ module anise_evc_tb;
       end
     endtask
 
+    // Row that continues a lane's stream, so that no row error is counted
+    function int next_row(int lane);
+      if (!model.lanes[lane].frame_open || model.lanes[lane].expected_row > 1000) return 0;
+      return model.lanes[lane].expected_row;
+    endfunction
+
+    // One single-pixel cluster per lane, closed by a row marker
+    task send_closed_clusters();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int row = next_row(lane);
+        send_words(lane, '{pixel_word(row, model.own_lo[lane] + 10, 600, 1), marker_word(row + 1, model.own_lo[lane])});
+      end
+    endtask
+
+    // A word held at each event port must stay until the flush withdraws it
+    // at the third clk_evt edge after the core logic enters reset. Hits
+    // offered across the release are taken at the stated edge, which the
+    // hit driver checks.
+    task core_reset_held_words();
+      realtime entered_ns;
+      int      late;
+      int      waited = 0;
+
+      drain();
+      ready_percent = 0;
+      repeat (2) @(posedge clk_evt);
+      send_closed_clusters();
+      while (evt_valid[0] !== 1'b1 || evt_valid[1] !== 1'b1 || evt_valid[2] !== 1'b1 || evt_valid[3] !== 1'b1) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 200) begin
+          fail("held words: an event port presented no word within 200 cycles");
+          break;
+        end
+      end
+
+      // fall where the core logic enters reset well clear of a clk_evt edge
+      do begin
+        @(posedge clk_core);
+        entered_ns = $realtime + 4 * core_period_ns;
+      end while (evt_edge_ns + evt_period_ns * $ceil((entered_ns - evt_edge_ns) / evt_period_ns) - entered_ns
+                 < CLOSE_EDGE_NS);
+      #(core_period_ns * 0.37);
+      rst_core_n      = 1'b0;
+      window_until_ns = $realtime + 1.0e6;
+      repeat (4) @(posedge clk_core);
+      entered_ns = $realtime;
+      for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+        @(posedge clk_evt);
+        if (edge_index == 1) late = ($realtime - entered_ns < CLOSE_EDGE_NS) ? 1 : 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (edge_index <= 3 && evt_valid[lane] !== 1'b1) begin
+            fail($sformatf("evt%0d_valid fell before the third clk_evt edge after the core logic entered reset", lane));
+          end
+          if (edge_index >= 4 + late && evt_valid[lane] !== 1'b0) begin
+            fail($sformatf("evt%0d_valid still high after the third clk_evt edge after the core logic entered reset", lane));
+          end
+        end
+      end
+
+      ready_percent = 100;
+      cycles(12);
+      send_closed_clusters();
+      reset_ends_reply();
+      #(core_period_ns * 0.21);
+      rst_core_n = 1'b1;
+      model.reset_core();
+      wait_ready("core reset with words held");
+      window_until_ns = $realtime;
+    endtask
+
+    // The first word after an event reset, waiting in each lane since the
+    // reset began, must be taken at its stated edge. The three resets fall
+    // at the three phases of clk_evt against clk_core.
+    task evt_reset_first_words(int phase);
+      realtime rise_ns;
+      realtime state_end_ns;
+      realtime write_ns;
+      realtime expected_ns;
+      int      late;
+
+      drain();
+      do @(posedge clk_evt); while (evt_edges % 3 != phase);
+      #(evt_period_ns * 0.43);
+      rst_evt_n    = 1'b0;
+      evt_reset_ns = $realtime;
+      repeat (2) @(posedge clk_evt);
+      send_closed_clusters();
+      repeat (10) @(posedge clk_evt);
+      #(evt_period_ns * 0.27);
+      for (int lane = 0; lane < LANES; lane++) first_rx_ns[lane] = -1.0;
+      rst_evt_n = 1'b1;
+      rise_ns   = $realtime;
+
+      // event reset state ends, write-side flush ends, word written
+      @(posedge clk_evt);
+      late = ($realtime - rise_ns < CLOSE_EDGE_NS) ? 1 : 0;
+      repeat (2) @(posedge clk_evt);
+      state_end_ns = $realtime;
+      @(posedge clk_core);
+      if ($realtime - state_end_ns < CLOSE_EDGE_NS) late++;
+      repeat (2) @(posedge clk_core);
+      write_ns = $realtime;
+
+      // presented at the fourth clk_evt edge after the write, taken at the fifth
+      @(posedge clk_evt);
+      if ($realtime - write_ns < CLOSE_EDGE_NS) late++;
+      repeat (4) @(posedge clk_evt);
+      expected_ns = $realtime;
+      repeat (late + 2) @(posedge clk_evt);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_rx_ns[lane] < 0) begin
+          fail($sformatf("event reset at phase %0d: lane %0d took no word by %0d clk_evt edges after the expected one",
+                         phase, lane, late + 2));
+        end else if (first_rx_ns[lane] < expected_ns - 0.001 || first_rx_ns[lane] > expected_ns + late * evt_period_ns + 0.001) begin
+          fail($sformatf("event reset at phase %0d: lane %0d took its first word at %.1f ns, expected %.1f ns (%0d edges late allowed)",
+                         phase, lane, first_rx_ns[lane], expected_ns, late));
+        end
+      end
+      $display("event reset at phase %0d: first words taken %.1f ns after the pin rose, %0d close crossings",
+               phase, expected_ns - rise_ns, late);
+    endtask
+
     task run_reset_core();
       prng random = new(seed);
 
@@ -1376,6 +1578,9 @@ module anise_evc_tb;
       read_reg(0, 'h11);
       read_reg(0, 'h12);
       final_checks();
+
+      core_reset_held_words();
+      final_checks();
     endtask
 
     task run_reset_evt();
@@ -1396,6 +1601,9 @@ module anise_evc_tb;
       rst_evt_n       = 1'b1;
       window_until_ns = $realtime + 200 * evt_period_ns;
       final_checks();
+
+      for (int phase = 0; phase < 3; phase++) evt_reset_first_words(phase);
+      final_checks();
     endtask
 
   endclass
@@ -1413,6 +1621,8 @@ module anise_evc_tb;
       evt_ready[lane]         = 1'b1;
       accepted[lane]          = 0;
       last_ready_low_ns[lane] = -1.0;
+      first_rx_ns[lane]       = 0.0;
+      ready_edge[lane]        = 0;
       last_rx_ns[lane]        = -1.0e9;
       skip_used[lane]         = 1'b0;
     end
@@ -1423,6 +1633,9 @@ module anise_evc_tb;
     core_cycle          = 0;
     core_low_edges      = 0;
     core_release_edges  = 0;
+    evt_edges           = 0;
+    evt_edge_ns         = 0.0;
+    clear_replies       = 0;
     ready_percent       = 100;
     last_reply_ns       = -1.0e9;
     window_until_ns     = -1.0;
