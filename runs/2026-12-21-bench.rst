@@ -72,16 +72,23 @@ Number  Place                              Change at the ports                  
 102     ``close_select.sv:105``, lane 2,   A slot served and filled again while a later    Caught by
         order bit of slot 3 behind slot 6  close still waits leaves both records waiting   ``rows``
                                            on each other, and the lane hangs               (``d066bad``)
-28      ``hist_xbar.sv:262``, lane 3,      One queue entry takes no merge, which costs a   Open
-        bank 3, entry 2                    queue entry in the traffic tried, and nothing
-                                           at the ports
-16      ``evt_reset.sv:20``                The event logic leaves reset at the first       Open
-                                           ``clk_evt`` edge instead of the second, so the
-                                           first word after an event reset comes one
-                                           period earlier
+28      ``hist_xbar.sv:262``, lane 3,      One queue entry takes no merge, which costs a   Caught by
+        bank 3, entry 2                    queue entry in the traffic tried, and a lane's  ``single_bin``
+                                           credit while a clear holds the bank             (section 7)
+16      ``evt_reset.sv:20``                The event logic leaves reset at the first       Caught by
+                                           ``clk_evt`` edge instead of the second, so the  ``reset_evt``
+                                           first word after an event reset comes up to     (section 7)
+                                           two periods earlier
 10      ``sync_bit.sv:18``, lane 2 read    None at the specified clocks                    Open
         flush synchronizer
 ======  =================================  ==============================================  ==============
+
+The RTL change of commit ``42c6b81``, made after this record, moved the
+line numbers of ``hist_xbar.sv`` and ``cluster_table.sv`` and with them part
+of the draw. In the mutant checks of section 7 survivor 28 is number 25
+(``hist_xbar.sv:274``, the same compare of lane 3, bank 3), and survivors
+101 and 102 are numbers 102 and 103 of the control draw. Survivors 10 and
+16 keep their numbers and places.
 
 5.1 Tests added
 ---------------
@@ -146,26 +153,13 @@ All runs    15.2             17.0            every run passes
 5.2 Mutants that stay open
 --------------------------
 
-Survivor 28 as drawn disables the comparison of entry 2 only, as the mutated
-netlist of the mutant check shows. Updates of one bin need at most the
-requesting head and one entry to merge into, so a queue that can't merge
-into entry 2 takes a third entry and never fills. Every bank phase of
-``single_bin`` gives 4.000 hits per cycle with it. A trial outside the
-repository, with lane 3 spread over three bins of bank 3 while the other
-lanes sent one, also gave 4.000 with and without the mutant. Traffic that
-fills the queue needs more queued bins than the queue has entries, which is
-the stated limit of doc/interface.rst, section 9 (more than one update per
-cycle to different bins of one bank), where a slowdown is allowed. No check
-derived from the specification can fail on it.
-
-Survivor 16 releases the event logic one ``clk_evt`` edge early. The
-specification gives the second edge after the pin rises, but the first
-event word after the reset is the earliest thing the ports show of it. The
-stated release, the two-stage flush and the minimum crossing of three
-``clk_evt`` edges (doc/spec.rst, section 2.4) allow that word two edges
-earlier than the RTL presents it, and one edge earlier than the mutant does.
-A tighter bound would come from the RTL's pipeline rather than from the
-specification.
+Survivors 28 and 16 were first left open because the specification did not
+fix what they change. Survivor 28 needs a queue that fills, and survivor 16
+moves only the first event word after an event reset, which the
+specification then allowed anywhere after the flush. The interface
+specification now gives the capacity of a queue while a clear holds its bank
+and the edge of that first word, and section 7 gives the tests that catch
+both.
 
 Survivor 10 loses the reset of lane 2's read-side flush synchronizer. Its
 reset value acts only at the two ``clk_evt`` edges after the event logic
@@ -174,6 +168,16 @@ write side stays flushed for two ``clk_core`` edges after the event reset
 state falls, and a write comes one edge later still. The mutant could see a
 written word one edge early only with ``clk_core`` faster than twice
 ``clk_evt``, and even then an earlier word breaks no rule.
+
+The read side's flush decides the first word after an event reset only when
+``clk_evt`` runs slower than half the frequency of ``clk_core``. A trial
+outside the repository, with the testbench's ``clk_evt`` at 25 ns and the
+mutant applied to all four lanes by hand, shows this. There the unchanged
+RTL gave the first words 193.2 ns after the pin rose at all three phases of
+section 7.2, one ``clk_evt`` edge after the edge that the write side alone
+gives, and the mutant gave them at that earlier edge. The interface
+specification fixes ``clk_evt`` at 10 ns, so no run uses such a clock, and
+survivor 10 stays open.
 
 For survivors 10 and 16, ``reset_evt`` and ``reset_core`` were repeated with
 seeds 1 and 2 and with all-zero, all-one and random start states, with every
@@ -215,9 +219,9 @@ Control logic  14/20  18/20   19/20
 6. Open
 =======
 
-Survivors 28, 16 and 10 have no test that fails on them, for the reasons of
-section 5.2. The mutant check must be run again on ``d066bad`` to show
-survivor 102 caught there. The close order cases cover slots 5 and 3 behind
+Survivor 10 has no test that fails on it, for the reasons of section 5.2.
+The mutant checks of section 7 show survivor 102, now number 103, caught by
+``rows``. The close order cases cover slots 5 and 3 behind
 slot 6 of every lane only, and the merge sweep starts at offset 5 of each
 band, so the same faults at other slots or in the first five columns have no
 directed case.
@@ -228,3 +232,114 @@ No run starts from a random state with assertions on. Started from all ones
 with assertions on, ``reset_evt`` and ``reset_core`` stop at 4 ns on the
 ``close_all_before`` assertion of ``cluster_table`` (line 705), which is
 checked before the synchronous core reset has acted.
+
+7. Tests for survivors 16 and 25
+================================
+
+7.1 What the specification now fixes
+------------------------------------
+
+The interface specification, section 8, now gives the edges around each
+reset that the RTL keeps, with one edge more allowed wherever a change comes
+within 1 ns of the receiving clock's edge. ``hitN_ready`` rises at the 267th
+``clk_core`` edge after ``rst_core_n`` rises. A word presented on an event
+port is held until the third ``clk_evt`` edge after the core logic enters
+reset. After an event reset, a waiting event is written at the third
+``clk_core`` edge after the event reset state ends (the third ``clk_evt``
+edge after the pin rises) and can be taken at the fifth ``clk_evt`` edge
+after its write. Its section 7.1 now states that each crossbar queue holds
+four bins of 255 updates each, and that a lane whose queued updates for a
+bank held by a clear fall in four bins keeps its rate through the clear.
+
+One bin cannot catch survivor 25. With the compare of entry 2 stuck, updates
+of one bin need at most the requesting head, entry 2 and one more entry to
+merge into, so they use three of the four entries and never fill the queue.
+Every bank phase of ``single_bin`` gave 4.000 hits per cycle with it, and so
+did a trial outside the repository with lane 3 spread over three bins of
+bank 3. While a clear holds the bank, four bins fill the queue exactly, and
+the bin in entry 2 then finds no place for its next update.
+
+7.2 Tests added
+---------------
+
+``reset_evt`` now ends with three event resets, each with one cluster per
+lane closed while the event logic is in reset, at the three phases of
+``clk_evt`` against ``clk_core``. Each lane's first word must be taken at the
+fifth ``clk_evt`` edge after the stated write edge. The RTL takes them 87.3,
+87.3 and 97.3 ns after the pin rises. At the first phase the write falls
+0.05 ns before a ``clk_evt`` edge, one edge more is allowed there, and
+survivor 16 gives the same edge. At the other two it comes one and two
+edges early.
+
+.. code-block:: text
+
+   BENCH FAIL 141126300 ns: event reset at phase 1: lane 0 took its first word at 141096.3 ns, expected 141106.3 ns (0 edges late allowed)
+   BENCH FAIL 141866300 ns: event reset at phase 2: lane 0 took its first word at 141826.3 ns, expected 141846.3 ns (0 edges late allowed)
+
+``single_bin`` now ends with a clear of each class during traffic, in which
+every lane sends three-pixel clusters that cycle through four bins of each
+bank of that class. From the clear's header to its reply every lane must
+keep the rate, at least 3.96 hits per cycle in all. The RTL takes 1,088 to
+1,092 words in 272 or 273 cycles (4.000). Survivor 25 holds lane 3 for want
+of credit during the clear of class 1.
+
+.. code-block:: text
+
+   BENCH FAIL 155643750 ns: single_bin clear of class 1: 3.260 hits per cycle, below 3.96
+
+``reset_core`` now ends with a core reset while every event port presents a
+word with ``evtN_ready`` low, and checks that each word stays until the third
+``clk_evt`` edge after the core logic enters reset and is gone at the next.
+The pin falls where that entry lies at least 1 ns from a ``clk_evt`` edge.
+Words are offered across the release. The hit driver checks in every run
+that ``hitN_ready`` first takes a word at the 268th edge after the pin rises.
+These two checks catch no survivor. They were seen to fail on copies of the
+RTL changed by hand outside the repository, with a read-side flush
+synchronizer of three stages and with a core reset one stage short.
+
+.. code-block:: text
+
+   BENCH FAIL 140896300 ns: evt0_valid still high after the third clk_evt edge after the core logic entered reset
+   BENCH FAIL 2118750 ns: hit0_ready first takes a hit at clk_core edge 267 after the reset pin rose, expected 268
+
+7.3 Mutant check
+----------------
+
+``signoff run signoff/anise_evc.toml --only bench,coverage,mutants -j 3`` was
+run on commit ``7f4cd55`` (build folder ``signoff_mutants_before``) and on
+commit ``9230e1b`` with these tests (build folder ``signoff_mutants``). Both
+drew the same 30 and 20 mutants, with the same numbers and places.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 104 s
+   PASS  mutants      2 of 2 items passed, 747 s
+           note: survivor 10 (all): rtl/sync_bit.sv:18: g_lane[2].u_lane.u_event_queue.u_read_flush_sync.sync_q is never reset
+
+The mutants caught before and after are given below.
+
+=============  =====  ===========  ===========
+Draw           Bar    ``7f4cd55``  ``9230e1b``
+=============  =====  ===========  ===========
+All modules    26/30  27/30        29/30
+Control logic  14/20  20/20        20/20
+=============  =====  ===========  ===========
+
+The bench figures of both runs equal those of ``runs/signoff.csv``
+(3.988, 51,041 ns, 130,594 ns, 4.000 and 4.000), and no new FIGURE line was
+added. The runs that changed are given below, in simulated time and in
+seconds of sign-off's bench check (Verilator, from its logs). Every run
+passes under ``make bench`` and ``make bench-sim`` on ``9230e1b``.
+
+==========  ===============  ===============  ============  ============
+Run         Before (us sim)  After (us sim)   Before (s)    After (s)
+==========  ===============  ===============  ============  ============
+single_bin  151              185              1.9           2.9
+reset_core  140              153              1.4           2.0
+reset_evt   140              188              1.6           2.6
+All runs    1,434            1,529            17.8          21.1
+==========  ===============  ===============  ============  ============
+
+The netlist runs of sign-off's gatesim check were not run on these tests,
+because this build holds no netlist.
