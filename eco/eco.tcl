@@ -292,7 +292,7 @@ close $handle
 # router's patches.
 save_stage eco
 save_stage_def eco
-write_verilog $eco/$design.v
+write_verilog -remove_cells $::env(FILL_CELLS) $eco/$design.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco/$design.spef
