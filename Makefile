@@ -296,10 +296,12 @@ test-check-clocks:
 
 # ------------------------------ sign-off ------------------------------
 
-# The whole sign-off of the base revision, then the project's own checks,
+# The whole sign-off of both revisions, then the project's own checks,
 # each of which was seen to refuse a bad input. Every step runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. SIGNOFF_FLAGS takes --release for
+# the release run.
 SIGNOFF_CORES = 12
+SIGNOFF_FLAGS ?=
 
 OWN_CHECKS += check-floorplan test-check-floorplan check-clocks test-check-clocks \
              scan-sim test-scan-sim xcheck test-xcheck check-power-sources test-check-power-sources \
@@ -307,9 +309,10 @@ OWN_CHECKS += check-floorplan test-check-floorplan check-clocks test-check-clock
 
 .PHONY: signoff own-checks
 
-signoff: gds
+signoff: gds eco
 	@status=0; \
-	  signoff run signoff/anise_evc.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/anise_evc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/anise_evc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
 

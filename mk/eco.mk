@@ -24,3 +24,17 @@ $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v $(BUILD)/e
 
 $(BUILD)/eco/$(TOP).gds: $(BUILD)/eco_final/inputs.sha256
 	$(call run_stage,eco_final,GDS_DEF=$(BUILD)/eco/$(TOP).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
+
+# ------------------------------ own checks ----------------------------
+
+# The scan shift through all 8 chains and the four-state run on the eco's
+# netlist. The chains are the base's, because the eco adds no flop.
+.PHONY: eco-scan-sim eco-xcheck
+
+eco-scan-sim: $(BUILD)/eco/$(TOP).v
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/eco/$(TOP).v SCAN_SIM_DIR=$(BUILD)/eco_scan_sim
+
+eco-xcheck: $(BUILD)/eco/$(TOP).v
+	@$(MAKE) --no-print-directory xcheck SCAN_NETLIST=$(BUILD)/eco/$(TOP).v XCHECK_DIR=$(BUILD)/eco_xcheck
+
+OWN_CHECKS += eco-scan-sim eco-xcheck
