@@ -199,6 +199,7 @@ def compare_instances(base, eco, patterns):
         "added": added,
         "removed": removed,
         "moved": moved,
+        "moved_resized": [name for name in moved if base_cells[name][0] != eco_cells[name][0]],
         "resized": resized,
         "base_fillers": base_fillers,
         "fillers_removed": fillers_removed,
@@ -272,6 +273,7 @@ def main():
     lines.append(f"{'added':<34} {len(count['added']):>9,}")
     lines.append(f"{'moved':<34} {len(count['moved']):>9,}")
     lines.append(f"{'added or moved':<34} {counted:>9,}  {share:.3f}% of the base, limit {args.limit_pct:g}%")
+    lines.append(f"{'moved and resized':<34} {len(count['moved_resized']):>9,}")
     lines.append(f"{'resized in place':<34} {len(count['resized']):>9,}")
     lines.append(f"{'removed':<34} {len(count['removed']):>9,}")
     lines.append(f"{'fillers in the base':<34} {len(count['base_fillers']):>9,}")
