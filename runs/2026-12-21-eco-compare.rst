@@ -58,10 +58,11 @@ comparison. The full lists go to ``build/eco_compare/compare.rpt``.
 3. Base against itself
 ======================
 
-The routed base in the build folder (post-route stage, current at commit
-``7f4cd55``) was compared with itself by ``make check-eco
-ECO_ODB=<absolute path of the base>``, the absolute path keeping make from
-looking at the base's stage rules. Both listings took about 3 s, the
+The routed base in the build folder (post-route stage, built from the
+files of commit ``7f4cd55``) was compared with itself by ``make check-eco
+ECO_ODB=<absolute path of the base>`` with the comparison of commit
+``3155cc0``, the absolute path keeping make from looking at the base's
+stage rules. Both listings took about 3 s, the
 comparison 13 s. Every cross-check passed on both sides.
 
 The figures of that run are given below.
@@ -90,7 +91,8 @@ The clock cells are 1,026 buffers, 3,146 inverters and 302 clock gates
 ================
 
 Both cases copy the eco's routed database where it exists and the base's
-before that. The runs below started from the base.
+before that. The runs below started from the base, with the comparison of
+commit ``a2e4d39``.
 
 ``make test-check-eco-clock`` moves the first buffer by name that drives a
 clock net four sites east (``tests/cases/moved_clock_buffer.tcl``), leaving
@@ -127,7 +129,40 @@ prerequisite.
 5. Eco revision
 ===============
 
-Not run: the eco's rules had not landed when this record was written.
+The eco script of commit ``e95b56a`` was merged into this branch (merge
+``c606d08``) and built by ``make -o BUILD/post_route/anise_evc.odb -o
+BUILD/post_route/anise_evc.spef eco FLOW_THREADS=4`` in 93 s, the two
+``-o`` options keeping make from rebuilding the base, whose synthesis
+stamp the merged RTL assertion changes had made stale. ``make check-eco``
+was then run with the same options on the eco's database, with the
+comparison of commit ``3155cc0``. Every cross-check passed on both sides.
+
+The figures of the eco are given below, beside the eco script's own
+``changes.rpt``.
+
+==================================  ====================  ==============
+Figure                              ``make check-eco``    ``changes.rpt``
+==================================  ====================  ==============
+Clock cells compared                4,474                 n/a
+Clock differences                   0                     n/a
+Clock nets routed again             0                     n/a
+Base instances without fillers      127,782               127,782
+Added                               91                    91
+Moved                               68                    68
+Moved and resized                   35                    n/a
+Resized in place, removed           0, 0                  0, n/a
+Share added or moved                0.124% (limit 3%)     0.12%
+Fillers removed from the base       1,528                 n/a
+Fillers placed in the eco           1,196                 n/a
+Verdict                             PASS                  n/a
+==================================  ====================  ==============
+
+The 68 moved cells are the port buffers of the moved event pins, 35 of
+them sized up on the way, and the 91 added cells are repeaters (such as
+``max_cap67601``, ``sg13g2_buf_4``). Both failing cases were run again
+from the eco's database and failed as in section 4. The clock case named
+the same buffer, and the count case gave 4,394 added or moved (3.439%),
+the eco's own 159 included.
 
 6. Failed or not checked
 ========================
@@ -145,3 +180,6 @@ Not run: the eco's rules had not landed when this record was written.
   neighbours and keep their old wires. They serve the comparison only.
 * When the cases start from the eco, the eco's own added and moved cells
   add to the count case's share.
+* The eco's sign-off, its timing and its equivalence proof were not run
+  here. The eco's build of section 5 came from the branch's merge, not
+  from a clean checkout.

@@ -37,7 +37,9 @@ Runs that tested the design without a layout are recorded as well:
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
 lane's assertions on). The test pins were timed at the tester clock on
 run 12's routed layout by an own check that rebuilds nothing
-(``2026-12-21-test-pins.rst``).
+(``2026-12-21-test-pins.rst``). The eco's clock cells and its count of
+instances added or moved were compared with the base's by ``make
+check-eco`` (``2026-12-21-eco-compare.rst``).
 
 ``signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run signoff/anise_evc.toml --record`` (run 12); it is written by
