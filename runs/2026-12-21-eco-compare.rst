@@ -16,7 +16,7 @@ or a share above 3%.
 ==========================
 
 The layout tool holds one database per session, and a second ``read_db``
-is refused (ORD-0047). ``scripts/eco_listing.tcl`` therefore lists each
+is refused. ``scripts/eco_listing.tcl`` therefore lists each
 database in a session of its own, and ``scripts/compare_eco.py`` compares
 the two listings. The clock network is traced from the ports ``clk_core``
 and ``clk_evt`` through every cell that the Liberty marks as a buffer, an
@@ -36,17 +36,17 @@ Cross-check              Traced set held against
 The comparison covers the items in the following table. Instances are
 matched by name, and positions are compared exactly in database units.
 
-===========================  ==============================================  ============
-Item                         Compared                                        On change
-===========================  ==============================================  ============
-Clock cell                   master, origin, orientation, kind, clock        fail
-Clock net                    clock, driver pin, signal type, sinks           fail
-Clock net wire               length and a checksum of the routed path        note
-Instance, not a filler       new name (added), other origin or orientation   counted
-                             (moved), same place and other master (resized)
-Filler (``sg13g2_fill_*``,   name gone or placed elsewhere                   listed
-``sg13g2_decap_*``)
-===========================  ==============================================  ============
+================  ======================================================  ==========
+Item              Compared                                                On change
+================  ======================================================  ==========
+Clock cell        master, origin, orientation, kind, clock                fail
+Clock net         clock, driver pin, signal type, sinks                   fail
+Clock net wire    length and a checksum of the routed path                note
+Instance added    name not in the base                                    counted
+Instance moved    same name, other origin or orientation                  counted
+Instance resized  same name and place, other master                       reported
+Filler            ``sg13g2_fill_*`` or ``sg13g2_decap_*`` gone or moved   listed
+================  ======================================================  ==========
 
 Added and moved instances are counted against ``ECO_MOVE_LIMIT_PCT`` (3) of
 the base's instances without fillers. A cell that is both moved and resized
@@ -62,8 +62,8 @@ The routed base in the build folder (post-route stage, built from the
 files of commit ``7f4cd55``) was compared with itself by ``make check-eco
 ECO_ODB=<absolute path of the base>`` with the comparison of commit
 ``3155cc0``, the absolute path keeping make from looking at the base's
-stage rules. Both listings took about 3 s, the
-comparison 13 s. Every cross-check passed on both sides.
+stage rules. Both listings took about 3 s and the comparison 13 s. Every
+cross-check passed on both sides.
 
 The figures of that run are given below.
 
@@ -122,7 +122,7 @@ A scratch copy of the base with one clock inverter resized
 inserted before one ``clk_evt`` register was also compared. It failed with
 five clock differences (the resize, the added cell, the new net, and the
 sink removed from and added to the leaf net), and the leaf net was noted
-as routed again. A listing cut after four lines failed as unparsed, and
+as routed again. A listing cut short in its fifth line failed as unparsed, and
 ``make check-eco`` without the eco's database stops at make's missing
 prerequisite.
 
@@ -157,9 +157,10 @@ Fillers placed in the eco           1,196                 n/a
 Verdict                             PASS                  n/a
 ==================================  ====================  ==============
 
-The 68 moved cells are the port buffers of the moved event pins, 35 of
-them sized up on the way, and the 91 added cells are repeaters (such as
-``max_cap67601``, ``sg13g2_buf_4``). Both failing cases were run again
+The 68 moved cells are the port buffers of the moved event pins (66 output
+and 2 input buffers), 35 of them sized up from ``sg13g2_buf_1`` or
+``sg13g2_buf_2``. The 91 added cells are repeaters, 41 of them named by the
+capacitance repair and 50 by the wire length repair. Both failing cases were run again
 from the eco's database and failed as in section 4. The clock case named
 the same buffer, and the count case gave 4,394 added or moved (3.439%),
 the eco's own 159 included.
