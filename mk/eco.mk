@@ -29,7 +29,7 @@ $(BUILD)/eco/$(TOP).gds: $(BUILD)/eco_final/inputs.sha256
 
 # The scan shift through all 8 chains and the four-state run on the eco's
 # netlist. The chains are the base's, because the eco adds no flop.
-.PHONY: eco-scan-sim eco-xcheck
+.PHONY: eco-scan-sim eco-xcheck eco-check-clocks
 
 eco-scan-sim: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/eco/$(TOP).v SCAN_SIM_DIR=$(BUILD)/eco_scan_sim
@@ -37,4 +37,9 @@ eco-scan-sim: $(BUILD)/eco/$(TOP).v
 eco-xcheck: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory xcheck SCAN_NETLIST=$(BUILD)/eco/$(TOP).v XCHECK_DIR=$(BUILD)/eco_xcheck
 
-OWN_CHECKS += eco-scan-sim eco-xcheck
+# Skew and insertion delay of the eco, on its own extracted wires
+eco-check-clocks: $(BUILD)/eco/$(TOP).odb
+	@$(MAKE) --no-print-directory check-clocks CLOCK_CHECK_ODB=$(BUILD)/eco/$(TOP).odb \
+	  CLOCK_CHECK_SPEF=$(BUILD)/eco/$(TOP).spef CLOCK_CHECK_DIR=$(BUILD)/eco_clocks
+
+OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks
