@@ -42,13 +42,12 @@ SRAM input hold buffers          About one delay cell per SRAM input bit        
 Total                                                                                               about 37,200
 =======================  ======  =================================================================  ==============
 
-The requirements estimate about 32,000 cells. ``TABLE_DEPTH`` (6 to 12) is the
-sizing parameter, and ``cluster_table`` and ``close_select`` scale with it at
-about 660 cells an entry per lane. The first synthesis at depth 8 gives the
-real count, and the depth is then set to the value whose count comes nearest
-32,000. The estimate above predates the owner arrays of section 4.1, which add
-2 x 144 elements of 4 bits per lane, about 4,600 flip-flops for the block. The
-first synthesis run decides both figures.
+The requirements estimate about 32,000 cells, and the table above plans
+about 37,200. As built at ``TABLE_DEPTH`` 8 the block has 92,388 logic cells
+(run 12), 19,855 of them flip-flops and 302 clock gates. The owner arrays of
+section 4.1, which the table predates, and the merging queues of
+``hist_xbar`` make most of the difference, as section 2.1 gives by unit.
+``TABLE_DEPTH`` 6 misses the throughput goal, so the depth stays at 8.
 
 2. Sizes and margins
 ====================
@@ -72,14 +71,16 @@ Core at 52% utilization                                            3,050,000 um2
 Core at 4:1                                                        3,500 x 875 um
 =================================================================  ===============
 
-The first synthesis (run 1 in the run records) replaced these figures. At
-``TABLE_DEPTH`` 8 it gives 104,432 logic cells with 19,855 flip-flops and
-1,807,919 um2 of standard cells, about 2.5 times the estimate, and the flow
-sizes the core from that area with a factor of 1.25 for scan replacement and
-repair. The resulting core is 4,891.7 x 1,224.7 um (run 2), with 52.2% of it
-used after placement. The macros stand 702.83 um (histogram) and 596.48 um
-(model) tall after turning, so the south band is 522 um under the histogram
-banks and 628 um under the model SRAMs.
+The first synthesis (run 1 in the run records) replaced these figures. The
+outline is frozen at the standard-cell area of the netlist at RTL freeze
+(1,806,335 um2), times 1.25 for scan replacement and repair, with the macros
+at 52% utilization and 4:1. The core is 4,897.9 x 1,224.7 um and the die
+4,918.1 x 1,247.4 um (6,134,810 um2), which the sign-off limits hold as the
+outline goal of at most 6,135,000 um2. As built (run 12) the routed block has
+2,271,545 um2 of standard cells, with 50.5% of the core used after placement
+and 52.2% after routing. The macros stand 702.83 um (histogram) and
+596.48 um (model) tall after turning, so the south band is 522 um under the
+histogram banks and 628 um under the model SRAMs.
 
 The cells of each unit, from a synthesis that keeps the hierarchy (on an
 earlier commit, before each lane got its own copy of the settings), are
@@ -117,8 +118,8 @@ leave every bench run with the same figures, brought the count under the bar:
   so that its registers load without a hold multiplexer.
 
 With synthesis at high effort the block has 92,388 logic cells, 302 of them
-clock gates. The outline stays at the size that the frozen netlist gave, so
-the placed utilization falls to about 51%.
+clock gates, which is the size as built. The outline stays at the size that
+the netlist at RTL freeze gave, so the placed utilization falls to 50.5%.
 
 2.2 Stage timing
 ----------------
@@ -540,7 +541,15 @@ base's routed database and makes three changes:
 There is no RTL change, and the result is proved equivalent to the frozen
 RTL. No clock cell is added, moved or resized, and at most 3% of instances
 may be added or moved. A script compares the clock cells and their positions
-with the base's and counts the instances added or moved. Lane 2's event pins
-are then about 750 um from their output registers, on Metal5 over the model
-pair. Because the port registers sit at their pins from the base revision on,
-buffering and sizing on the new wires can meet the new budgets.
+with the base's and counts the instances added or moved.
+
+The moved pins continue the north edge's lane order round the north-east
+corner. From 10 um below the core's top edge down, each lane's data bits
+from 0, then valid and ready, alternate between Metal3 and Metal5 at 4.2 um,
+and a Metal5 pin keeps 0.6 um from the supply stripes. Each pin's port buffer
+follows it to the east edge of the core, so the chip sees the base's drive
+and load at every pin. The event queues of lanes 2 and 3 stay at the north
+edge, 0.4 to 1.6 mm from the new pins, and each lengthened wire gets one
+repeater. The eco adds 91 cells and moves 68, 0.12% of the base's 127,782
+instances without fillers, and meets the 50% budgets with 1.0 ns or more on
+every port path (eco build of this revision).
