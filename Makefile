@@ -7,6 +7,7 @@ include flow/settings.mk
 include tools/tools.mk
 include tools/bench.mk
 include tools/scan.mk
+include tools/equiv.mk
 
 export BUILD ?= build
 
@@ -370,7 +371,7 @@ test-check-power-sources: $(BUILD)/post_route/$(TOP).odb
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
 	       $(BUILD)/global $(BUILD)/stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/picture $(BUILD)/tests \
-	       $(BUILD)/equiv
+	       $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_size
 
 # ------------------------------ further rules ---------------------------
 
