@@ -74,3 +74,95 @@ clocks, a 300 s budget) proved the placed netlist equal to the RTL:
 The proof leaves glitches on clocks and resets unchecked
 (``control_rule: off``), and compares the SRAMs at their pins. The row
 ``equiv_placed`` has left ``signoff/pending``.
+
+6. Proofs against the frozen RTL
+================================
+
+The frozen RTL is ``rtl/`` with the size change of commit ``42c6b81``.
+Two proofs were added against it: the routed netlist of the base, and
+the RTL of commit ``1e86df7`` (the RTL before the size change). Both ran
+at ``TABLE_DEPTH`` 8 on four threads, in mode replace with registers free,
+both clocks named, ``control_rule`` off and ``scan_en`` held at 0. The
+layout was the base build of commit ``739e455`` (run 12's stage inputs),
+current under ``make gds``, and the targets were those of commit
+``54ff695``.
+
+6.1 Routed netlist
+------------------
+
+``make equiv-final`` writes the logic netlist from the post-route
+database (124,693 instances, without fillers, decaps and antenna diodes)
+and proves it against the RTL. The stitched chains drive ``scan_out``,
+which the RTL ties low, so the port is taken off the reference and off a
+copy of the netlist. ``EQUIV_NETLIST=build/eco/anise_evc.v`` runs the same
+proof on the eco revision's netlist in its own folder.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+   of mode replace, with registers free (not paired one to one), assuming
+   inputs held at constants: scan_en=0; the golden powers up in whatever
+   state serves; control_rule: off (glitches on clocks and resets are not
+   looked for); boxes, compared at their pins alone: 10
+
+Each side held 20,157 stores. 136 outputs and 2,720 SRAM pins were
+compared.
+
+6.2 Size change
+---------------
+
+The change split the input buffer slots and queue entries of
+``hist_xbar`` out of their arrays into registers of their own
+(``g_slot[i].slot_q``, ``g_entry[i].addr_q``, ``g_entry[i].inc_q``). The
+earlier attempts in the size record, which left the checker to find
+their partners, ended INCONCLUSIVE. ``make equiv-size`` gives the checker
+the correspondence by name instead. It takes the RTL of ``1e86df7`` from
+the repository's history into the build folder and synthesizes it once,
+only for its register names. The frozen RTL is then synthesized with
+that netlist as its register list, so that each split register takes the
+name of the array element that it replaced (1,800 bits, for example
+``u_hist_xbar.g_lane[0].buffer_data[3]``). No map file is committed: the
+names come from the two RTLs at build time. That netlist is proved
+against the reference of ``1e86df7`` and against the reference of the
+frozen RTL, which gives the equivalence of the two RTLs through it.
+
+The runs are listed below.
+
+==  ==============================================  ================  ======
+#   Proof                                           Verdict           Time
+==  ==============================================  ================  ======
+1   routed netlist against the frozen RTL           EQUIVALENT        31 s
+2   RTL of ``1e86df7`` against the renamed netlist  EQUIVALENT        21 s
+3   frozen RTL against the renamed netlist          EQUIVALENT        24 s
+4   as 1, buffer before ``hit0_ready`` inverted     NOT-EQUIVALENT    115 s
+5   as 2, ``B_DLY`` of the histogram SRAMs tied 0   NOT-EQUIVALENT    48 s
+==  ==============================================  ================  ======
+
+``make equiv-final`` took 39 s with the netlist written, and ``make
+equiv-size`` 1 min 27 s with both syntheses. Runs 4 and 5 are the tests
+``test-equiv-final`` and ``test-equiv-size``, which pass only on that
+verdict. The message of commit ``42c6b81`` claimed a proof that covered
+only the first version of the change. Runs 2 and 3 cover the commit as
+it landed.
+
+Two attempts on the way ended undecided. A first synthesis by flags,
+without the flow's register keeping, joined 533 registers, and its proof
+against ``1e86df7`` ended INCONCLUSIVE after 756 s with 1,109 registers
+without partner. The synthesis of the target keeps every register (19,855
+in both netlists). A first planted fault, an inverter before the data pin
+of a histogram bank's ``rd_rvalid`` turned into a buffer, also ended
+INCONCLUSIVE (exit 2, 849 s): the checker found no trace from power-up
+that shows it. The test therefore plants its fault at a port driver,
+where it shows in the first cycle after reset.
+
+6.3 Open
+--------
+
+* Capture with ``scan_en`` high and shift are not proved by either
+  target, and glitches on clocks and resets are not looked for.
+* The SRAMs are compared at their pins.
+* The size change is proved at ``TABLE_DEPTH`` 8 only.
+* The eco revision's netlist has not been proved yet.
+* In mode replace the checker did not find a fault that needs traffic
+  through the lanes to show (the ``rd_rvalid`` case above), so both tests
+  show refusal of faults near a port or an SRAM pin only.

@@ -31,9 +31,10 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 13   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
-Runs that tested the design without a layout are recorded as well:
+Runs that built no layout of their own are recorded as well:
 ``2026-12-21-bench.rst`` (testbench, mutants and coverage on the RTL),
-``2026-12-21-equivalence.rst`` (the proof of the placed netlist) and
+``2026-12-21-equivalence.rst`` (the proofs of the placed and routed
+netlists against the RTL, and of the size change) and
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
 lane's assertions on). The test pins were timed at the tester clock on
 run 12's routed layout by an own check that rebuilds nothing
