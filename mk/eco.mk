@@ -29,7 +29,7 @@ $(BUILD)/eco/$(TOP).gds: $(BUILD)/eco_final/inputs.sha256
 
 # The scan shift through all 8 chains and the four-state run on the eco's
 # netlist. The chains are the base's, because the eco adds no flop.
-.PHONY: eco-scan-sim eco-xcheck eco-check-clocks
+.PHONY: eco-scan-sim eco-xcheck eco-check-clocks eco-equiv
 
 eco-scan-sim: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/eco/$(TOP).v SCAN_SIM_DIR=$(BUILD)/eco_scan_sim
@@ -42,4 +42,8 @@ eco-check-clocks: $(BUILD)/eco/$(TOP).odb
 	@$(MAKE) --no-print-directory check-clocks CLOCK_CHECK_ODB=$(BUILD)/eco/$(TOP).odb \
 	  CLOCK_CHECK_SPEF=$(BUILD)/eco/$(TOP).spef CLOCK_CHECK_DIR=$(BUILD)/eco_clocks
 
-OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks
+# The eco's netlist against the frozen RTL, as for the base
+eco-equiv: $(BUILD)/eco/$(TOP).v
+	@$(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(BUILD)/eco/$(TOP).v
+
+OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks eco-equiv
