@@ -137,15 +137,16 @@ block, for the chip's wires and the register at the other end. Input and
 output use the same share, with a minimum of 0 ns for hold. Every port is
 timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
 
-=========================  =============  ================  ================
-Ports                      Clock          Base              ECO revision
-=========================  =============  ================  ================
-``hitN_*``                 ``clk_core``   40% (3.00 ns)     50% (3.75 ns)
-``evtN_*``                 ``clk_evt``    40% (4.00 ns)     50% (5.00 ns)
-``scan_in``, ``scan_out``  own clock      40% (3.00 ns or   40% (3.00 ns or
-                                          4.00 ns)          4.00 ns)
-Every lane and scan port   Shift clock    40% (20 ns)       40% (20 ns)
-=========================  =============  ================  ================
+==========================  =============  ================  ================
+Ports                       Clock          Base              ECO revision
+==========================  =============  ================  ================
+``hitN_*``                  ``clk_core``   40% (3.00 ns)     50% (3.75 ns)
+``evtN_*``                  ``clk_evt``    40% (4.00 ns)     50% (5.00 ns)
+``scan_in``, ``scan_out``   own clock      40% (3.00 ns or   40% (3.00 ns or
+                                           4.00 ns)          4.00 ns)
+Every lane and scan port    Shift clock    40% (20 ns)       40% (20 ns)
+``scan_en``, ``test_mode``  Shift clock    40% (20 ns)       40% (20 ns)
+==========================  =============  ================  ================
 
 Chains 0 to 6 count their scan ports to ``clk_core`` and chain 7 to
 ``clk_evt``. The budgets are applied in the block's SDC by the functional mode
@@ -185,9 +186,14 @@ Chain  Clock         Flops  Wire (mm)
 =====  ============  =====  ============
 
 A full load of the longest chain takes 2,805 shift cycles, 140 us at 50 ns.
-The chip must hold ``scan_en`` and ``test_mode`` static, and switch
-``scan_en`` between shift and capture with the clocks stopped, because the
-transition of ``scan_en`` is timed in neither mode (section 9).
+Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so the
+handed-over SDC and timing models do not time them. Their paths at the
+tester clock (``scan_en`` into every scan flip-flop and clock gate,
+``test_mode`` through the reset bypass into every reset) are timed by the
+block's own test pin check against the budget above, and pass on the base
+at the slow and fast corners (run record "Test pins between shift and
+capture"). The chip must deliver both pins within that budget of the
+tester clock.
 
 6. Power
 ========
@@ -333,8 +339,8 @@ The items below were not checked, or were checked only as stated.
   it.
 * The timing views leave out the bounds between the two clocks and their
   hold cuts, which lie inside the block.
-* The transition of ``scan_en`` between shift and capture is timed in neither
-  mode, because both modes hold it by case analysis.
+* ``scan_en`` and ``test_mode`` are timed only by the block's own test pin
+  check on the base, not by the views, and not on the ECO revision.
 * No view was read by another chip flow than the layout tool and OpenSTA,
   which read each Liberty file and the LEF abstract.
 * The GDS was not checked again after the copy. Its DRC, with the kit's main
