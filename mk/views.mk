@@ -96,7 +96,7 @@ $(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEW_SPEF_$(1)) | $(VIEW_FIRST_$(1))
 	@grep -q '^\*C_UNIT $$(VIEW_CAP_SCALE_$$*) PF$$$$' $$@.new || { echo "$$<: no *C_UNIT 1 PF line to scale"; exit 1; }
 	@mv $$@.new $$@
 
-$(VIEWS)/$(1)/$(TOP)_func.sdc $(VIEWS)/$(1)/clocks_driven.rpt &: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) $(FLOW_SDC) $(SDC_FILES) \
+$(VIEWS)/$(1)/$(TOP)_func.sdc $(VIEWS)/$(1)/clocks_driven.rpt $(VIEWS)/$(1)/ports.rpt &: $(VIEW_ODB_$(1)) $(VIEW_SCRIPT) $(FLOW_SDC) $(SDC_FILES) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef)
 	$$(call view_session,$(1),sdc_func,sdc,VIEW_MODE=func VIEW_MODE_SDC=constraints/func.sdc)
 

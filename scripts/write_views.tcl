@@ -49,6 +49,28 @@ proc report_mean_arrival {file corners} {
   close $report
 }
 
+# Worst slack of each lane port group over the corners loaded
+proc report_port_slacks {file} {
+  set groups {
+    "hit inputs"    -from {hit*_data[*] hit*_valid}
+    "event inputs"  -from {evt*_ready}
+    "hit outputs"   -to   {hit*_ready}
+    "event outputs" -to   {evt*_data[*] evt*_valid}
+  }
+  set report [open $file w]
+  puts $report [format "%-14s %10s %10s" group "setup (ns)" "hold (ns)"]
+  foreach {group direction patterns} $groups {
+    set slacks {}
+    foreach kind {max min} {
+      set paths [find_timing_paths $direction [get_ports $patterns] -path_delay $kind \
+                   -group_path_count 1 -endpoint_path_count 1]
+      lappend slacks [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    }
+    puts $report [format "%-14s %10.3f %10.3f" $group {*}$slacks]
+  }
+  close $report
+}
+
 # ------------------------------ physical ------------------------------
 
 # The abstract blocks Metal1 to TopMetal1 over the whole outline, so
@@ -77,6 +99,7 @@ if {$step eq "sdc"} {
   write_sdc -digits 6 $out/${design}_$::env(VIEW_MODE).sdc
   if {$::env(VIEW_MODE) eq "func"} {
     report_mean_arrival $out/clocks_driven.rpt $corners
+    report_port_slacks $out/ports.rpt
   }
   exit
 }
