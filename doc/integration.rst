@@ -20,11 +20,13 @@ pins of lanes 2 and 3 to the east edge for the frame builder's new floorplan
 and tightens the port budgets to 50% (section 8). Both stay available until
 that floorplan is approved.
 
-The figures in these notes come from the views that ``make views-base`` built
-at commit ``fe556f6`` from the base's routed database, whose layout inputs are
-those of commit ``739e455``, and from sign-off run 12 where named. The run
-record of the hand-off views in ``runs/`` lists the build. Figures of the ECO
-revision are marked where they are still to be filled.
+The figures in these notes come from the views that ``make views`` built at
+commit ``7d92b48``, and from sign-off run 12 where named. The base's views
+were written from its routed database, whose layout inputs are those of
+commit ``739e455``. The ECO's views were written from the database that
+``make eco`` built on it with the ECO script of commit ``3acf148``. The run
+record of the hand-off views in ``runs/`` lists both builds. The ECO
+revision's sign-off figures are marked where they are still to be filled.
 
 The outline below is read from the LEF abstract. The planned core of 3,500 x
 875 um in the specification was an estimate before the first synthesis and no
@@ -33,10 +35,10 @@ longer applies.
 ==========================  ======================  ======================
 Figure                      Base                    ECO revision
 ==========================  ======================  ======================
-Outline (LEF ``SIZE``)      4,918.08 x 1,247.40 um  kept, to be filled
-Core (sign-off run 12)      4,897.92 x 1,224.72 um  kept, to be filled
+Outline (LEF ``SIZE``)      4,918.08 x 1,247.40 um  4,918.08 x 1,247.40 um
+Core (sign-off run 12)      4,897.92 x 1,224.72 um  kept
 Signal pins                 294                     294
-Supply pin shapes           154 on TopMetal1        to be filled
+Supply pin shapes           154 on TopMetal1        154, as in the base
 ==========================  ======================  ======================
 
 2. Pins
@@ -122,8 +124,8 @@ Clock           Corner               Mean, ideal edge     Mean, buffer driver
 ``clk_evt``     ``fast_1p32V_m40C``  0.527 ns             0.549 ns
 ==============  ===================  ===================  ===================
 
-The ECO revision keeps the clock tree, so these means hold for it too once its
-views confirm them (to be filled). The block's own skew is 0.325 ns
+The ECO revision keeps the clock tree, and its views give the same means
+within 2 ps (``clk_evt`` at the slow corner, 1.210 ns). The block's own skew is 0.325 ns
 (``clk_core``) and 0.026 ns (``clk_evt``) at the slow corner, and its latest
 register sees ``clk_core`` 2.439 ns after the pin, within the limits of 0.6 ns
 and 3.0 ns (own clock check, sign-off run 12). The lane port registers lie
@@ -154,11 +156,18 @@ constraints, whose ``PORT_BUDGET_PCT`` is 40 for the base and 50 for the ECO
 revision. The handed-over SDC of each mode is written at the revision's own
 budgets (section 7).
 
-On the base's routed layout, timed at the slow corner against 40% with the
-views' parasitics, the worst port paths have these slacks: hit inputs
-+2.691 ns, event inputs +2.272 ns, ``hitN_ready`` +1.780 ns and event outputs
-+3.828 ns. The placed base had +1.051 ns on its worst port path against 50%
-(what-if, run 12).
+The worst slack of each port group over the three corners is given below,
+timed on each revision's routed layout with the views' parasitics and its
+handed-over functional SDC, at the revision's own budgets.
+
+===============  =============  ============  =============  ============
+Ports            Base setup     Base hold     ECO setup      ECO hold
+===============  =============  ============  =============  ============
+Hit inputs       +2.655 ns      +0.101 ns     +1.906 ns      +0.101 ns
+Event inputs     +2.245 ns      +0.198 ns     +1.303 ns      +0.199 ns
+``hitN_ready``   +1.780 ns      +0.384 ns     +1.029 ns      +0.384 ns
+Event outputs    +3.828 ns      +0.119 ns     +2.527 ns      +0.152 ns
+===============  =============  ============  =============  ============
 
 The frame builder files events into sub-frames by the block's latency bound,
 L0 + k core cycles from the word that closes a cluster to its queue write,
@@ -227,8 +236,8 @@ Static IR drop limit of the block  3% each rail
 The drops add between the levels. If the chip holds 3% on each rail from its
 pads to the cells, its own grid may drop at most 2.888% on ``VDD`` and 2.928%
 on ``VSS`` up to the feed points, at the current of all four blocks. The
-ECO revision adds no more than 3% of instances, and its drop is to be filled
-from its sign-off run.
+ECO revision adds 91 cells to the base's 127,782 and keeps its grid, and its
+drop is to be filled from its sign-off run.
 
 7. Hand-off views
 =================
@@ -285,7 +294,7 @@ and clock tree arcs do not, so the chip must derate the block's arcs by 0.95
 early and 1.05 late, as sign-off derates every cell. ``make
 check-timing-model`` instantiates each model alone and times its lane and
 scan ports under plain budgets with that derate, against the flat layout
-under the same constraints. On the base, all 288 ports agree with flat timing
+under the same constraints. On both revisions, all 288 ports agree with flat timing
 within 6.5 ps in setup and hold at every corner, against a limit of 10 ps.
 
 Each SPEF is the revision's routed extraction by the flow, with the layout
@@ -297,9 +306,10 @@ one. The flow's extraction gives 1,112.7 pF of net capacitance in all, 2.6%
 more than sign-off's own extraction (1,084.4 pF) of the same layout, and the
 views' slow setup slack is +0.291 ns against sign-off's +0.269 ns.
 
-The views of the base build in about two minutes on two threads: one session
-of 2 s for the abstract and netlists, 41 s and 30 s for the two mode SDCs, and
-about 15 s for each corner's model. The GDS and each SPEF take about 200 MB.
+The views of one revision build in about two minutes on two threads: one
+session of 2 s for the abstract and netlists, about 40 s and 30 s for the two
+mode SDCs, and about 15 s for each corner's model. The GDS and each SPEF take
+about 200 MB.
 
 8. ECO revision
 ===============
@@ -314,14 +324,29 @@ the pins, and the chip's wires and registers may then take up to 50% of the
 period on every hit and event port. The ECO script is ``eco/eco.tcl``, run by
 ``make eco``, and is handed over with the views.
 
-The figures of the ECO revision that are still to be filled are below.
+The moved pins lie on the east edge as given below, spans being pin centres
+in um from the south edge. Read from north to south they keep the base's
+order from west to east, lane 2 first, so the order runs on round the
+north-east corner. Pins stand 4.2 um apart and alternate between
+Metal3 and Metal5, with wider steps of up to 7.14 um that keep the Metal5
+pins clear of the grid's Metal5 stripes. Every other pin stands exactly as in
+the base, as the two pin order files show.
+
+==============  =====  =====  ==============  ======================
+Pins            Count  Edge   Layers          Span (um)
+==============  =====  =====  ==============  ======================
+Event lane 2    34     East   Metal3, Metal5  1,057.14 to 1,225.98
+Event lane 3    34     East   Metal3, Metal5  894.60 to 1,052.52
+==============  =====  =====  ==============  ======================
+
+The ECO's own report gives +0.210 ns setup and +0.051 ns hold at 50%, with
+91 cells added and 68 moved (0.12% of the base's instances). Its figures
+that are still to be filled are below.
 
 =======================================  ===============================
 Figure                                   ECO revision
 =======================================  ===============================
-East pins, span and layers               to be filled from its pin order
-Mean arrival, each clock and corner      to be filled from its views
-Worst port slack at 50%, slow corner     to be filled from its views
+Sign-off at the 50% budgets              to be filled from its sign-off
 Static IR drop, each rail                to be filled from its sign-off
 =======================================  ===============================
 
@@ -341,11 +366,12 @@ The items below were not checked, or were checked only as stated.
   hold cuts, which lie inside the block.
 * ``scan_en`` and ``test_mode`` are timed only by the block's own test pin
   check on the base, not by the views, and not on the ECO revision.
-* No view was read by another chip flow than the layout tool and OpenSTA,
-  which read each Liberty file and the LEF abstract.
-* The GDS was not checked again after the copy. Its DRC, with the kit's main
-  deck only, and its LVS passed in sign-off run 12, while the kit's extra rule
-  decks and metal density were not run.
+* No view was read by a chip flow. Besides the layout tool, OpenSTA read the
+  base's three Liberty files and OpenROAD its LEF abstract, once by hand.
+* The GDS was not checked again after the copy. The base's DRC, with the
+  kit's main deck only, and its LVS passed in sign-off run 12, while the
+  kit's extra rule decks and metal density were not run. The ECO revision
+  has no sign-off run yet.
 * Each SPEF comes from the flow's extraction, not sign-off's, and differs
   from sign-off's by the figures of section 7.
 * The chip's share of the IR drop and the chip's clock balancing to the
