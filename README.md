@@ -105,10 +105,10 @@ What is open:
   before being repaired, and a bound at the tester period is proposed
   for the next rebuild of the base ("Test pins between shift and
   capture", section 7).
-- The ECO revision's hand-off views are not built yet. The base's views
-  (GDS, LEF abstract, timing models and SPEF at three corners, netlists,
-  mode SDC) and its pin order file are built and checked
-  (`runs/2026-12-21-views.rst`).
+- The hand-off views of both revisions (GDS, LEF abstract, timing models
+  and SPEF at three corners, netlists, mode SDC) and their pin order files
+  are built and checked (`runs/2026-12-21-views.rst`); the eco revision's
+  sign-off is not run.
 
 ## Use
 
