@@ -41,19 +41,8 @@ ECO_DIR         = $(BUILD)/eco
 VIEW_ODB_eco    = $(ECO_DIR)/$(TOP).odb
 VIEW_SPEF_eco   = $(ECO_DIR)/$(TOP).spef
 VIEW_GDS_eco    = $(ECO_DIR)/$(TOP).gds
-VIEW_BUDGET_eco = $(or $(ECO_PORT_BUDGET_PCT),50)
+VIEW_BUDGET_eco = $(ECO_PORT_BUDGET_PCT)
 VIEW_FIRST_eco  = eco
-
-# Without the eco's own rules nothing here can build it.
-ifeq ($(wildcard mk/eco.mk),)
-.PHONY: eco
-eco:
-	@echo "eco: mk/eco.mk is not in this tree, so the eco revision can't be built"; exit 1
-endif
-
-# A missing eco file that its rules did not write stops the views.
-$(ECO_DIR)/%:
-	@echo "views-eco: $@ is missing, and make eco (mk/eco.mk) builds it"; exit 1
 
 # ------------------------------ sessions ------------------------------
 
