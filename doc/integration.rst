@@ -298,13 +298,13 @@ under the same constraints. On both revisions, all 288 ports agree with flat tim
 within 6.5 ps in setup and hold at every corner, against a limit of 10 ps.
 
 Each SPEF is the revision's routed extraction by the flow, with the layout
-tool's extractor and the kit's rule file, which holds one nominal model. As
-in sign-off, the slow SPEF scales every capacitance by 1.12 and the fast SPEF
-by 0.88, with resistance unchanged. The scale stands in the header
+tool's extractor and the flow platform's rule file, which holds one nominal
+model. As in sign-off, the slow SPEF scales every capacitance by 1.12 and the
+fast SPEF by 0.88, with resistance unchanged. The scale stands in the header
 (``*C_UNIT 1.12 PF``, ``*C_UNIT 0.88 PF``), and every value is the extracted
 one. The flow's extraction gives 1,112.7 pF of net capacitance in all, 2.6%
-more than sign-off's own extraction (1,084.4 pF) of the same layout, and the
-views' slow setup slack is +0.291 ns against sign-off's +0.269 ns.
+more than sign-off's own extraction (1,084.4 pF) of the base's layout, and
+the base views' slow setup slack is +0.291 ns against sign-off's +0.269 ns.
 
 The views of one revision build in about two minutes on two threads: one
 session of 2 s for the abstract and netlists, about 40 s and 30 s for the two
