@@ -29,7 +29,7 @@ $(BUILD)/eco/$(TOP).gds: $(BUILD)/eco_final/inputs.sha256
 
 # The scan shift through all 8 chains and the four-state run on the eco's
 # netlist. The chains are the base's, because the eco adds no flop.
-.PHONY: eco-scan-sim eco-xcheck eco-check-clocks eco-equiv
+.PHONY: eco-scan-sim eco-xcheck eco-check-clocks eco-check-test-pins eco-equiv
 
 eco-scan-sim: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/eco/$(TOP).v SCAN_SIM_DIR=$(BUILD)/eco_scan_sim
@@ -42,8 +42,13 @@ eco-check-clocks: $(BUILD)/eco/$(TOP).odb
 	@$(MAKE) --no-print-directory check-clocks CLOCK_CHECK_ODB=$(BUILD)/eco/$(TOP).odb \
 	  CLOCK_CHECK_SPEF=$(BUILD)/eco/$(TOP).spef CLOCK_CHECK_DIR=$(BUILD)/eco_clocks
 
+# scan_en and test_mode at the tester clock on the eco's layout
+eco-check-test-pins: $(BUILD)/eco/$(TOP).odb
+	@$(MAKE) --no-print-directory check-test-pins TEST_PINS_ODB=$(BUILD)/eco/$(TOP).odb \
+	  TEST_PINS_SPEF=$(BUILD)/eco/$(TOP).spef TEST_PINS_DIR=$(BUILD)/eco_test_pins
+
 # The eco's netlist against the frozen RTL, as for the base
 eco-equiv: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(BUILD)/eco/$(TOP).v
 
-OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks eco-equiv
+OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks eco-check-test-pins eco-equiv
