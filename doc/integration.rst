@@ -26,7 +26,8 @@ were written from its routed database, whose layout inputs are those of
 commit ``739e455``. The ECO's views were written from the database that
 ``make eco`` built on it with the ECO script of commit ``3acf148``. The run
 record of the hand-off views in ``runs/`` lists both builds. The ECO
-revision's sign-off figures are marked where they are still to be filled.
+revision's sign-off figures come from its sign-off run 14 (commit
+``1148f61``).
 
 The outline below is read from the LEF abstract. The planned core of 3,500 x
 875 um in the specification was an estimate before the first synthesis and no
@@ -237,7 +238,8 @@ The drops add between the levels. If the chip holds 3% on each rail from its
 pads to the cells, its own grid may drop at most 2.888% on ``VDD`` and 2.928%
 on ``VSS`` up to the feed points, at the current of all four blocks. The
 ECO revision adds 91 cells to the base's 127,782 and keeps its grid, and its
-drop is to be filled from its sign-off run.
+drop in sign-off run 14 is the base's, 0.112% on ``VDD`` and 0.072% on
+``VSS``.
 
 7. Hand-off views
 =================
@@ -340,15 +342,16 @@ Event lane 3    34     East   Metal3, Metal5  894.60 to 1,052.52
 ==============  =====  =====  ==============  ======================
 
 The ECO's own report gives +0.210 ns setup and +0.051 ns hold at 50%, with
-91 cells added and 68 moved (0.12% of the base's instances). Its figures
-that are still to be filled are below.
+91 cells added and 68 moved (0.12% of the base's instances). Its sign-off
+figures are below.
 
-=======================================  ===============================
-Figure                                   ECO revision
-=======================================  ===============================
-Sign-off at the 50% budgets              to be filled from its sign-off
-Static IR drop, each rail                to be filled from its sign-off
-=======================================  ===============================
+=======================================  =========================================
+Figure                                   ECO revision, sign-off run 14
+=======================================  =========================================
+Sign-off at the 50% budgets              SIGNOFF PASS
+Setup and hold, worst of all corners     +0.272 ns, +0.046 ns
+Static IR drop                           0.112% ``VDD``, 0.072% ``VSS``
+=======================================  =========================================
 
 9. What was not checked
 =======================
@@ -365,13 +368,13 @@ The items below were not checked, or were checked only as stated.
 * The timing views leave out the bounds between the two clocks and their
   hold cuts, which lie inside the block.
 * ``scan_en`` and ``test_mode`` are timed only by the block's own test pin
-  check on the base, not by the views, and not on the ECO revision.
+  check on each revision's routed layout, not by the views.
 * No view was read by a chip flow. Besides the layout tool, OpenSTA read the
   base's three Liberty files and OpenROAD its LEF abstract, once by hand.
 * The GDS was not checked again after the copy. The base's DRC, with the
   kit's main deck only, and its LVS passed in sign-off run 12, while the
-  kit's extra rule decks and metal density were not run. The ECO revision
-  has no sign-off run yet.
+  kit's extra rule decks and metal density were not run. The ECO
+  revision's DRC, with the same deck, and its LVS passed in sign-off run 14.
 * Each SPEF comes from the flow's extraction, not sign-off's, and differs
   from sign-off's by the figures of section 7.
 * The chip's share of the IR drop and the chip's clock balancing to the
