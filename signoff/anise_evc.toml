@@ -3,7 +3,7 @@
 # Sign-off configuration shared by both revisions
 # ----------------------------------------------------------------------
 
-include = ["signoff/$variant.toml", "signoff/anise_evc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/anise_evc.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
 name    = "anise_evc-$variant"
 design  = "design.json"
 
