@@ -21,7 +21,9 @@ reason = "the eco is a script on the base's routed layout that moves the event p
 # ------------------------------ ports ---------------------------------
 
 # The eco revision's own budgets: every hit and event port at 50% of its
-# clock's period in functional mode
+# clock's period in functional mode. Sign-off merges the locked limits
+# first and binds the first entry that matches a port, so these entries
+# do not bind, and make check-eco-budgets holds the eco's SDC to them.
 [[timing.port]]
 name       = "hit*"
 modes      = ["func"]
