@@ -228,10 +228,12 @@ directed case.
 
 The latency check at the ports cannot see a lane waiting for crossbar
 credit, so it assumes contention while seven earlier words are queued.
-No run starts from a random state with assertions on. Started from all ones
-with assertions on, ``reset_evt`` and ``reset_core`` stop at 4 ns on the
-``close_all_before`` assertion of ``cluster_table`` (line 705), which is
-checked before the synchronous core reset has acted.
+Started from all ones with assertions on, every run stopped at 4 ns on
+the close-all assertion of ``cluster_table``, which was checked before the
+synchronous core reset had acted. The lane's assertions are now qualified
+by the reset pin as well, and every run passes from all ones with
+assertions on (``make bench-assertions``, ``2026-12-21-assertions.rst``).
+Runs from a random start state are not part of any make target.
 
 7. Tests for survivors 16 and 25
 ================================
