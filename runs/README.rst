@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures at the slow corner
 (``slow_1p08V_125C``), as the flow's last stage of that run reported them,
-and for runs 5 to 13 as sign-off reported them (run 5's setup is the
+and for runs 5 to 17 as sign-off reported them (run 5's setup is the
 route stage's ``clk_core`` group, as its sign-off report was not kept
 whole). Hold is sign-off's worst over every corner from run 5 on. A run
 that ended before its DRC says none in that column, and n/a stands where
@@ -29,6 +29,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 11   2026-12-21-size.rst               a916bf3  sign-off, cut  n/a       n/a       n/a        0         none   n/a         n/a
 12   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
 13   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
+14   2026-12-21-eco.rst                1148f61  eco sign-off   +0.272    0.000     +0.046     0         0      2,272,785   52.2
+15   2026-12-21-eco.rst                4900b62  eco, sdc only  n/a       n/a       n/a        0         none   2,272,785   52.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -43,13 +45,18 @@ instances added or moved were compared with the base's by ``make
 check-eco`` (``2026-12-21-eco-compare.rst``). The hand-off views are
 recorded in ``2026-12-21-views.rst``.
 
-``signoff.csv`` holds the main figures of the last run recorded with
-``signoff run signoff/anise_evc.toml --record`` (run 12); it is written by
-that command, and sign-off's ``record`` check compares each whole run
-with it. Run 11's commit ``a916bf3`` was rewritten before it landed.
+``signoff.csv`` holds the main figures of the last whole run of each
+revision recorded with ``signoff run signoff/anise_evc.toml --record``:
+run 12 for the base and run 14 for the eco. It is written by that command,
+and sign-off's ``record`` check compares each whole run with it. Run 11's
+commit ``a916bf3`` was rewritten before it landed.
 
-RTL freeze: declared at commit ``1e86df7``. After it, an RTL change needs a
-reason from a report, a review or a failing test. The one change since,
-commit ``42c6b81``, answers the size check of runs 9 and 10. Every bench
-run passes with the same figures after it; its proof against the frozen
-RTL is open (``2026-12-21-size.rst``).
+RTL freeze: declared at commit ``1e86df7``. The frozen RTL is that of
+commit ``2fd2043``. It carries the size change of commit ``42c6b81``, which
+answers the size check of runs 9 and 10, and the qualification of the
+lane's assertions by the reset pin, after which synthesis gives a
+byte-identical netlist (``2026-12-21-assertions.rst``). ``make equiv-size``
+proves the RTL of ``1e86df7`` equal to it, and ``make equiv-final`` and
+``make eco-equiv`` prove the routed netlists of both revisions equal to it,
+with scan enable low (``2026-12-21-equivalence.rst``). An RTL change after
+freeze needs a reason from a report, a review or a failing test.
