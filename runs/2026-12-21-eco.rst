@@ -18,8 +18,11 @@ does.
 2. Builds of the script
 =======================
 
-The first build moved the pins and their port buffers and routed the
-changed nets again, with no repair. Timed on the extracted wires it met
+Each build routes the changed nets by an incremental global route and a
+detailed route of those nets alone, and runs to its end in about 80 s, so
+each was judged on its extracted wires rather than at global route. The
+first build moved the pins and their port buffers and routed the changed
+nets again, with no repair. Timed on the extracted wires it met
 every budget (setup +0.212 ns), but the wires that the move lengthened were
 left unbuffered. An event queue's output flop drove 1.5 mm of wire alone:
 
