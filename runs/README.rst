@@ -31,6 +31,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 13   2026-12-21-size.rst               739e455  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
 14   2026-12-21-eco.rst                1148f61  eco sign-off   +0.272    0.000     +0.046     0         0      2,272,785   52.2
 15   2026-12-21-eco.rst                4900b62  eco, sdc only  n/a       n/a       n/a        0         none   2,272,785   52.2
+16   2026-12-21-release.rst            9e475cb  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
+17   2026-12-21-release.rst            9e475cb  eco sign-off   +0.272    0.000     +0.046     0         0      2,272,785   52.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
