@@ -9,106 +9,119 @@ one 32-bit event word (single, pile-up or backscatter) per cluster. Every
 event also counts in a per-class 512-bin histogram held in six two-port SRAM
 banks behind a four-to-six crossbar. Configuration packets arrive in-band on
 hit lane 0 and are answered on event lane 0. The block is one flat level with
-ten SRAMs.
+ten SRAMs, delivered in two revisions: the base, with today's pins and 40%
+port budgets, and the eco revision, a script on the base's routed database
+that moves the event pins of lanes 2 and 3 to the east edge and holds every
+lane port to 50%.
 
 ![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the routed base revision after its post-route ECO (run 12
-in `runs/`, drawn by `flow/picture.tcl` and reduced by `make
-picture-routed`): the model SRAM pairs and the three histogram bank pairs
-hang from the north edge, with the logic of the four lanes between and
-below them. The placement density of run 5 is in
-`doc/images/anise_evc_placed.png`.
+The picture shows the routed base revision (drawn by `flow/picture.tcl`
+from the layout of run 12, which the release run rebuilt unchanged, and
+reduced by `make picture-routed`): the model SRAM pairs and the three
+histogram bank pairs hang from the north edge, with the logic of the four
+lanes between and below them. The eco revision differs only by its 68 east
+pins, their port buffers and 91 repeaters.
 
-## Status
+## Release 1.0
 
-The base revision is **signed off**: its whole sign-off run gives SIGNOFF
-PASS (run 12, commit `739e455`, built from a clean checkout, recorded in
-`runs/signoff.csv`; run 13 compared a second whole run with that record,
-again SIGNOFF PASS). Both modes pass at every corner, with DRC of the kit's main
-deck, LVS, IR drop at the chip's feed points, the register check against
-the RTL, the equivalence proof, mutants and coverage, and the cell count
-under its bar. The ECO revision is not started.
+Release 1.0 is commit `9e475cb`. From a clean checkout of that commit,
+`make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS, ran the
+whole sign-off of each with the release bars, and ran every own check of
+the project. The base gives SIGNOFF PASS (run 16) and the eco SIGNOFF PASS
+(run 17), each with its record check 20 of 20, and every own check passes,
+in 68 minutes in all (`runs/2026-12-21-release.rst`).
 
-RTL freeze was declared at commit `1e86df7`. The size check of runs 9 and
-10 (104,071 logic cells against 96,000) was the reason for the one RTL
-change after it, at commit `42c6b81`. It restructures logic and clock
-gating only: every bench run passes with the same figures, while the
-proof of the final netlist against the frozen RTL is open
-(`runs/2026-12-21-size.rst`). Any further RTL change needs a reason from a
-report, a review or a failing test.
+Both revisions are signed off. One item stays open as a fault of the
+sign-off command, listed in `signoff/pending`: sign-off merges the locked
+limits ahead of the eco's own file and binds the first port entry that
+matches, so its `sdc` check holds the eco's SDC to the locked 40% only
+(run 15). The own check `make check-eco-budgets` holds it to the eco's 50%
+in its place, and sign-off's `slack` check times every lane port at 50%.
 
-The table below compares the targets with the measured results. Every figure
-names its run in `runs/`, and each run names the commit it was built from.
-Runs 12 and 13 read the same layout of commit `739e455`.
+The frozen RTL is that of commit `2fd2043`: the RTL declared frozen at
+`1e86df7`, with the size change of `42c6b81` and the lane's assertions
+qualified by the reset pin, which leaves the synthesized netlist
+byte-identical. The RTL of `1e86df7`, and the routed netlists of both
+revisions, are proved equal to it with scan enable low
+(`runs/2026-12-21-equivalence.rst`).
 
-| Target | Limit | Measured | Run |
+## Targets
+
+The table below compares the targets with the measured results of the
+release runs, run 16 (base) and run 17 (eco) at commit `9e475cb`, and
+of the own checks of the same build. Every run is recorded in `runs/`.
+
+| Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
-| Setup at slow_1p08V_125C, placed, functional mode | WNS >= -0.375 ns at 7.5 ns | +0.432 ns | 12 |
-| Setup, routed, sign-off, both modes, every corner | slack >= 0 | +0.269 ns (func, slow_1p08V_125C) | 12 |
-| Hold, routed, sign-off, both modes, every corner | slack >= 0 | +0.046 ns (func and shift, fast_1p32V_m40C) | 12 |
-| Capacitance, slew and fanout limits, every corner | no pin over | none over; worst SRAM output 48.3 fF of 64 fF | 12 |
-| Hit and event port budgets at 40%, routed, sign-off | slack >= 0 | pass (sign-off's constrained and slack checks) | 12 |
-| What-if: port budgets at 50% (eco revision), placed | slack >= 0 | +1.051 ns (worst port path, hit_ready) | 12 |
-| Clock skew per domain, routed, slow and fast | <= 0.6 ns | 0.325 ns slow, 0.143 ns fast (own check, clk_core), 0.178 ns (sign-off) | 12 |
-| Clock insertion delay, routed, slow and fast | <= 3.0 ns | 2.439 ns slow, 1.106 ns fast (own check, clk_core, latest sink), 2.419 ns (sign-off, mean) | 12 |
-| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 12 |
-| Throughput, single-bin workload | stated limit | 4.000 | 12 |
-| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 12 |
-| Cells, logic, synthesis | about 32,000 (sign-off bar 96,000) | 92,388 at TABLE_DEPTH 8 | 12 |
-| Utilization at floorplan | 52% | 50.5% placed, 52.2% routed (outline frozen at RTL freeze) | 12 |
-| Outline | 4:1 | core 4,897.9 x 1,224.7 um (4.00) | 12 |
-| Static IR drop per rail, at the chip's feed points | <= 3% | 0.112% (VDD), 0.072% (VSS) | 12 |
-| Routing, antennas, LVS | clean | clean | 12 |
-| DRC, the kit's main deck | clean | clean (extra rule decks not run, density not checked) | 12 |
-| Register check of the final netlist against the RTL | pass | pass | 12 |
-| Equivalence of the final netlist with the synthesized one | pass | pass | 12 |
-| Equivalence of the placed netlist with the RTL (CI) | proved | proved | `runs/2026-12-21-equivalence.rst`, CI |
-| Scan shift through all 8 chains, four-state outputs | pass | pass | 12 (own checks) |
-| `scan_en` and `test_mode` at the 50 ns tester clock, routed, slow and fast | every scan enable and bypassed reset reached, slack >= 0 | all 34,801 reached; setup +25.833 ns, hold +0.233 ns (fast, scan flops) | 12 (own check) |
-| Line and branch coverage | >= 90% | 99.4% lines, 97.2% branches | 12 |
-| Mutants caught | >= 85% | 90% (27 of 30; survivors 10, 16 and 25 open) | 12 |
-| Sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS | 12, 13 |
-| Sign-off, eco revision | SIGNOFF PASS | not started | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (16) | SIGNOFF PASS (17) |
+| Setup, routed, both modes, every corner | slack >= 0 | +0.269 ns (func, slow) | +0.272 ns (func, slow) |
+| Hold, routed, both modes, every corner | slack >= 0 | +0.046 ns (fast) | +0.046 ns (fast) |
+| Lane port budgets, functional mode | 40% base, 50% eco | met; worst `hit0_ready` +1.912 ns | met; worst `hit0_ready` +1.162 ns; SDC at 50% on all 272 lane ports (own check) |
+| Capacitance, slew and fanout, every corner | no pin over | none over | none over |
+| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.325, 0.143 ns; `clk_evt` 0.026, 0.023 ns | `clk_core` 0.325, 0.145 ns; `clk_evt` 0.028, 0.023 ns |
+| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.439, 1.106 ns; `clk_evt` 1.299, 0.606 ns | `clk_core` 2.439, 1.108 ns; `clk_evt` 1.301, 0.606 ns |
+| Port registers against the mean clock arrival (sign-off) | near the mean | 0.039 ns | 0.038 ns |
+| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 3.988 |
+| Throughput, single-bin workload | 4 hits per cycle | 4.000 | 4.000 |
+| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 8 |
+| Logic cells, synthesis | about 32,000 (sign-off bar 96,000) | 92,388 at `TABLE_DEPTH` 8 | 92,388 |
+| Utilization (own measure: cells and macros over the core) | 52% at floorplan | 50.5% placed, 52.2% routed | 52.2% routed |
+| Outline | 4:1, die <= 6,135,000 um2 | die 4,918.1 x 1,247.4 um (6,134,813 um2), core 4.00:1 | same outline |
+| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 159 of 127,782 (0.124%) |
+| Clock cells of the eco against the base's (own check) | identical | | 4,474 identical |
+| Static IR drop at the chip's feed points | <= 3% per rail | 0.112% VDD, 0.072% VSS | 0.112% VDD, 0.072% VSS |
+| DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
+| Register check and equivalence in sign-off | pass | pass | pass |
+| Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
+| Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
+| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +25.83 ns, hold +0.233 ns | setup +25.83 ns, hold +0.233 ns |
+| Line and branch coverage | >= 90% | 99.4%, 97.2% | 99.4%, 97.2% |
+| Mutants caught | >= 85% | 96.7% (29 of 30) | 96.7% (29 of 30) |
+| Hand-off views and pin order files | built and checked | built, checked | built, checked |
 
-What is closed:
+## What is closed and open
 
-- Specification, interface, design review and integration notes (`doc/`).
+Closed:
+
+- Specification, interface, design review and integration notes for both
+  revisions (`doc/`), with the team's pin order file of each revision
+  (`doc/pins/`).
 - Reference model (`model/`) and the self-checking testbench (`tb/`), eleven
-  runs passing in Verilator and in the simulator, with mutants, coverage and
-  gate-level runs passing in sign-off.
-- The whole RTL (`rtl/`) at `TABLE_DEPTH` 8, frozen, with the one change
-  after freeze for the cell count.
-- Constraints by mode (`constraints/`) and the sign-off configuration
-  (`signoff/`), with the chip's feed points for the IR analysis and an
-  empty pending list.
+  runs passing in Verilator and in the simulator, from a zero start and from
+  an all-ones start with the lane's assertions on.
+- The frozen RTL (`rtl/`) at `TABLE_DEPTH` 8, with its proofs.
+- Constraints by mode (`constraints/`), the sign-off configuration of both
+  revisions (`signoff/`) and the chip's feed points for the IR analysis.
 - The flow from synthesis through scan stitching, clock trees, routing, a
-  post-route ECO stage and GDS (`flow/`, `Makefile`), repairing hold at the
-  slow and fast corners and setup again after routing, and the project's
-  own checks of the floorplan, the clock trees, scan shift, four-state
-  outputs, the feed points, and the test pins at the tester clock
-  (`scripts/`, `tests/`).
-- The base revision's sign-off (runs 12 and 13).
+  post-route repair stage and GDS (`flow/`), and the eco script (`eco/`),
+  which the hand-off includes.
+- The hand-off views of both revisions (`make views`): GDS, LEF abstract,
+  timing models and SPEF at the slow, typical and fast corners, netlists
+  with and without supply pins, and the SDC of each mode.
+- The project's own checks (`scripts/`, `tests/`, `make own-checks`), each
+  seen to refuse a bad input.
 
-What is open:
+Open:
 
-- The proof that the final netlist equals the frozen RTL ends
-  INCONCLUSIVE on the crossbar registers that the change renamed; an
-  earlier netlist of the change, with the old names, was proved equal
-  (`runs/2026-12-21-size.rst`).
-- DRC ran the kit's main deck only: the extra rule decks are left out of
-  the whole run, and sign-off did not check metal density.
-- Three mutants survive within the bar (`runs/2026-12-21-bench.rst`).
+- The eco's 50% port budgets are not judged by sign-off's `sdc` check (the
+  tool item above); an own check stands in.
+- DRC ran the kit's main deck only. The release run, like every whole run
+  here, leaves the kit's extra rule decks out, as sign-off's release bars
+  allow above 10,000 cells, and metal density was not checked (the block
+  has no fill).
+- Mutant 10 (a lost reset of lane 2's read flush synchronizer) survives. At
+  the specified clocks it changes nothing at the ports
+  (`runs/2026-12-21-bench.rst`).
 - The flow times `scan_en` and `test_mode` as `clk_core` inputs with a
   3.0 ns budget, kept with its reason beside `TEST_PINS_FREE` in
-  `flow/settings.mk`. These paths have missed in the flow three times
-  before being repaired, and a bound at the tester period is proposed
-  for the next rebuild of the base ("Test pins between shift and
-  capture", section 7).
-- The hand-off views of both revisions (GDS, LEF abstract, timing models
-  and SPEF at three corners, netlists, mode SDC) and their pin order files
-  are built and checked (`runs/2026-12-21-views.rst`); the eco revision's
-  sign-off is not run.
+  `flow/settings.mk`; a bound at the tester period is proposed for the next
+  rebuild of the base (`runs/2026-12-21-test-pins.rst`).
+- The views were not read by a chip flow, the timing models' clock-to-output
+  arcs carry no derate, and the shift mode has no timing model
+  (`doc/integration.rst`, section 9).
+- The sign-off limits plan 64,000 cells where the requirements estimate
+  about 32,000; the block has 92,388 logic cells, under the bar of 96,000.
 
 ## Use
 
@@ -135,13 +148,19 @@ Other targets:
 | `make route` | clock trees, global and detailed routing |
 | `make post_route` | the scripted ECO of the last load, setup and hold misses on the routed database |
 | `make gds` | the GDS of the routed base |
-| `make signoff` | everything above, the whole sign-off and every own check |
+| `make eco` | the eco revision from the base's routed database, to its GDS, in `build/eco/` |
+| `make signoff` | both revisions to GDS, the whole sign-off of each and every own check (`SIGNOFF_FLAGS=--release` for a release) |
+| `make own-checks` | every own check and its test on a bad input |
 | `make whatif` | placed timing against the eco revision's 50% port budgets |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make check-clocks` | skew and insertion delay of the routed trees |
 | `make check-test-pins` | `scan_en` and `test_mode` at the tester clock on the routed block |
 | `make scan-sim`, `make xcheck` | scan shift and four-state simulations |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make equiv-final`, `make eco-equiv` | the routed netlist of the base, or of the eco, against the frozen RTL |
+| `make equiv-size` | the RTL of `1e86df7` against the frozen RTL |
+| `make check-eco` | the eco's clock cells against the base's, and its count of cells added or moved |
+| `make check-eco-budgets` | every lane port of the eco's sign-off SDC against the eco's 50% |
 | `make early` | sign-off's early check on the placed DEF |
 | `make power-sources` | the chip's feed points for the IR analysis, from the routed layout |
 | `make picture-routed` | the reduced picture of the routed layout for this README |
@@ -150,9 +169,10 @@ Other targets:
 | `make check-pin-order`, `make check-timing-model` | the pin order files against the LEF, the timing models against flat timing |
 
 Sign-off compares the run's main figures with `runs/signoff.csv`, which
-`signoff run signoff/anise_evc.toml --record` writes. After a change that
-moves them, run it with `--record` and commit the file with the run's
-record.
+`signoff run signoff/anise_evc.toml --record` writes for the base and
+`signoff run signoff/anise_evc.toml -D variant=eco --record` for the eco.
+After a change that moves them, run it with `--record` and commit the file
+with the run's record.
 
 `build/` holds every output. It may be a link to a folder elsewhere.
 
@@ -168,6 +188,8 @@ record.
 | `tools/` | everything that names a tool: make includes, synthesis script |
 | `scripts/` | the project's own checks |
 | `tests/` | own test benches and the bad inputs that each own check must refuse |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration of both revisions, locked limits and pending items |
+| `eco/` | the eco script and its settings |
+| `mk/` | make rules of the own checks, the eco and the views |
 | `doc/` | specification, interface, design review, integration notes, pin order files |
 | `runs/` | run table and run records |
