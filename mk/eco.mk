@@ -52,3 +52,17 @@ eco-equiv: $(BUILD)/eco/$(TOP).v
 	@$(MAKE) --no-print-directory equiv-final EQUIV_NETLIST=$(BUILD)/eco/$(TOP).v
 
 OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks eco-check-test-pins eco-equiv
+
+# ------------------------------ picture -------------------------------
+
+# The north-east corner of the eco, where the moved pins stand, reduced
+# for its run record.
+ECO_PICTURE_AREA = 4500 850 4918.08 1247.4
+
+.PHONY: picture-eco
+
+picture-eco: $(BUILD)/eco/$(TOP).def
+	PICTURE_STAGE=eco PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_OUT=$(BUILD)/eco/$(TOP)_east.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_area.tcl \
+	  > $(BUILD)/eco/picture_east.log 2>&1 || { tail $(BUILD)/eco/picture_east.log; exit 1; }
+	convert $(BUILD)/eco/$(TOP)_east.png -resize 600x -colors 64 PNG8:$(BUILD)/eco/$(TOP)_east_small.png

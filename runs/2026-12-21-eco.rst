@@ -133,6 +133,14 @@ is refused:
 The eco's timing at 50% is judged in full by sign-off's ``slack`` check,
 since the SDC that it reads sets every lane port at 50%.
 
+The picture below shows the north-east corner of the eco (``make
+picture-eco``, from the eco's routed DEF, 418 x 397 um, supply wires left
+out): the moved pins on the east edge, the routes that reach them along
+Metal3 and Metal5 from the event queues to the west, and the filler rows
+of the corner.
+
+.. image:: ../doc/images/anise_evc_eco_east.png
+
 5. Not checked
 ==============
 
