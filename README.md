@@ -46,6 +46,17 @@ byte-identical. The RTL of `1e86df7`, and the routed netlists of both
 revisions, are proved equal to it with scan enable low
 (`runs/2026-12-21-equivalence.rst`).
 
+## In progress: release 1.1
+
+Release 1.1 recovers area and power without changing what the block
+does, and releases both revisions again. It replaces the two owner arrays
+of each lane's cluster table by one owner row that holds the current row
+up to the last pixel and the previous row beyond it, cuts logic that
+serves no function in other units, derives the scan enable's bound from
+the tester clock, and gives the block a smaller outline at 52% utilization.
+Until its release run, the figures below are those of release 1.0, and the
+main branch builds the 1.0 layout or a step towards 1.1.
+
 ## Targets
 
 The table below compares the targets with the measured results of the
