@@ -185,7 +185,81 @@ C4  note      Counting the port register, the decode and    None. It is contenti
               cluster of a burst in one lane takes 11.
 ==  ========  ============================================  ===========================================  ==================================
 
-4. Coverage in the flow
+4. Review of the owner row
+==========================
+
+Release 1.1 replaces the two owner arrays of each lane's cluster table by one
+owner row (specification, section 4.1). That changes the architecture, so the
+changed plan was reviewed in the same way before its RTL was written, by a
+reviewer who had no part in the change and was given only the requirements
+and the changed plan. The reviewer worked the cases listed at the end of this
+section and reported the faults below. The first version of the plan was then
+fixed, and the fixed text went to a second review (section 5). The ``owner_row``
+bench named in the last column is the extra bench in ``tests/``, whose cases
+carry the names given.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
+===  ========  ============================================  ============================================  ==================================
+O1   serious   The early-close compares of stage B were not  Early close is taken only for entries that    ``owner_row`` early_close_same_row
+               corrected for the older word. (1,5,RE),       are open and have no pixel in the current     and ring_back_to_back; rows
+               (2,4), (2,7) back to back closes the entry    row, both read as registered in stage C.
+               that (2,4) joined. In the ring case, (3,12)   After a row end the older word's own entry
+               right after (2,14,RE) compares against        is tested against its pixel's column.
+               ``curr_hi`` = 10 and closes the ring.         Section 4.1, correction 4.
+O2   serious   After a row end only the elements above the   Only the elements up to the ``last_k`` that   ``owner_row`` ring_back_to_back
+               older word's pixel were emptied. The ring     the older word started from keep their reads  and row_end_back_to_back
+               case with (3,12) right after (2,14,RE) reads  after its row end, besides its own pixel.
+               elements 11 to 13 before (2,14) clears them   The commit record carries that ``last_k``.
+               and joins the ring.                           Section 4.1, correction 2.
+O3   serious   "An aligned block of 18 chosen by the upper   The text now gives the elements read:         ``owner_row`` block_edge (offsets
+               bits of k" misses k - 1 or k + 1 at a block   16j - 1 to 16j + 16 for j = k[7:4], then      15 to 18, 0 and 143)
+               edge. (1,17,RE), then (2,18) loses its        three of them by k[3:0].
+               neighbour.
+O4   serious   The plan did not say what a core reset        A core reset clears every element,            ``owner_row`` reset_mid_row;
+               clears. (4,30), (4,31), reset, then (0,31)    ``last_valid``, the entries, the close        reset_core
+               joins the entry that the reset freed.         slots, both stage registers and the commit
+                                                             record. Section 4.1.
+O5   moderate  A new frame cleared the elements but not      A new frame, a close-all and a frame end      ``owner_row`` new_frame_mid_row;
+               ``last_k``. (5,20), then (2,21) reads         also clear ``last_valid``, so ``lag`` and     row_errors
+               ``last_owner`` and joins a closed entry.      ``last_owner`` are not read.
+O6   moderate  A frame end that carries a pixel stalls the   None in release 1.1. The extra cycle is the   ``owner_row`` frame_end_pixel;
+               lane one cycle with one cluster open, which   behaviour of release 1.0 at the ports         burst
+               the requirements allow only on overflow.      (interface, section 9), which the testbench
+                                                             holds. It stays listed as open.
+O7   minor     "The lane's last pixel in the same row" also  The rule counts from the last row end, frame  ``owner_row`` raster_order
+               matches a row of the same number in the next  start or reset (interface, section 5.1).
+               frame, and would drop (3,20) of frame 2.
+O8   minor     "The entry is free on the next cycle" could   The text says that a pixel counts the         ``owner_row`` early_close_frees;
+               be built so that a pixel that early-closes    entries freed by its own early closes, as     overflow
+               entry 3 with eight open evicts instead of     interface section 5.2 gives.
+               taking entry 3.
+O9   minor     The plan gave no drain order for the close    Close selection serves the slots in close     ``owner_row`` frame_end_pixel;
+               slots, nor whether frame-end closes are one   order (section 4.2). A frame end that         burst, rows
+               step with row-end closes.                     carries a pixel closes its entries in the
+                                                             second pass, as one batch in entry order.
+O10  minor     Stage B's behaviour during a stage C hold     Stage B reads again in every cycle while      ``owner_row`` evict_back_to_back;
+               was not stated. With stale reads, (r,30)      stage C holds a word. Section 4.1.            overflow
+               right after an eviction of the entry owning
+               (r - 1,30) joins the evicting word's entry.
+===  ========  ============================================  ============================================  ==================================
+
+The cases worked without a fault were: the ring case with a free cycle after
+each row end, a bridge in the previous row, a bridge of the previous row and
+the current row's last pixel (also back to back), a merge in the same word as
+an early close and as a row-end close, a row end with every entry open, an
+eviction inside a ring and the held word's reads, a pixel with a row end
+followed at once by a pixel at the old offset and its neighbours, a frame end
+that carries a pixel, offsets 0 and 143, skipped columns, a row with no pixel,
+a new frame in the middle of a row, and the size claim (144 elements and
+renaming against 288, no row-end copy, two shared range decodes added).
+
+5. Second review of the owner row
+=================================
+
+PENDING
+
+6. Coverage in the flow
 =======================
 
 Every testbench run named above lands with the trial netlist, and runs on the

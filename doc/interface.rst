@@ -204,7 +204,8 @@ Addr   Name                 Scope     Width  Reset                      R/W   Me
 0x11   ``bin_shift``        global    4      4                          R/W   Histogram bin = min(sum >> ``bin_shift``, 511)
 0x12   ``energy_shift``     global    4      0                          R/W   s = min(sum >> ``energy_shift``, 4095)
 0x20   ``error_count``      per lane  16     0                          R     Row-order errors, control words on lanes 1 to 3,
-                                                                              pixels outside the overlapped band
+                                                                              pixels outside the overlapped band or out of
+                                                                              column order
 0x21   ``evict_count``      per lane  16     0                          R     Clusters closed by eviction on overflow
 0x22   ``band_drop_count``  per lane  16     0                          R     Clusters dropped by the band rule
 =====  ===================  ========  =====  =========================  ====  =====================================================
@@ -260,6 +261,9 @@ Every hit word of a lane passes these steps in order.
 3. A pixel whose column lies outside [``outer_lo``, ``outer_hi``], or at 144 or
    more columns past ``outer_lo``, is discarded and counted as an error. Its
    ``row_end``, if set, still acts as a row marker.
+   A pixel in the band whose column is not above that of the lane's last
+   pixel since the last row end, frame start or reset breaks raster order. It
+   is discarded and counted as an error in the same way.
 4. The word goes to the lane's cluster table (section 5.2).
 
 5.2 Cluster growth

@@ -295,51 +295,114 @@ the bypass, with no negative setup or hold slack at the slow and fast corners.
 4.1 Cluster table
 -----------------
 
-The table takes one word per cycle per lane. Matching uses two owner arrays,
-``prev_owner`` and ``curr_owner``, of 144 elements each, indexed by the
-column's offset k from ``outer_lo``. An element holds a valid bit and the
-number of the entry that owns a pixel in that column of the previous or the
-current row. A pixel at offset k reads ``prev_owner`` at k - 1, k and k + 1
-and ``curr_owner`` at k - 1, which gives exactly the clusters that it touches.
-The plan first matched a pixel against each entry's column span widened by one
-column. That joined a pixel to a cluster that surrounds it without touching it
-(row 1 columns 10 to 14, row 2 columns 10 and 14, row 3 column 12), and the
-owner arrays replace it. Each entry keeps the largest column of its pixels in
-the previous and the current row (``prev_hi``, ``curr_hi``) for early close
-only, together with the sum, count, peak, extent, hot and pile-up flags and the
-position of its last pixel for eviction.
+The table takes one word per cycle per lane. A word carries a pixel (row r,
+column c, energy), a row end, or both, or closes every entry as a new frame.
+Columns are taken as the offset k = c - ``outer_lo``, 0 to 143. Matching
+follows doc/interface.rst section 5.2 exactly.
+
+Ownership is held in one owner row, ``frontier``, of 144 elements. An element
+holds a valid bit and the number of the entry that owns a pixel in that column.
+Because the pixels of a lane arrive in raster order, the row holds the current
+row r in the columns up to the last pixel taken in it, at offset ``last_k``,
+and the previous row r - 1 in the columns beyond. ``last_valid`` is cleared
+while row r has no pixel yet, so an empty ``last_k`` is a flag and not an
+offset. Two registers complete the row. ``last_owner`` holds the owner of the
+pixel at ``last_k``, and ``lag`` holds the previous-row owner at ``last_k``
+that the write of that pixel replaced. A pixel at offset k reads its four
+neighbours as the table below gives. Elements -1 and 144 read as empty.
+
+==================  ==============================================================
+Neighbour           Read from
+==================  ==============================================================
+(r, c - 1)          ``last_owner`` when ``last_valid`` and ``last_k`` = k - 1, else empty
+(r - 1, c - 1)      ``lag`` when ``last_valid`` and ``last_k`` = k - 1, else element k - 1
+(r - 1, c)          element k
+(r - 1, c + 1)      element k + 1
+==================  ==============================================================
+
+In raster order k lies above ``last_k``, so elements k and k + 1 still hold the
+previous row. A pixel in the band whose column is not above that of the lane's
+last pixel since the last row end, frame start or reset breaks raster order.
+``hit_input`` discards it and counts an error (doc/interface.rst section 5.1),
+so the table never sees one.
+
+The row and its registers are written as follows.
+
+* A pixel writes its entry into element k, clears the elements between
+  ``last_k`` and k (all elements below k when ``last_valid`` is clear), moves
+  the previous-row owner of element k into ``lag`` and its own entry into
+  ``last_owner``, and sets ``last_k`` to k. The cleared elements are
+  previous-row columns that the pixel passed and that hold no pixel of row r.
+* A row end clears every element above ``last_k`` (every element when
+  ``last_valid`` is clear) and clears ``last_valid``. The row then holds row r
+  alone and becomes the previous row of row r + 1.
+* A new frame, a close-all and a frame end clear every element and
+  ``last_valid``.
+* A merge renames every element, ``lag`` and ``last_owner`` that name the
+  merged-away entry to the target. An eviction renames those that name the
+  evicted entry to empty. A freed entry can therefore be taken again at once.
+* A core reset clears every element, ``last_valid``, the entries, the close
+  slots, both stage registers and the commit record below.
+
+A valid element therefore always names an open entry: the elements of an entry
+that closes early lie below k - 1 and are cleared by the same pixel, and those
+of an entry that closes at a row end lie above ``last_k``.
+
+Each entry keeps the largest column of its pixels in the previous and the
+current row (``prev_hi``, ``curr_hi``) for early close, together with the sum,
+count, peak, extent, hot and pile-up flags. In raster order every pixel comes
+after the last pixel of every open entry, so the entry that takes a pixel
+holds the latest last pixel. The order of last pixels is therefore kept as an
+order of use, one bit for each pair of entries, and the position of the last
+pixel is not stored. The oldest open entry in that order is the one evicted.
 
 The grow loop can't be pipelined in the usual way, because the next word may
 join the cluster that the current word is changing. It is split in two stages.
-Stage B reads the owner arrays, compares the pixel with every entry's
-``prev_hi`` and ``curr_hi`` for early close, and tests the hot threshold. Both
-arrays are read at all three offsets, because a word that follows a row end
-takes its previous-row reads from what was the current row. Stage C first
-corrects stage B's reads for the word that committed in the previous cycle, in
-four ways:
+Stage B reads elements k - 1, k and k + 1 of the row, compares the pixel with
+every entry's ``prev_hi`` and ``curr_hi`` for early close, and tests the hot
+threshold. The read takes the 18 elements 16j - 1 to 16j + 16, with j the upper
+four bits of k, and then three of them by the lower four bits. While stage C
+holds a word, stage B reads again in every cycle. Stage C first corrects stage
+B's reads for the word that committed in the previous cycle, from a commit
+record (its entry, merged-away or evicted entry, row end, close-all, its
+pixel's offset and the ``last_k`` it started from):
 
-1. Entry numbers that the older word merged away read as its target.
-2. Entries that the older word closed or evicted read as invalid.
-3. The older word's own pixel, written into ``curr_owner`` at its offset, is
-   seen.
-4. When the older word ended the row, the corrected current-row reads become
-   the previous-row reads, the current-row reads become empty, and the
-   ``curr_hi`` compares take the place of the ``prev_hi`` compares.
+1. Elements naming an entry that the older word merged away read as its
+   target, and elements naming an entry that it evicted read as empty.
+2. When the older word ended the row, only the elements up to the ``last_k``
+   it started from keep their reads. The element of its own pixel reads as
+   its entry, and every other element reads as empty, which includes those
+   that the older word cleared between its starting ``last_k`` and its pixel.
+   For early close the older word's own entry is tested against its pixel's
+   column, the other entries against their ``curr_hi``.
+3. When the older word closed every entry or ended the frame, every element
+   reads as empty.
+4. ``lag``, ``last_owner``, the open bits and the bits of entries with a pixel
+   in the current row are read as registered, since they already hold the
+   older word's effect. Early close is taken only for entries that are open
+   and have no pixel in the current row, so an entry that the older word
+   joined, took or closed is never closed early by the newer word.
 
 Stage C then closes early, matches, merges into the lowest entry, takes the
-lowest free entry or evicts, updates the entry, applies the row end, and
-writes the entries, the owner arrays and the close slots. On a merge, owner
-elements that name a merged-away entry are renamed to the target, so that a
-freed entry can be reused at once. If that rename across 288 elements makes
-stage C too long, it is applied one cycle later and stage C corrects its reads
-for the two older words instead of one. With these corrections the table
-equals the one-word-at-a-time model of doc/interface.rst, section 5.
+lowest free entry (counting those that its own early closes freed) or evicts,
+updates the entry, applies the row end, and writes the entries, the row and the
+close slots. A word held in stage C (eviction, a full close slot, or the second
+pass of a frame end that carries a pixel) keeps its corrected reads and
+corrects them again for each commit. With these corrections the table equals
+the one-word-at-a-time model of doc/interface.rst section 5.
+
+Against the two arrays of 144 elements that release 1.0 used (previous and
+current row, both renamed on every merge and copied at every row end), the
+row holds half the elements, renames half as many, and needs no row-end copy.
+The clear of the passed elements and the row end's clear of the elements above
+``last_k`` use two range decodes of 144 bits, shared by every element.
 
 A closing entry's record moves into that entry's own close slot in the same
-cycle, so the entry is free on the next cycle. Apart from the rare cases that
-cost one cycle each (an eviction, an applied row end or new frame, and a frame
-end that carries a pixel), a lane stalls only when an entry closes while its
-slot is still full.
+cycle, so the entry is free on the next cycle, and close selection serves the
+slots in close order (section 4.2). Apart from the rare cases that cost one
+cycle each (an eviction, an applied row end or new frame, and a frame end that
+carries a pixel), a lane stalls only when an entry closes while its slot is
+still full.
 
 4.2 Close selection, lookup and classification
 ----------------------------------------------
