@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // cluster_table.sv
-// Open-cluster table with owner arrays and grow loop
+// Open-cluster table with owner row and grow loop
 // ----------------------------------------------------------------------
 
 module cluster_table
@@ -41,7 +41,6 @@ module cluster_table
 
   typedef struct packed {
     cluster_rec_t     rec;
-    logic [POS_W-1:0] last_pos;
     logic [COL_W-1:0] curr_hi;
   } entry_t;
 
@@ -74,8 +73,15 @@ module cluster_table
 
   // ------------------------------ state -------------------------------
 
-  owner_t                 prev_owner [BAND_W];
-  owner_t                 curr_owner [BAND_W];
+  // The owner row holds the current row up to last_k and the previous row
+  // beyond it. lag keeps the previous-row owner at last_k, which the write
+  // of that pixel replaced, and last_owner the owner of that pixel.
+  owner_t                 frontier   [BAND_W];
+  logic                   last_valid;
+  logic [K_W-1:0]         last_k;
+  owner_t                 lag;
+  owner_t                 last_owner;
+
   entry_t                 entries    [DEPTH];
   logic [DEPTH-1:0]       open;
   logic [DEPTH-1:0]       has_curr;
@@ -87,13 +93,14 @@ module cluster_table
   logic [K_W-1:0]         c_k;
   logic                   c_hot;
   logic                   c_split_done;
-  owner_t                 c_prev     [3];
-  owner_t                 c_curr     [3];
+  owner_t                 c_read     [3];
   logic [DEPTH-1:0]       c_past_prev;
   logic [DEPTH-1:0]       c_past_curr;
   logic                   c_past_pixel;
 
   logic [2:0]             cm_pixel_at;
+  logic [2:0]             cm_kept;
+  logic                   cm_left_is_last;
   logic [ID_W-1:0]        cm_target;
   logic [DEPTH-1:0]       cm_target_mask;
   logic                   cm_victim_valid;
@@ -106,10 +113,8 @@ module cluster_table
 
   logic [COL_W-1:0] b_offset;
   logic [K_W-1:0]   b_k;
-  owner_t           prev_padded [PAD_N];
-  owner_t           curr_padded [PAD_N];
-  owner_t           prev_window [3];
-  owner_t           curr_window [3];
+  owner_t           padded [PAD_N];
+  owner_t           window [3];
 
   assign b_offset = op.col - outer_lo;
   assign b_k      = b_offset[K_W-1:0];
@@ -117,12 +122,10 @@ module cluster_table
   // Columns past the band read as empty, so the window needs no bounds check.
   always_comb begin
     for (int j = 0; j < PAD_N; j++) begin
-      prev_padded[j] = '0;
-      curr_padded[j] = '0;
+      padded[j] = '0;
     end
     for (int j = 0; j < BAND_W; j++) begin
-      prev_padded[j+1] = prev_owner[j];
-      curr_padded[j+1] = curr_owner[j];
+      padded[j+1] = frontier[j];
     end
   end
 
@@ -133,23 +136,19 @@ module cluster_table
   localparam int BLOCK_LO = $clog2(BLOCK_W);
   localparam int BLOCKS   = (PAD_N + BLOCK_W - 1) / BLOCK_W;
 
-  owner_t prev_block [BLOCK_W + 2];
-  owner_t curr_block [BLOCK_W + 2];
+  owner_t block [BLOCK_W + 2];
 
   always_comb begin
     for (int i = 0; i < BLOCK_W + 2; i++) begin
-      prev_block[i] = '0;
-      curr_block[i] = '0;
+      block[i] = '0;
       for (int m = 0; m < BLOCKS; m++) begin
         if (int'(b_k[K_W-1:BLOCK_LO]) == m && m * BLOCK_W + i < PAD_N) begin
-          prev_block[i] = prev_padded[m * BLOCK_W + i];
-          curr_block[i] = curr_padded[m * BLOCK_W + i];
+          block[i] = padded[m * BLOCK_W + i];
         end
       end
     end
     for (int w = 0; w < 3; w++) begin
-      prev_window[w] = prev_block[int'(b_k[BLOCK_LO-1:0]) + w];
-      curr_window[w] = curr_block[int'(b_k[BLOCK_LO-1:0]) + w];
+      window[w] = block[int'(b_k[BLOCK_LO-1:0]) + w];
     end
   end
 
@@ -169,35 +168,39 @@ module cluster_table
   // ------------------------- stage C correction ------------------------
 
   // The reads were taken one cycle ago. Replay the operation that committed
-  // since then on them, so that they equal the arrays as written now.
-  owner_t renamed_prev [3];
-  owner_t renamed_curr [3];
-  owner_t fixed_prev   [3];
-  owner_t fixed_curr   [3];
+  // since then on them, so that they equal the row as written now. After
+  // a row end the row keeps only the columns up to the old last_k and the
+  // ending word's own pixel.
+  owner_t renamed_read [3];
+  owner_t fixed_read   [3];
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      renamed_prev[w] = renamed(c_prev[w], cm_victim_valid, cm_victim, cm_victim_evicted, cm_target);
-      renamed_curr[w] = renamed(c_curr[w], cm_victim_valid, cm_victim, cm_victim_evicted, cm_target);
-      if (cm_pixel_at[w]) begin
-        renamed_curr[w].valid = 1'b1;
-        renamed_curr[w].id    = cm_target;
-      end
-    end
-
-    for (int w = 0; w < 3; w++) begin
+      renamed_read[w] = renamed(c_read[w], cm_victim_valid, cm_victim, cm_victim_evicted, cm_target);
       if (cm_clear) begin
-        fixed_prev[w] = '0;
-        fixed_curr[w] = '0;
-      end else if (cm_shift) begin
-        fixed_prev[w] = renamed_curr[w];
-        fixed_curr[w] = '0;
+        fixed_read[w] = '0;
+      end else if (cm_shift && cm_pixel_at[w]) begin
+        fixed_read[w].valid = 1'b1;
+        fixed_read[w].id    = cm_target;
+      end else if (cm_shift && !cm_kept[w]) begin
+        fixed_read[w] = '0;
       end else begin
-        fixed_prev[w] = renamed_prev[w];
-        fixed_curr[w] = renamed_curr[w];
+        fixed_read[w] = renamed_read[w];
       end
     end
   end
+
+  // In the same row the left neighbours come from the registers that the
+  // last pixel wrote, when that pixel sits just left of this one.
+  owner_t prev_left;
+  owner_t prev_mid;
+  owner_t prev_right;
+  owner_t curr_left;
+
+  assign prev_left  = cm_left_is_last ? lag : fixed_read[0];
+  assign prev_mid   = fixed_read[1];
+  assign prev_right = fixed_read[2];
+  assign curr_left  = cm_left_is_last ? last_owner : '0;
 
   // ---------------------------- stage C op ----------------------------
 
@@ -233,8 +236,9 @@ module cluster_table
 
   // match
   // In raster order column k of the previous row, when owned, has the same
-  // owner as every other neighbour. Otherwise columns k-1 (either row) and
-  // k+1 give one owner each, so a pixel joins at most two clusters.
+  // owner as every other neighbour. Otherwise the left neighbours (either
+  // row) and the right one give one owner each, so a pixel joins at most
+  // two clusters.
   owner_t          near_left;
   owner_t          near_right;
   logic [ID_W-1:0] member_a;
@@ -248,15 +252,15 @@ module cluster_table
     near_left  = '0;
     near_right = '0;
     if (eff_pixel) begin
-      if (fixed_prev[1].valid) begin
-        near_left = fixed_prev[1];
-      end else if (fixed_prev[0].valid) begin
-        near_left = fixed_prev[0];
+      if (prev_mid.valid) begin
+        near_left = prev_mid;
+      end else if (prev_left.valid) begin
+        near_left = prev_left;
       end else begin
-        near_left = fixed_curr[0];
+        near_left = curr_left;
       end
-      if (!fixed_prev[1].valid) begin
-        near_right = fixed_prev[2];
+      if (!prev_mid.valid) begin
+        near_right = prev_right;
       end
     end
   end
@@ -295,7 +299,9 @@ module cluster_table
   end
 
   // oldest last pixel
-  logic [DEPTH-1:0] new_before;
+  // In raster order every pixel comes after the last pixel of every open
+  // entry, so the entry that takes it becomes the latest and the order of
+  // last pixels is an order of use.
   logic [DEPTH-1:0] oldest_mask;
   logic [ID_W-1:0]  oldest;
 
@@ -307,9 +313,6 @@ module cluster_table
   endfunction
 
   always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      new_before[j] = {c_op.row, c_op.col} < entries[j].last_pos;
-    end
     for (int i = 0; i < DEPTH; i++) begin
       oldest_mask[i] = open[i];
       for (int j = 0; j < DEPTH; j++) begin
@@ -360,27 +363,24 @@ module cluster_table
     end
   end
 
-  // array updates
+  // row updates
   logic            pixel_commit;
   logic            victim_valid;
   (* keep *) logic [ID_W-1:0] victim;
   logic            shift;
   logic            clear;
-  logic            array_change;
 
   assign pixel_commit = do_commit && eff_pixel;
   assign victim_valid = (do_commit && two_members) || do_evict;
   assign victim       = need_evict ? oldest : member_high;
   assign shift        = do_commit && eff_row_end && !eff_frame_end;
   assign clear        = do_commit && (close_all || eff_frame_end);
-  assign array_change = victim_valid || shift || clear;
 
-  // The owner arrays load only through their clock gates, whose enables
-  // carry the commit. Their data inputs assume the commit, which keeps the
-  // slot and eviction checks off the wide fanout to every column. These
-  // controls, and the victim and the ids that every column reads, are kept
-  // as nets, so that synthesis builds them once instead of into each of
-  // the 288 columns.
+  // The row loads only through its clock gates, whose enables carry the
+  // commit. Its data inputs assume the commit, which keeps the slot and
+  // eviction checks off the wide fanout to every column. These controls,
+  // and the victim and the ids that every column reads, are kept as nets,
+  // so that synthesis builds them once instead of into each column.
   (* keep *) logic d_victim_valid;
   (* keep *) logic d_pixel;
   (* keep *) logic d_shift;
@@ -390,6 +390,26 @@ module cluster_table
   assign d_pixel        = eff_pixel && !need_evict;
   assign d_shift        = eff_row_end && !eff_frame_end && !need_evict;
   assign d_clear        = (close_all || eff_frame_end) && !need_evict;
+
+  // Columns above last_k still hold the previous row. A pixel clears those
+  // it passed, and a row end those beyond the row's last pixel.
+  logic [BAND_W-1:0] above_last;
+  logic [BAND_W-1:0] below_pixel;
+  logic [BAND_W-1:0] at_pixel;
+  logic [BAND_W-1:0] above_pixel;
+  logic [BAND_W-1:0] passed;
+  logic [BAND_W-1:0] beyond_row;
+
+  always_comb begin
+    for (int j = 0; j < BAND_W; j++) begin
+      above_last[j]  = !last_valid || (K_W'(j) > last_k);
+      below_pixel[j] = K_W'(j) < c_k;
+      at_pixel[j]    = K_W'(j) == c_k;
+      above_pixel[j] = K_W'(j) > c_k;
+      passed[j]      = d_pixel && above_last[j] && below_pixel[j];
+      beyond_row[j]  = d_shift && (d_pixel ? above_pixel[j] : above_last[j]);
+    end
+  end
 
   // --------------------------- merged record --------------------------
 
@@ -442,8 +462,7 @@ module cluster_table
   end
 
   always_comb begin
-    new_entry.last_pos = {c_op.row, c_op.col};
-    new_entry.curr_hi  = c_op.col;
+    new_entry.curr_hi = c_op.col;
     if (alloc) begin
       new_entry.rec.sum         = SUM_W'(c_op.energy);
       new_entry.rec.count       = COUNT_W'(1);
@@ -522,8 +541,7 @@ module cluster_table
   end
 
   // Only the upper triangle is kept: before_q[i][j], i < j, is set when
-  // entry i holds the earlier last pixel. A new pixel loses a tie, which
-  // keeps the order total even on a repeated pixel.
+  // entry i holds the earlier last pixel.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -535,9 +553,9 @@ module cluster_table
       for (int i = 0; i < DEPTH; i++) begin
         for (int j = i + 1; j < DEPTH; j++) begin
           if (target_mask[i]) begin
-            before_q[i][j] <= new_before[j];
+            before_q[i][j] <= 1'b0;
           end else if (target_mask[j]) begin
-            before_q[i][j] <= !new_before[i];
+            before_q[i][j] <= 1'b1;
           end
         end
       end
@@ -552,72 +570,84 @@ module cluster_table
     end
   end
 
-  // --------------------------- owner arrays ---------------------------
+  // ----------------------------- owner row ----------------------------
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     localparam int FIRST = g * GROUP_W;
     localparam int LAST  = (FIRST + GROUP_W < BAND_W) ? FIRST + GROUP_W : BAND_W;
 
-    logic prev_clock;
-    logic curr_clock;
-    logic curr_write;
+    logic group_clock;
+    logic group_write;
 
-    assign curr_write = pixel_commit && (int'(c_k) >= FIRST) && (int'(c_k) < LAST);
+    always_comb begin
+      group_write = 1'b0;
+      for (int j = FIRST; j < LAST; j++) begin
+        group_write = group_write || at_pixel[j] || passed[j] || beyond_row[j];
+      end
+    end
 
-    clock_gate u_prev_gate (
+    clock_gate u_gate (
       .clk     (clk),
-      .enable  (array_change),
+      .enable  ((do_commit && (group_write || d_clear || d_victim_valid)) || do_evict),
       .test_en (test_en),
-      .gclk    (prev_clock)
-    );
-
-    clock_gate u_curr_gate (
-      .clk     (clk),
-      .enable  (array_change || curr_write),
-      .test_en (test_en),
-      .gclk    (curr_clock)
+      .gclk    (group_clock)
     );
 
     for (genvar j = FIRST; j < LAST; j++) begin : column
-      owner_t prev_q;
-      owner_t curr_q;
-      owner_t prev_renamed;
-      owner_t curr_written;
-
-      assign prev_renamed = renamed(prev_q, d_victim_valid, victim, need_evict, member_low);
+      owner_t owner_q;
+      owner_t owner_next;
 
       always_comb begin
-        curr_written = renamed(curr_q, d_victim_valid, victim, need_evict, member_low);
-        if (d_pixel && int'(c_k) == j) begin
-          curr_written.valid = 1'b1;
-          curr_written.id    = target;
+        owner_next = renamed(owner_q, d_victim_valid, victim, need_evict, member_low);
+        if (d_pixel && at_pixel[j]) begin
+          owner_next.valid = 1'b1;
+          owner_next.id    = target;
+        end else if (passed[j] || beyond_row[j]) begin
+          owner_next = '0;
         end
       end
 
-      always_ff @(posedge prev_clock or negedge rst_n) begin
+      always_ff @(posedge group_clock or negedge rst_n) begin
         if (!rst_n) begin
-          prev_q <= '0;
+          owner_q <= '0;
         end else if (d_clear) begin
-          prev_q <= '0;
-        end else if (d_shift) begin
-          prev_q <= curr_written;
+          owner_q <= '0;
         end else begin
-          prev_q <= prev_renamed;
+          owner_q <= owner_next;
         end
       end
 
-      always_ff @(posedge curr_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          curr_q <= '0;
-        end else if (d_clear || d_shift) begin
-          curr_q <= '0;
-        end else begin
-          curr_q <= curr_written;
-        end
-      end
+      assign frontier[j] = owner_q;
+    end
+  end
 
-      assign prev_owner[j] = prev_q;
-      assign curr_owner[j] = curr_q;
+  // last pixel of the row
+  owner_t lag_renamed;
+  owner_t last_owner_renamed;
+
+  assign lag_renamed        = renamed(lag, victim_valid, victim, do_evict, member_low);
+  assign last_owner_renamed = renamed(last_owner, victim_valid, victim, do_evict, member_low);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_k     <= '0;
+      lag        <= '0;
+      last_owner <= '0;
+    end else begin
+      lag        <= lag_renamed;
+      last_owner <= last_owner_renamed;
+      if (pixel_commit) begin
+        last_valid       <= 1'b1;
+        last_k           <= c_k;
+        lag.valid        <= prev_mid.valid;
+        lag.id           <= target;
+        last_owner.valid <= 1'b1;
+        last_owner.id    <= target;
+      end
+      if (shift || clear) begin
+        last_valid <= 1'b0;
+      end
     end
   end
 
@@ -634,8 +664,7 @@ module cluster_table
       c_past_curr  <= '0;
       c_past_pixel <= 1'b0;
       for (int w = 0; w < 3; w++) begin
-        c_prev[w] <= '0;
-        c_curr[w] <= '0;
+        c_read[w] <= '0;
       end
     end else if (op_ready) begin
       c_valid      <= op_valid;
@@ -643,15 +672,13 @@ module cluster_table
       c_k          <= b_k;
       c_hot        <= op.energy > high_threshold;
       c_split_done <= 1'b0;
-      c_prev       <= prev_window;
-      c_curr       <= curr_window;
+      c_read       <= window;
       c_past_prev  <= b_past_prev;
       c_past_curr  <= b_past_curr;
       c_past_pixel <= b_past_pixel;
     end else begin
       // held: keep the corrected reads, the next commit is replayed on them
-      c_prev       <= fixed_prev;
-      c_curr       <= fixed_curr;
+      c_read       <= fixed_read;
       c_past_prev  <= past_span;
       if (do_commit) begin
         c_split_done <= 1'b1;
@@ -659,22 +686,35 @@ module cluster_table
     end
   end
 
-  // The column match of the pixel just written is formed here, against
-  // the op that stage C holds next cycle, to keep it off the stage C path.
+  // The column tests are formed here, against the op that stage C holds
+  // next cycle, to keep them off the stage C path. kept marks the columns
+  // up to last_k as it stands before this commit.
   logic [K_W-1:0] next_k;
   logic [2:0]     pixel_at_next;
+  logic [2:0]     kept_next;
+  logic           left_is_last_next;
 
   assign next_k = op_ready ? b_k : c_k;
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       pixel_at_next[w] = pixel_commit && ({1'b0, c_k} + 9'd1 == {1'b0, next_k} + 9'(w));
+      kept_next[w]     = last_valid && ({1'b0, last_k} + 9'd1 >= {1'b0, next_k} + 9'(w));
+    end
+    if (shift || clear) begin
+      left_is_last_next = 1'b0;
+    end else if (pixel_commit) begin
+      left_is_last_next = {1'b0, c_k} + 9'd1 == {1'b0, next_k};
+    end else begin
+      left_is_last_next = last_valid && ({1'b0, last_k} + 9'd1 == {1'b0, next_k});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cm_pixel_at       <= '0;
+      cm_kept           <= '0;
+      cm_left_is_last   <= 1'b0;
       cm_target         <= '0;
       cm_target_mask    <= '0;
       cm_victim_valid   <= 1'b0;
@@ -684,6 +724,8 @@ module cluster_table
       cm_clear          <= 1'b0;
     end else begin
       cm_pixel_at       <= pixel_at_next;
+      cm_kept           <= kept_next;
+      cm_left_is_last   <= left_is_last_next;
       cm_target         <= target;
       cm_target_mask    <= target_mask;
       cm_victim_valid   <= victim_valid;
@@ -700,18 +742,29 @@ module cluster_table
 
   for (genvar j = 0; j < BAND_W; j++) begin : owner_check
     assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-      curr_owner[j].valid |-> open[curr_owner[j].id]);
+      frontier[j].valid |-> open[frontier[j].id]);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    last_valid && lag.valid |-> open[lag.id]);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    last_valid && last_owner.valid |-> open[last_owner.id]);
+
+
+  // raster order within a row, which hit_input enforces
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    eff_pixel && last_valid |-> c_k > last_k);
 
   // window shape that the match relies on
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    eff_pixel && fixed_prev[1].valid |->
-      (!fixed_prev[0].valid || fixed_prev[0].id == fixed_prev[1].id)
-      && (!fixed_prev[2].valid || fixed_prev[2].id == fixed_prev[1].id)
-      && (!fixed_curr[0].valid || fixed_curr[0].id == fixed_prev[1].id));
+    eff_pixel && prev_mid.valid |->
+      (!prev_left.valid || prev_left.id == prev_mid.id)
+      && (!prev_right.valid || prev_right.id == prev_mid.id)
+      && (!curr_left.valid || curr_left.id == prev_mid.id));
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    eff_pixel && fixed_prev[0].valid && fixed_curr[0].valid |-> fixed_prev[0].id == fixed_curr[0].id);
+    eff_pixel && prev_left.valid && curr_left.valid |-> prev_left.id == curr_left.id);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     near_left.valid |-> open[near_left.id] && !early[near_left.id]);

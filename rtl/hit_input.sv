@@ -86,6 +86,9 @@ module hit_input
   logic [COL_W-1:0] band_offset;
   logic             in_band;
   logic             pixel;
+  logic             col_seen;
+  logic [COL_W-1:0] seen_col;
+  logic             out_of_order;
   logic             word_error;
   logic             needs_prefix;
   table_op_t        prefix_op;
@@ -103,10 +106,13 @@ module hit_input
   assign in_band     = (word.col >= lane_cfg.outer_lo)
                     && (word.col <= lane_cfg.outer_hi)
                     && (band_offset < COL_W'(BAND_W));
-  assign pixel       = (word.energy != '0) && in_band;
+  // A pixel must lie right of the row's last pixel, which the cluster
+  // table's owner row depends on.
+  assign out_of_order = col_seen && (word.col <= seen_col);
+  assign pixel        = (word.energy != '0) && in_band && !out_of_order;
 
   assign word_error   = dropped_control
-                     || (!to_config && !is_control && word.energy != '0 && !in_band);
+                     || (!to_config && !is_control && word.energy != '0 && (!in_band || out_of_order));
   assign needs_prefix = !prefix_done && (row_step || row_jump);
 
   always_comb begin
@@ -187,12 +193,15 @@ module hit_input
       expect_row  <= '0;
       prefix_done <= 1'b0;
       err_pulse   <= 1'b0;
+      col_seen    <= 1'b0;
+      seen_col    <= '0;
     end else begin
       // A row error pulses with its prefix op and a band error with the
       // word itself, so a word that has both is counted twice.
       err_pulse <= load_prefix || (consume && word_error);
       if (load_prefix) begin
         prefix_done <= 1'b1;
+        col_seen    <= 1'b0;
       end
       if (consume) begin
         prefix_done <= 1'b0;
@@ -200,6 +209,12 @@ module hit_input
       if (consume && !to_config && !is_control) begin
         frame_open <= !main_op.frame_end;
         expect_row <= word.row_end ? {1'b0, word.row} + 1'b1 : {1'b0, word.row};
+        if (word.row_end) begin
+          col_seen <= 1'b0;
+        end else if (pixel) begin
+          col_seen <= 1'b1;
+          seen_col <= word.col;
+        end
       end
     end
   end
