@@ -257,7 +257,41 @@ renaming against 288, no row-end copy, two shared range decodes added).
 5. Second review of the owner row
 =================================
 
-PENDING
+The fixed plan, which also keeps the eviction order as an order of use in
+place of each entry's last pixel position, went to a second reviewer on the
+same terms, with the first review's findings. The reviewer found the order of
+use equal to the order of last pixels in every legal case worked (after
+merges, early closes, row-end closes, a frame end and a new frame, an applied
+row end, a discarded pixel, and two evictions back to back), found faults O1 to
+O5, O8 and O10 answered, and reported the rows below.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
+===  ========  ============================================  ============================================  ==================================
+P1   moderate  O6 again: (R,40,RE) with ``last_row`` R       None in release 1.1, as O6. It stays listed   ``owner_row`` frame_end_pixel
+               stalls the lane one cycle.                    as open.
+P2   moderate  An applied row end (d = 1) and a new frame    None in release 1.1. Both are counted row     row_errors; ``owner_row``
+               cost one cycle each, where interface section  errors, and the extra cycle is the           new_frame_mid_row
+               5 has no stall and the requirements allow     behaviour of release 1.0 at the ports
+               one only on overflow.                         (interface, section 9). It stays listed.
+P3   minor     The order bits of eviction were not named in  Correction 4 names them: stage C reads them   ``owner_row`` evict_back_to_back;
+               correction 4. Read in stage B, (2,70) right   as registered. The entry that an evicting     overflow
+               after an evicting (2,60) would evict the      word takes becomes the newest when the word
+               cluster that (2,60) just opened.              commits.
+P4   minor     "The lane's last pixel" was not defined. If   The column is that of the last pixel passed   ``owner_row`` raster_order;
+               a discarded pixel set it, or a discarded      to the table. A discarded pixel's row end     row_errors
+               pixel's row end were lost, (2,20) or (3,41)   still acts as a row marker, and every row
+               would reach the table wrongly.                end, new frame and reset forgets the column.
+P5   minor     The interface text still said "last pixel in  Interface section 5.1 step 3 now says since   ``owner_row`` raster_order
+               the same row" (O7).                           the last row end, new frame or reset.
+P6   minor     The close order of a frame end that carries   Its second pass closes every open entry in    ``owner_row`` frame_end_pixel;
+               a pixel was not stated (O9).                  one batch in entry order, as interface        burst
+                                                             section 5.2 step 5 gives.
+P7   minor     Whether a core reset clears the frame state   It does, so the first word after a reset      ``owner_row`` reset_mid_row;
+               of ``hit_input`` was not stated. If it        opens a frame and counts no error.            reset_core
+               survived, (0,31) after a reset in row 4
+               would count an error.
+===  ========  ============================================  ============================================  ==================================
 
 6. Coverage in the flow
 =======================

@@ -261,9 +261,11 @@ Every hit word of a lane passes these steps in order.
 3. A pixel whose column lies outside [``outer_lo``, ``outer_hi``], or at 144 or
    more columns past ``outer_lo``, is discarded and counted as an error. Its
    ``row_end``, if set, still acts as a row marker.
-   A pixel in the band whose column is not above that of the lane's last
-   pixel since the last row end, frame start or reset breaks raster order. It
-   is discarded and counted as an error in the same way.
+   A pixel in the band whose column is not above that of the last pixel
+   that the lane took since the last row end (received, applied, or carried by
+   a discarded pixel), new frame or reset breaks raster order. It is
+   discarded and counted as an error in the same way, and its ``row_end``, if
+   set, still acts as a row marker.
 4. The word goes to the lane's cluster table (section 5.2).
 
 5.2 Cluster growth

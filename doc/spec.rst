@@ -321,10 +321,12 @@ Neighbour           Read from
 ==================  ==============================================================
 
 In raster order k lies above ``last_k``, so elements k and k + 1 still hold the
-previous row. A pixel in the band whose column is not above that of the lane's
-last pixel since the last row end, frame start or reset breaks raster order.
-``hit_input`` discards it and counts an error (doc/interface.rst section 5.1),
-so the table never sees one.
+previous row. ``hit_input`` keeps the column of the last pixel that it passed to
+the table, and forgets it at every row end (received, applied, or carried by a
+discarded pixel), at a new frame and at a core reset. A pixel in the band whose
+column is not above it breaks raster order. ``hit_input`` discards it and counts
+an error, and passes its row end on as a row marker (doc/interface.rst section
+5.1), so the table never sees a pixel out of order.
 
 The row and its registers are written as follows.
 
@@ -342,7 +344,8 @@ The row and its registers are written as follows.
   merged-away entry to the target. An eviction renames those that name the
   evicted entry to empty. A freed entry can therefore be taken again at once.
 * A core reset clears every element, ``last_valid``, the entries, the close
-  slots, both stage registers and the commit record below.
+  slots, both stage registers, the commit record below and the frame state of
+  ``hit_input``, so the first word after it opens a frame.
 
 A valid element therefore always names an open entry: the elements of an entry
 that closes early lie below k - 1 and are cleared by the same pixel, and those
@@ -377,9 +380,9 @@ pixel's offset and the ``last_k`` it started from):
    column, the other entries against their ``curr_hi``.
 3. When the older word closed every entry or ended the frame, every element
    reads as empty.
-4. ``lag``, ``last_owner``, the open bits and the bits of entries with a pixel
-   in the current row are read as registered, since they already hold the
-   older word's effect. Early close is taken only for entries that are open
+4. ``lag``, ``last_owner``, the open bits, the bits of entries with a pixel
+   in the current row and the order bits of eviction are read as registered,
+   since they already hold the older word's effect. Early close is taken only for entries that are open
    and have no pixel in the current row, so an entry that the older word
    joined, took or closed is never closed early by the newer word.
 
@@ -388,8 +391,11 @@ lowest free entry (counting those that its own early closes freed) or evicts,
 updates the entry, applies the row end, and writes the entries, the row and the
 close slots. A word held in stage C (eviction, a full close slot, or the second
 pass of a frame end that carries a pixel) keeps its corrected reads and
-corrects them again for each commit. With these corrections the table equals
-the one-word-at-a-time model of doc/interface.rst section 5.
+corrects them again for each commit. The second pass of a frame end that
+carries a pixel closes every open entry in one batch, in entry order, which is
+the order that doc/interface.rst section 5.2 step 5 gives. With these
+corrections the table equals the one-word-at-a-time model of doc/interface.rst
+section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
