@@ -271,7 +271,7 @@ ID   Severity  Failing case                                  Fix, or reason for 
 P1   moderate  O6 again: (R,40,RE) with ``last_row`` R       None in release 1.1, as O6. It stays listed   ``owner_row`` frame_end_pixel
                stalls the lane one cycle.                    as open.
 P2   moderate  An applied row end (d = 1) and a new frame    None in release 1.1. Both are counted row     row_errors; ``owner_row``
-               cost one cycle each, where interface section  errors, and the extra cycle is the           new_frame_mid_row
+               cost one cycle each, where interface section  errors, and the extra cycle is the            new_frame_mid_row
                5 has no stall and the requirements allow     behaviour of release 1.0 at the ports
                one only on overflow.                         (interface, section 9). It stays listed.
 P3   minor     The order bits of eviction were not named in  Correction 4 names them: stage C reads them   ``owner_row`` evict_back_to_back;
