@@ -45,7 +45,9 @@ run 12's routed layout by an own check that rebuilds nothing
 (``2026-12-21-test-pins.rst``). The eco's clock cells and its count of
 instances added or moved were compared with the base's by ``make
 check-eco`` (``2026-12-21-eco-compare.rst``). The hand-off views are
-recorded in ``2026-12-21-views.rst``.
+recorded in ``2026-12-21-views.rst``. The cells of each unit and of the
+largest structures, from a synthesis that keeps every unit, are recorded
+in ``2026-12-22-cell-budget.rst`` (``make sizes``).
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
