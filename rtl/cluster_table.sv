@@ -393,6 +393,33 @@ module cluster_table
 
   // Columns above last_k still hold the previous row. A pixel clears those
   // it passed, and a row end those beyond the row's last pixel.
+  // The column compares are split at the group boundary: a compare of the
+  // group number and one of the offset inside the group, each decoded once
+  // and shared by every column, so a column needs one gate for each test.
+  localparam int LOW_W = $clog2(GROUP_W);
+
+  logic [GROUPS-1:0]  group_above_last;
+  logic [GROUPS-1:0]  group_at_last;
+  logic [GROUP_W-1:0] low_above_last;
+  logic [GROUPS-1:0]  group_below_pixel;
+  logic [GROUPS-1:0]  group_at_pixel;
+  logic [GROUP_W-1:0] low_below_pixel;
+  logic [GROUP_W-1:0] low_at_pixel;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_above_last[g]  = g > int'(last_k[K_W-1:LOW_W]);
+      group_at_last[g]     = g == int'(last_k[K_W-1:LOW_W]);
+      group_below_pixel[g] = g < int'(c_k[K_W-1:LOW_W]);
+      group_at_pixel[g]    = g == int'(c_k[K_W-1:LOW_W]);
+    end
+    for (int l = 0; l < GROUP_W; l++) begin
+      low_above_last[l]  = l > int'(last_k[LOW_W-1:0]);
+      low_below_pixel[l] = l < int'(c_k[LOW_W-1:0]);
+      low_at_pixel[l]    = l == int'(c_k[LOW_W-1:0]);
+    end
+  end
+
   logic [BAND_W-1:0] above_last;
   logic [BAND_W-1:0] below_pixel;
   logic [BAND_W-1:0] at_pixel;
@@ -402,10 +429,12 @@ module cluster_table
 
   always_comb begin
     for (int j = 0; j < BAND_W; j++) begin
-      above_last[j]  = !last_valid || (K_W'(j) > last_k);
-      below_pixel[j] = K_W'(j) < c_k;
-      at_pixel[j]    = K_W'(j) == c_k;
-      above_pixel[j] = K_W'(j) > c_k;
+      above_last[j]  = !last_valid || group_above_last[j / GROUP_W]
+                    || (group_at_last[j / GROUP_W] && low_above_last[j % GROUP_W]);
+      below_pixel[j] = group_below_pixel[j / GROUP_W]
+                    || (group_at_pixel[j / GROUP_W] && low_below_pixel[j % GROUP_W]);
+      at_pixel[j]    = group_at_pixel[j / GROUP_W] && low_at_pixel[j % GROUP_W];
+      above_pixel[j] = !below_pixel[j] && !at_pixel[j];
       passed[j]      = d_pixel && above_last[j] && below_pixel[j];
       beyond_row[j]  = d_shift && (d_pixel ? above_pixel[j] : above_last[j]);
     end
