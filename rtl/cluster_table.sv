@@ -392,26 +392,26 @@ module cluster_table
   assign d_clear        = (close_all || eff_frame_end) && !need_evict;
 
   // Columns above last_k still hold the previous row. A pixel clears those
-  // it passed, and a row end those beyond the row's last pixel.
-  // The column compares are split at the group boundary: a compare of the
-  // group number and one of the offset inside the group, each decoded once
-  // and shared by every column, so a column needs one gate for each test.
+  // it passed, and a row end those beyond the row's last pixel. Each column
+  // test is split into a compare of the group number and one of the offset
+  // inside the group, decoded once with the controls folded in, so that a
+  // column needs one gate for each test.
   localparam int LOW_W = $clog2(GROUP_W);
 
   logic [GROUPS-1:0]  group_above_last;
   logic [GROUPS-1:0]  group_at_last;
-  logic [GROUP_W-1:0] low_above_last;
   logic [GROUPS-1:0]  group_below_pixel;
   logic [GROUPS-1:0]  group_at_pixel;
+  logic [GROUP_W-1:0] low_above_last;
   logic [GROUP_W-1:0] low_below_pixel;
   logic [GROUP_W-1:0] low_at_pixel;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_above_last[g]  = g > int'(last_k[K_W-1:LOW_W]);
+      group_above_last[g]  = d_clear || !last_valid || (g > int'(last_k[K_W-1:LOW_W]));
       group_at_last[g]     = g == int'(last_k[K_W-1:LOW_W]);
-      group_below_pixel[g] = g < int'(c_k[K_W-1:LOW_W]);
-      group_at_pixel[g]    = g == int'(c_k[K_W-1:LOW_W]);
+      group_below_pixel[g] = d_pixel && (g < int'(c_k[K_W-1:LOW_W]));
+      group_at_pixel[g]    = d_pixel && (g == int'(c_k[K_W-1:LOW_W]));
     end
     for (int l = 0; l < GROUP_W; l++) begin
       low_above_last[l]  = l > int'(last_k[LOW_W-1:0]);
@@ -420,25 +420,11 @@ module cluster_table
     end
   end
 
-  logic [BAND_W-1:0] above_last;
-  logic [BAND_W-1:0] below_pixel;
-  logic [BAND_W-1:0] at_pixel;
-  logic [BAND_W-1:0] above_pixel;
-  logic [BAND_W-1:0] passed;
-  logic [BAND_W-1:0] beyond_row;
+  // A column is cleared when it lies above last_k and below the pixel, or
+  // anywhere above last_k on a row end; a clear sets both tests.
+  logic end_or_clear;
 
-  always_comb begin
-    for (int j = 0; j < BAND_W; j++) begin
-      above_last[j]  = !last_valid || group_above_last[j / GROUP_W]
-                    || (group_at_last[j / GROUP_W] && low_above_last[j % GROUP_W]);
-      below_pixel[j] = group_below_pixel[j / GROUP_W]
-                    || (group_at_pixel[j / GROUP_W] && low_below_pixel[j % GROUP_W]);
-      at_pixel[j]    = group_at_pixel[j / GROUP_W] && low_at_pixel[j % GROUP_W];
-      above_pixel[j] = !below_pixel[j] && !at_pixel[j];
-      passed[j]      = d_pixel && above_last[j] && below_pixel[j];
-      beyond_row[j]  = d_shift && (d_pixel ? above_pixel[j] : above_last[j]);
-    end
-  end
+  assign end_or_clear = d_shift || d_clear;
 
   // --------------------------- merged record --------------------------
 
@@ -606,40 +592,41 @@ module cluster_table
     localparam int LAST  = (FIRST + GROUP_W < BAND_W) ? FIRST + GROUP_W : BAND_W;
 
     logic group_clock;
-    logic group_write;
+    logic group_touched;
 
-    always_comb begin
-      group_write = 1'b0;
-      for (int j = FIRST; j < LAST; j++) begin
-        group_write = group_write || at_pixel[j] || passed[j] || beyond_row[j];
-      end
-    end
+    assign group_touched = d_victim_valid || d_clear
+                        || ((group_above_last[g] || group_at_last[g])
+                            && (d_shift || group_below_pixel[g] || group_at_pixel[g]));
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  ((do_commit && (group_write || d_clear || d_victim_valid)) || do_evict),
+      .enable  ((do_commit && group_touched) || do_evict),
       .test_en (test_en),
       .gclk    (group_clock)
     );
 
     for (genvar j = FIRST; j < LAST; j++) begin : column
+      localparam int LOW = j - FIRST;
+
       owner_t owner_q;
+      logic   above;
+      logic   below;
+      logic   write;
+      logic   hit;
       owner_t owner_next;
 
-      always_comb begin
-        owner_next = renamed(owner_q, d_victim_valid, victim, need_evict, member_low);
-        if (d_pixel && at_pixel[j]) begin
-          owner_next.valid = 1'b1;
-          owner_next.id    = target;
-        end else if (passed[j] || beyond_row[j]) begin
-          owner_next = '0;
-        end
-      end
+      assign above = group_above_last[g] || (group_at_last[g] && low_above_last[LOW]);
+      assign below = end_or_clear || group_below_pixel[g] || (group_at_pixel[g] && low_below_pixel[LOW]);
+      assign write = group_at_pixel[g] && low_at_pixel[LOW];
+      assign hit   = owner_q.valid && d_victim_valid && (owner_q.id == victim);
+
+      // The entry number of an empty column is never read, so a clear
+      // leaves it.
+      assign owner_next.valid = write || (owner_q.valid && !(above && below) && !(hit && need_evict));
+      assign owner_next.id    = write ? target : (hit ? member_low : owner_q.id);
 
       always_ff @(posedge group_clock or negedge rst_n) begin
         if (!rst_n) begin
-          owner_q <= '0;
-        end else if (d_clear) begin
           owner_q <= '0;
         end else begin
           owner_q <= owner_next;
