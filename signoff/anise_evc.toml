@@ -3,12 +3,14 @@
 # Sign-off configuration shared by both revisions
 # ----------------------------------------------------------------------
 
-include = ["signoff/anise_evc.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
+include = ["signoff/anise_evc.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml",
+           "signoff/decks_$decks.toml"]
 name    = "anise_evc-$variant"
 design  = "design.json"
 
 [vars]
 variant = "base"
+decks   = "main"
 
 # ------------------------------ modes ---------------------------------
 
@@ -103,14 +105,6 @@ reason = "FIFO words, loaded on the event side only behind the synchronized writ
 scheme = "synchroniser"
 from   = ["u_core_reset.in_reset_q", "u_evt_reset.in_reset_q"]
 reason = "each domain's reset state reaches the other side of every event queue as a flush request"
-
-# ------------------------------ decks ---------------------------------
-
-# The kit's extra rule decks are left out of the whole run, as a release
-# run leaves them out above 10,000 cells; they ran single-threaded for
-# over 70 minutes each here before the main deck started
-[decks]
-extra_rules = false
 
 # ------------------------------ power ---------------------------------
 
