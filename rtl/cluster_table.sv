@@ -512,6 +512,15 @@ module cluster_table
 
   // ---------------------------- entry state ---------------------------
 
+  logic row_end_clock;
+
+  clock_gate u_row_end_gate (
+    .clk     (clk),
+    .enable  (do_commit && eff_row_end),
+    .test_en (test_en),
+    .gclk    (row_end_clock)
+  );
+
   for (genvar e = 0; e < DEPTH; e++) begin : entry
     logic entry_clock;
 
@@ -534,10 +543,10 @@ module cluster_table
 
     assign entries[e] = entry_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge row_end_clock or negedge rst_n) begin
       if (!rst_n) begin
         prev_hi[e] <= '0;
-      end else if (do_commit && eff_row_end) begin
+      end else begin
         prev_hi[e] <= target_mask[e] ? c_op.col : entries[e].curr_hi;
       end
     end
