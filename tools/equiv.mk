@@ -162,4 +162,6 @@ test-equiv-size:
 	  tail -n 20 $(TEST_EQUIV_SIZE_DIR)/equiv.log; echo "the proof failed for another reason"; exit 1; \
 	fi
 
-OWN_CHECKS += equiv-final test-equiv-final equiv-size test-equiv-size
+# equiv-size proved release 1.0's size change and is rebuilt from that
+# release's checkout; release 1.1 froze a new RTL, which it does not cover.
+OWN_CHECKS += equiv-final test-equiv-final
