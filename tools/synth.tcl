@@ -33,7 +33,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top -parameter TABLE_DEPTH=$::env(TABLE_DEPTH) {*}$::env(RTL_FILES)
+# A unit synthesized alone has no TABLE_DEPTH, which then comes empty.
+set parameters {}
+if {$::env(TABLE_DEPTH) ne ""} {
+  lappend parameters -parameter TABLE_DEPTH=$::env(TABLE_DEPTH)
+}
+
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
