@@ -234,6 +234,29 @@ module hist_xbar
       end
     end
 
+    // Entry increment
+    // Only the entry that the head enters is written in a cycle, so every
+    // entry of the lane loads one shared value: 1 on a push, or the merge
+    // target's increment plus one.
+    logic [INC_W-1:0] target_inc  [BANKS];
+    logic             target_hit  [BANKS];
+    logic [INC_W-1:0] merged_inc;
+    logic             head_merges;
+    logic [INC_W-1:0] next_inc;
+
+    always_comb begin
+      merged_inc  = '0;
+      head_merges = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_bank == 3'(b)) begin
+          merged_inc  = target_inc[b];
+          head_merges = target_hit[b];
+        end
+      end
+    end
+
+    assign next_inc = head_merges ? merged_inc + INC_W'(1) : INC_W'(1);
+
     // Virtual output queues
     for (genvar b = 0; b < BANKS; b++) begin : g_voq
 
@@ -291,6 +314,8 @@ module hist_xbar
 
       assign push          = offered & ~merge & ~voq_full;
       assign head_taken[b] = offered & (merge | push);
+      assign target_inc[b] = entry_inc[merge_index];
+      assign target_hit[b] = merge;
 
       // Each entry has its own clock gate, open when the update is pushed
       // into it or merged into it. A merge finds the entry by an equal
@@ -315,7 +340,7 @@ module hist_xbar
 
         always_ff @(posedge entry_clk) begin
           addr_q <= head_addr;
-          inc_q  <= entry_push ? INC_W'(1) : inc_q + INC_W'(1);
+          inc_q  <= next_inc;
         end
 
         assign entry_addr[i] = addr_q;
