@@ -24,6 +24,7 @@ module hist_xbar
 
   localparam int VOQ_DEPTH = 4;
   localparam int BUFFER_W  = $clog2(CREDITS);
+  localparam int FILL_W    = $clog2(CREDITS + 1);
   localparam int LANE_W    = $clog2(LANES);
   localparam int BANK_W    = $clog2(BANKS);
 
@@ -166,13 +167,13 @@ module hist_xbar
     hist_upd_t           buffer_data [CREDITS];
     logic [BUFFER_W-1:0] buffer_read;
     logic [BUFFER_W-1:0] buffer_write;
-    logic [BUFFER_W:0]   buffer_count;
+    logic [FILL_W-1:0]   buffer_count;
     logic                head_valid;
     hist_upd_t           head;
     logic                head_leaves;
 
     assign head_valid = buffer_count != '0;
-    assign head       = (int'(buffer_read) < CREDITS) ? buffer_data[buffer_read] : '0;
+    assign head       = buffer_data[buffer_read];
 
     // Each buffer slot has its own clock gate, open when the received
     // update is written into it. The slots are separate registers rather
@@ -210,7 +211,7 @@ module hist_xbar
         if (head_leaves) begin
           buffer_read <= (int'(buffer_read) == CREDITS - 1) ? '0 : buffer_read + BUFFER_W'(1);
         end
-        buffer_count   <= buffer_count + (BUFFER_W+1)'(receive_valid) - (BUFFER_W+1)'(head_leaves);
+        buffer_count   <= buffer_count + FILL_W'(receive_valid) - FILL_W'(head_leaves);
         link_credit[l] <= head_leaves;
       end
     end
