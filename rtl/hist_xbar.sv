@@ -235,28 +235,81 @@ module hist_xbar
       end
     end
 
-    // Entry increment
-    // Only the entry that the head enters is written in a cycle, so every
-    // entry of the lane loads one shared value: 1 on a push, or the merge
-    // target's increment plus one.
-    logic [INC_W-1:0] target_inc  [BANKS];
-    logic             target_hit  [BANKS];
-    logic [INC_W-1:0] merged_inc;
-    logic             head_merges;
-    logic [INC_W-1:0] next_inc;
+    // Merge target
+    // Only the queue of the head's bank can take the head, so that queue's
+    // entries are picked by the bank and compared once for the lane. The
+    // head is no merge target while its queue requests the bank, because
+    // it may leave in that cycle. The request stands in for the accept to
+    // keep the arbiter out of this path. When the head and a later entry
+    // hold the same address, the later entry takes the update.
+    logic [7:0]           queue_addr  [BANKS][VOQ_DEPTH];
+    logic [VOQ_DEPTH-1:0] queue_live  [BANKS];
+    logic [1:0]           queue_head  [BANKS];
+    logic [INC_W-1:0]     target_inc  [BANKS];
+    logic [7:0]           pick_addr   [VOQ_DEPTH];
+    logic [VOQ_DEPTH-1:0] pick_live;
+    logic [1:0]           pick_head;
+    logic                 pick_request;
+    logic [VOQ_DEPTH-1:0] match;
+    logic [VOQ_DEPTH-1:0] head_select;
+    logic                 merge;
+    logic [1:0]           merge_index;
 
     always_comb begin
-      merged_inc  = '0;
-      head_merges = 1'b0;
+      pick_live    = '0;
+      pick_head    = '0;
+      pick_request = 1'b0;
+      for (int i = 0; i < VOQ_DEPTH; i++) begin
+        pick_addr[i] = '0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         if (head_bank == 3'(b)) begin
-          merged_inc  = target_inc[b];
-          head_merges = target_hit[b];
+          pick_addr    = queue_addr[b];
+          pick_live    = queue_live[b];
+          pick_head    = queue_head[b];
+          pick_request = request[l][b];
         end
       end
     end
 
-    assign next_inc = head_merges ? merged_inc + INC_W'(1) : INC_W'(1);
+    always_comb begin
+      for (int i = 0; i < VOQ_DEPTH; i++) begin
+        head_select[i] = pick_head == 2'(i);
+        match[i]       = pick_live[i] & (pick_addr[i] == head_addr);
+      end
+    end
+
+    always_comb begin
+      merge       = 1'b0;
+      merge_index = pick_head;
+      if (|(match & head_select) && !pick_request) begin
+        merge = 1'b1;
+      end
+      for (int i = VOQ_DEPTH - 1; i >= 0; i--) begin
+        if (match[i] && !head_select[i]) begin
+          merge       = 1'b1;
+          merge_index = 2'(i);
+        end
+      end
+    end
+
+    // Entry increment
+    // Only the entry that the head enters is written in a cycle, so every
+    // entry of the lane loads one shared value: 1 on a push, or the merge
+    // target's increment plus one.
+    logic [INC_W-1:0] merged_inc;
+    logic [INC_W-1:0] next_inc;
+
+    always_comb begin
+      merged_inc = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_bank == 3'(b)) begin
+          merged_inc = target_inc[b];
+        end
+      end
+    end
+
+    assign next_inc = merge ? merged_inc + INC_W'(1) : INC_W'(1);
 
     // Virtual output queues
     for (genvar b = 0; b < BANKS; b++) begin : g_voq
@@ -269,11 +322,7 @@ module hist_xbar
       logic                 voq_full;
       logic                 pop;
       logic                 offered;
-      logic                 merge;
-      logic [1:0]           merge_index;
       logic                 push;
-      logic [VOQ_DEPTH-1:0] match;
-      logic [VOQ_DEPTH-1:0] head_select;
 
       assign pop     = accept[l][b];
       assign offered = head_valid & (head_bank == 3'(b));
@@ -287,36 +336,19 @@ module hist_xbar
         end
       end
 
-      // Merge target
-      // The head is no merge target while its queue requests the bank,
-      // because it may leave in that cycle. The request stands in for the
-      // accept to keep the arbiter out of this path. When the head and a
-      // later entry hold the same address, the later entry takes the update.
+      // A full entry (increment 255) takes no merge.
       always_comb begin
         for (int i = 0; i < VOQ_DEPTH; i++) begin
-          head_select[i] = voq_head == 2'(i);
-          match[i]       = entry_valid[i] & (entry_addr[i] == head_addr) & (entry_inc[i] != '1);
+          queue_addr[b][i] = entry_addr[i];
+          queue_live[b][i] = entry_valid[i] & (entry_inc[i] != '1);
         end
       end
 
-      always_comb begin
-        merge       = 1'b0;
-        merge_index = voq_head;
-        if (|(match & head_select) && !request[l][b]) begin
-          merge = 1'b1;
-        end
-        for (int i = VOQ_DEPTH - 1; i >= 0; i--) begin
-          if (match[i] && !head_select[i]) begin
-            merge       = 1'b1;
-            merge_index = 2'(i);
-          end
-        end
-      end
+      assign queue_head[b] = voq_head;
+      assign target_inc[b] = entry_inc[merge_index];
 
       assign push          = offered & ~merge & ~voq_full;
       assign head_taken[b] = offered & (merge | push);
-      assign target_inc[b] = entry_inc[merge_index];
-      assign target_hit[b] = merge;
 
       // Each entry has its own clock gate, open when the update is pushed
       // into it or merged into it. A merge finds the entry by an equal
