@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------
 
 LOCKSTEP_RELEASE ?= 9e475cb
-LOCKSTEP_UNITS   ?= hist_xbar
+LOCKSTEP_UNITS   ?= hist_xbar config_unit
 LOCKSTEP_SEEDS   ?= 1 2 3
-LOCKSTEP_CYCLES  ?= 200000
+LOCKSTEP_CYCLES  ?= 400000
 LOCKSTEP_RTL     ?= rtl
 LOCKSTEP_DIR     ?= $(BUILD)/lockstep
 
