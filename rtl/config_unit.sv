@@ -286,6 +286,16 @@ module config_unit
     endcase
   end
 
+  // --------------------------- model write -----------------------------
+
+  // The packet registers hold the entry and its word from the last payload
+  // word until the next header, which is taken only after the write, so
+  // every lane reads them directly.
+  for (genvar l = 0; l < LANES; l++) begin : g_model_port
+    assign mw_addr[l] = address[7:0];
+    assign mw_data[l] = {payload_upper, payload_lower};
+  end
+
   // --------------------------- sequencing ------------------------------
 
   logic [31:0]      reply_header;
@@ -338,10 +348,6 @@ module config_unit
       for (int b = 0; b < BANKS; b++) begin
         rd_addr[b] <= '0;
       end
-      for (int l = 0; l < LANES; l++) begin
-        mw_addr[l]  <= '0;
-        mw_data[l]  <= '0;
-      end
     end else begin
       if (rp_valid && rp_ready) begin
         rp_valid <= 1'b0;
@@ -370,11 +376,7 @@ module config_unit
           state         <= S_SEND_HEADER;
           if (opcode == OP_WRITE_MODEL) begin
             mw_valid[lane] <= 1'b1;
-            for (int l = 0; l < LANES; l++) begin
-              mw_addr[l] <= address[7:0];
-              mw_data[l] <= {payload_upper, payload_lower};
-            end
-            state <= S_MODEL_WRITE;
+            state          <= S_MODEL_WRITE;
           end
           if (opcode == OP_CLEAR_HIST) begin
             clear_banks <= class_banks;
