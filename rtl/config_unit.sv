@@ -325,6 +325,12 @@ module config_unit
   assign read_done    = read_bank_ok & rd_valid[read_bank] & rd_ready[read_bank];
   assign data_back    = read_bank_ok & rd_rvalid[read_bank];
 
+  // Histogram reads address the bin register, which holds from the read
+  // request until the read data is back.
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_port
+    assign rd_addr[b] = bin[8:1];
+  end
+
   // The reset value of clr_start starts every bank's sweep at the first
   // edge after the core reset releases, because the sweep is part of the
   // banks' reset.
@@ -345,9 +351,6 @@ module config_unit
       clr_start     <= '1;
       rd_valid      <= '0;
       mw_valid      <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        rd_addr[b] <= '0;
-      end
     end else begin
       if (rp_valid && rp_ready) begin
         rp_valid <= 1'b0;
@@ -422,9 +425,6 @@ module config_unit
 
         S_HIST_READ: begin
           rd_valid[read_bank] <= ~read_done;
-          for (int b = 0; b < BANKS; b++) begin
-            rd_addr[b] <= bin[8:1];
-          end
           if (read_done) begin
             state <= S_HIST_WAIT;
           end
