@@ -300,14 +300,10 @@ module config_unit
 
   logic [31:0]      reply_header;
   logic [31:0]      value;
-  logic [7:0]       header_status;
-  logic [7:0]       header_words;
   logic [8:0]       bin;
   logic [4:0]       bins_left;
   logic [2:0]       read_bank;
   logic             read_bank_ok;
-  logic [BANKS-1:0] clear_banks;
-  logic             reset_sweep;
   logic             reply_free;
   logic             busy_any;
   logic             model_done;
@@ -315,10 +311,12 @@ module config_unit
   logic             data_back;
 
   assign reply_free   = ~rp_valid | rp_ready;
-  assign reply_header = {CLASS_REPLY, 1'b1, opcode, address, header_status, header_words};
+  assign reply_header = {CLASS_REPLY, 1'b1, opcode, address, status, data_words};
   assign read_bank    = {lane, bin[0]};
 
-  assign busy_any   = |(clr_busy & clear_banks);
+  // Only the banks of the running clear can be busy, because every clear
+  // is waited for before the next packet.
+  assign busy_any   = |clr_busy;
   assign model_done = |(mw_valid & mw_ready);
   // Class 3 names no bank, so its codes 6 and 7 read as idle
   assign read_bank_ok = (read_bank < 3'(BANKS));
@@ -337,11 +335,7 @@ module config_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_CLEAR_ARM;
-      reset_sweep   <= 1'b1;
       run           <= 1'b0;
-      clear_banks   <= '1;
-      header_status <= '0;
-      header_words  <= '0;
       value         <= '0;
       bin           <= '0;
       bins_left     <= '0;
@@ -371,8 +365,6 @@ module config_unit
         end
 
         S_EXECUTE: begin
-          header_status <= status;
-          header_words  <= data_words;
           value         <= reg_known ? reg_value : '0;
           bin           <= address;
           bins_left     <= 5'(count_minus_one) + 5'd1;
@@ -382,7 +374,6 @@ module config_unit
             state          <= S_MODEL_WRITE;
           end
           if (opcode == OP_CLEAR_HIST) begin
-            clear_banks <= class_banks;
             clr_start   <= class_banks;
             state <= S_CLEAR_ARM;
           end
@@ -402,9 +393,8 @@ module config_unit
 
         S_CLEAR_WAIT: begin
           if (!busy_any) begin
-            reset_sweep <= 1'b0;
-            run         <= 1'b1;
-            state       <= reset_sweep ? S_HEADER : S_SEND_HEADER;
+            run   <= 1'b1;
+            state <= run ? S_SEND_HEADER : S_HEADER;
           end
         end
 
@@ -412,8 +402,8 @@ module config_unit
           if (reply_free) begin
             rp_valid <= 1'b1;
             rp_word  <= reply_header;
-            rp_last  <= header_words == 8'd0;
-            if (header_words == 8'd0) begin
+            rp_last  <= data_words == 8'd0;
+            if (data_words == 8'd0) begin
               state <= S_HEADER;
             end else if (opcode == OP_READ_HIST) begin
               state <= S_HIST_READ;
