@@ -309,7 +309,10 @@ module config_unit
   logic             model_done;
   logic             read_done;
   logic             data_back;
+  logic [29:0]      rp_body;
 
+  // Every reply word has class 3, so only the rest is registered.
+  assign rp_word      = {CLASS_REPLY, rp_body};
   assign reply_free   = ~rp_valid | rp_ready;
   assign reply_header = {CLASS_REPLY, 1'b1, opcode, address, status, data_words};
   assign read_bank    = {lane, bin[0]};
@@ -340,7 +343,7 @@ module config_unit
       bin           <= '0;
       bins_left     <= '0;
       rp_valid      <= 1'b0;
-      rp_word       <= '0;
+      rp_body       <= '0;
       rp_last       <= 1'b0;
       clr_start     <= '1;
       rd_valid      <= '0;
@@ -401,7 +404,7 @@ module config_unit
         S_SEND_HEADER: begin
           if (reply_free) begin
             rp_valid <= 1'b1;
-            rp_word  <= reply_header;
+            rp_body  <= reply_header[29:0];
             rp_last  <= data_words == 8'd0;
             if (data_words == 8'd0) begin
               state <= S_HEADER;
@@ -430,7 +433,7 @@ module config_unit
         S_SEND_UPPER: begin
           if (reply_free) begin
             rp_valid <= 1'b1;
-            rp_word  <= {CLASS_REPLY, 14'd0, value[31:16]};
+            rp_body  <= {14'd0, value[31:16]};
             rp_last  <= 1'b0;
             state    <= S_SEND_LOWER;
           end
@@ -439,7 +442,7 @@ module config_unit
         S_SEND_LOWER: begin
           if (reply_free) begin
             rp_valid  <= 1'b1;
-            rp_word   <= {CLASS_REPLY, 14'd0, value[15:0]};
+            rp_body   <= {14'd0, value[15:0]};
             rp_last   <= bins_left == 5'd1 || opcode != OP_READ_HIST;
             bin       <= bin + 9'd1;
             bins_left <= bins_left - 5'd1;
