@@ -76,29 +76,32 @@ module hist_xbar
   end
 
   // Accept
-  // Each lane accepts the first granting bank at or after its pointer.
+  // Each lane accepts the first granting bank at or after its pointer:
+  // the lowest such bank, or else the lowest granting bank of all.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_accepts[l] = 1'b0;
-      lane_bank[l]    = '0;
+      logic [BANKS-1:0] granting;
+      logic             found;
       for (int b = 0; b < BANKS; b++) begin
-        accept[l][b] = 1'b0;
+        granting[b] = grant[b][l];
       end
-      for (int offset = 0; offset < BANKS; offset++) begin
-        logic [BANK_W:0] bank;
-        // Twice, so that the bank stays in range from any pointer value
-        bank = {1'b0, accept_ptr[l]} + (BANK_W+1)'(offset);
-        if (bank >= (BANK_W+1)'(BANKS)) begin
-          bank = bank - (BANK_W+1)'(BANKS);
+      lane_accepts[l] = |granting;
+      lane_bank[l]    = '0;
+      found           = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (!found && granting[b] && BANK_W'(b) >= accept_ptr[l]) begin
+          found        = 1'b1;
+          lane_bank[l] = BANK_W'(b);
         end
-        if (bank >= (BANK_W+1)'(BANKS)) begin
-          bank = bank - (BANK_W+1)'(BANKS);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (!found && granting[b]) begin
+          found        = 1'b1;
+          lane_bank[l] = BANK_W'(b);
         end
-        if (!lane_accepts[l] && grant[bank[BANK_W-1:0]][l]) begin
-          accept[l][bank[BANK_W-1:0]] = 1'b1;
-          lane_accepts[l] = 1'b1;
-          lane_bank[l]    = bank[BANK_W-1:0];
-        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        accept[l][b] = lane_accepts[l] && lane_bank[l] == BANK_W'(b);
       end
     end
   end
