@@ -150,6 +150,9 @@ module hist_xbar
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     // Receive register
+    // The update is read only with its valid bit, so it needs no hold. The
+    // link holds its word between updates, so loading every cycle costs no
+    // toggles.
     logic      receive_valid;
     hist_upd_t receive_upd;
 
@@ -159,9 +162,7 @@ module hist_xbar
         receive_upd   <= '0;
       end else begin
         receive_valid <= link_valid[l];
-        if (link_valid[l]) begin
-          receive_upd <= link_upd[l];
-        end
+        receive_upd   <= link_upd[l];
       end
     end
 
