@@ -430,40 +430,74 @@ module hist_xbar
     end
   end
 
-  logic [7:0]       spare_addr [BANKS];
-  logic [INC_W-1:0] spare_inc  [BANKS];
-
   // An entry that meets a full output register with bk_ready low waits in
   // the spare register.
+  logic [BANKS-1:0] spare_load;
+  logic [BANKS-1:0] output_load;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      spare_load[b]  = bank_load[b] & bk_valid[b] & ~bk_ready[b];
+      output_load[b] = (bank_load[b] | spare_valid[b] & bk_ready[b]) & ~spare_load[b];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bk_valid    <= '0;
       spare_valid <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        bk_addr[b]    <= '0;
-        bk_inc[b]     <= '0;
-        spare_addr[b] <= '0;
-        spare_inc[b]  <= '0;
-      end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (bank_load[b] && bk_valid[b] && !bk_ready[b]) begin
+        if (spare_load[b]) begin
           spare_valid[b] <= 1'b1;
-          spare_addr[b]  <= load_addr[b];
-          spare_inc[b]   <= load_inc[b];
         end else if (bank_load[b]) begin
           bk_valid[b] <= 1'b1;
-          bk_addr[b]  <= load_addr[b];
-          bk_inc[b]   <= load_inc[b];
         end else if (spare_valid[b] && bk_ready[b]) begin
           spare_valid[b] <= 1'b0;
-          bk_addr[b]     <= spare_addr[b];
-          bk_inc[b]      <= spare_inc[b];
         end else if (bk_ready[b]) begin
           bk_valid[b] <= 1'b0;
         end
       end
     end
+  end
+
+  // Each output and spare register has its own clock gate, so that it
+  // loads without a hold multiplexer. Its contents count only while its
+  // valid bit is set.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_out
+    logic             spare_clk;
+    logic             output_clk;
+    logic [7:0]       spare_addr;
+    logic [INC_W-1:0] spare_inc;
+    logic [7:0]       output_addr;
+    logic [INC_W-1:0] output_inc;
+
+    clock_gate u_spare_gate (
+      .clk     (clk),
+      .enable  (spare_load[b]),
+      .test_en (test_en),
+      .gclk    (spare_clk)
+    );
+
+    clock_gate u_output_gate (
+      .clk     (clk),
+      .enable  (output_load[b]),
+      .test_en (test_en),
+      .gclk    (output_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_addr <= load_addr[b];
+      spare_inc  <= load_inc[b];
+    end
+
+    always_ff @(posedge output_clk) begin
+      output_addr <= bank_load[b] ? load_addr[b] : spare_addr;
+      output_inc  <= bank_load[b] ? load_inc[b] : spare_inc;
+    end
+
+    assign bk_addr[b] = output_addr;
+    assign bk_inc[b]  = output_inc;
   end
 
 endmodule
