@@ -18,7 +18,7 @@ lockstep_unit = \
   dir=$(LOCKSTEP_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && \
   git show $(LOCKSTEP_RELEASE):rtl/$(1).sv | sed 's/^module $(1)$$/module $(1)_release/' > $$dir/$(1)_release.sv && \
   grep -q '^module $(1)_release' $$dir/$(1)_release.sv && \
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_lockstep_tb \
+  verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_lockstep_tb \
     --Mdir $$dir/verilator -o $(1)_lockstep_tb \
     $(LOCKSTEP_RTL)/evc_pkg.sv $(LOCKSTEP_RTL)/clock_gate.sv $(BENCH_CELLS) $(LOCKSTEP_RTL)/$(1).sv \
     $$dir/$(1)_release.sv tests/lockstep/$(1)_lockstep_tb.sv > $$dir/verilator.log 2>&1 \
@@ -37,3 +37,32 @@ lockstep:
 	@failed=0; \
 	$(foreach unit,$(LOCKSTEP_UNITS),$(call lockstep_unit,$(unit));) \
 	[ $$failed -eq 0 ]
+
+# ------------------------------ own case ------------------------------
+
+# The lockstep run must refuse a crossbar whose queue entries stop taking
+# merges at 254, one short of the specified 255.
+LOCKSTEP_CASE     = tests/cases/merge_limit.sed
+LOCKSTEP_CASE_DIR = $(BUILD)/tests/merge_limit
+
+.PHONY: test-lockstep
+
+test-lockstep:
+	@rm -rf $(LOCKSTEP_CASE_DIR) && mkdir -p $(LOCKSTEP_CASE_DIR)/rtl
+	@cp $(RTL_FILES) $(LOCKSTEP_CASE_DIR)/rtl/
+	@sed -f $(LOCKSTEP_CASE) rtl/hist_xbar.sv > $(LOCKSTEP_CASE_DIR)/rtl/hist_xbar.sv
+	@if cmp -s rtl/hist_xbar.sv $(LOCKSTEP_CASE_DIR)/rtl/hist_xbar.sv; then \
+	  echo "$(LOCKSTEP_CASE) no longer changes rtl/hist_xbar.sv"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory lockstep LOCKSTEP_UNITS=hist_xbar LOCKSTEP_SEEDS=1 \
+	      LOCKSTEP_RTL=$(LOCKSTEP_CASE_DIR)/rtl LOCKSTEP_DIR=$(LOCKSTEP_CASE_DIR)/run \
+	      > $(LOCKSTEP_CASE_DIR)/lockstep.log 2>&1; then \
+	  echo "the lockstep run passed a merge limit of 254"; exit 1; \
+	elif grep -q "LOCKSTEP FAIL cycle" $(LOCKSTEP_CASE_DIR)/lockstep.log; then \
+	  grep -m 1 "LOCKSTEP FAIL cycle" $(LOCKSTEP_CASE_DIR)/lockstep.log; \
+	  echo "the lockstep run refused the merge limit of 254, as it must"; \
+	else \
+	  tail -n 20 $(LOCKSTEP_CASE_DIR)/lockstep.log; echo "the lockstep run failed for another reason"; exit 1; \
+	fi
+
+OWN_CHECKS += lockstep test-lockstep
