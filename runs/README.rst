@@ -47,7 +47,9 @@ instances added or moved were compared with the base's by ``make
 check-eco`` (``2026-12-21-eco-compare.rst``). The hand-off views are
 recorded in ``2026-12-21-views.rst``. The cells of each unit and of the
 largest structures, from a synthesis that keeps every unit, are recorded
-in ``2026-12-22-cell-budget.rst`` (``make sizes``).
+in ``2026-12-22-cell-budget.rst`` (``make sizes``). The release 1.1 changes to
+``hist_xbar`` and ``config_unit`` were measured on each unit alone and on
+the block's synthesis, with no layout (``2026-12-22-crossbar-config.rst``).
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
