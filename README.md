@@ -155,6 +155,8 @@ Other targets:
 | `make bench-sim` | every testbench run in the simulator |
 | `make bench-assertions` | every testbench run in Verilator from an all-ones start, with assertions |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
+| `make synth-unit UNIT=NAME` | one unit synthesized alone, with its cell report |
+| `make lockstep` | `hist_xbar` and `config_unit` against their release 1.0 RTL, cycle by cycle |
 | `make place` | floorplan, scan flops, power grid, scan chains and placement |
 | `make route` | clock trees, global and detailed routing |
 | `make post_route` | the scripted ECO of the last load, setup and hold misses on the routed database |
