@@ -288,9 +288,10 @@ A pixel at row r and column c is taken in these steps.
    by one. The pixel then takes that entry. The lane stalls for exactly one
    cycle for this.
 4. **Update.** The cluster's sum adds the energy (saturating at 2^20 - 1), its
-   pixel count rises by one (saturating at 255), and its column extent
-   (``col_min``, ``col_max``) takes in c. The cluster becomes hot when the
-   energy exceeds ``high_threshold``.
+   pixel count rises by one (saturating at 31, since only the size code of
+   section 5.4 reads it), and its column extent (``col_min``, ``col_max``)
+   takes in c. The cluster becomes hot when the energy exceeds
+   ``high_threshold``.
 5. **Row end.** When ``row_end`` is set, every open cluster with no pixel in
    row r closes after the pixel is taken, and row r becomes the previous row.
    When r equals ``last_row``, every open cluster closes and the frame ends.

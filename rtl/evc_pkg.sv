@@ -13,7 +13,7 @@ package evc_pkg;
   localparam int COL_W     = 9;
   localparam int ENERGY_W  = 12;
   localparam int SUM_W     = 20;
-  localparam int COUNT_W   = 8;
+  localparam int COUNT_W   = 5;
   localparam int BAND_W    = 144;
   localparam int BIN_W     = 9;
   localparam int INC_W     = 8;
