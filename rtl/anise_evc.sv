@@ -108,6 +108,9 @@ module anise_evc
   // --------------------------- configuration --------------------------
 
   lane_cfg_t          lane_cfg        [LANES];
+  logic [LANES-1:0]   lane_cfg_write;
+  logic [2:0]         lane_cfg_field;
+  logic [11:0]        lane_cfg_value;
   logic [ROW_W-1:0]   last_row;
   logic [3:0]         bin_shift;
   logic [3:0]         energy_shift;
@@ -148,6 +151,9 @@ module anise_evc
     .cfg_first       (cfg_first[0]),
     .cfg_ready       (cfg_ready),
     .lane_cfg        (lane_cfg),
+    .lane_cfg_write  (lane_cfg_write),
+    .lane_cfg_field  (lane_cfg_field),
+    .lane_cfg_value  (lane_cfg_value),
     .last_row        (last_row),
     .bin_shift       (bin_shift),
     .energy_shift    (energy_shift),
@@ -193,6 +199,9 @@ module anise_evc
       .evt_in_reset    (evt_in_reset),
       .test_en         (scan_en),
       .run             (run),
+      .lane_cfg_write  (lane_cfg_write[lane]),
+      .lane_cfg_field  (lane_cfg_field),
+      .lane_cfg_value  (lane_cfg_value),
       .lane_cfg        (lane_cfg[lane]),
       .last_row        (last_row),
       .energy_shift    (energy_shift),

@@ -14,7 +14,10 @@ module config_unit
   input  logic                 cfg_first,
   output logic                 cfg_ready,
 
-  output lane_cfg_t            lane_cfg        [LANES],
+  input  lane_cfg_t            lane_cfg        [LANES],
+  output logic [LANES-1:0]     lane_cfg_write,
+  output logic [2:0]           lane_cfg_field,
+  output logic [11:0]          lane_cfg_value,
   output logic [ROW_W-1:0]     last_row,
   output logic [3:0]           bin_shift,
   output logic [3:0]           energy_shift,
@@ -171,36 +174,12 @@ module config_unit
 
   assign reg_write = (state == S_EXECUTE) & (opcode == OP_WRITE_REG) & reg_writable;
 
-  // Reset values
-  // Lane n owns columns 128n to 128n+127 and sees four more on each
-  // side, clipped at the sensor edge.
-  for (genvar l = 0; l < LANES; l++) begin : g_lane_regs
-    localparam int OWN_LO   = 128 * l;
-    localparam int OWN_HI   = 128 * l + 127;
-    localparam int OUTER_LO = (OWN_LO >= 4) ? OWN_LO - 4 : 0;
-    localparam int OUTER_HI = (OWN_HI <= 507) ? OWN_HI + 4 : 511;
-    localparam logic [1:0] EDGE = {l == LANES - 1, l == 0};
+  // The lane settings are held in the lanes, which take a write here.
+  assign lane_cfg_field = address[2:0];
+  assign lane_cfg_value = write_value;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_cfg[l].high_threshold <= ENERGY_W'(12'h100);
-        lane_cfg[l].outer_lo       <= COL_W'(OUTER_LO);
-        lane_cfg[l].own_lo         <= COL_W'(OWN_LO);
-        lane_cfg[l].own_hi         <= COL_W'(OWN_HI);
-        lane_cfg[l].outer_hi       <= COL_W'(OUTER_HI);
-        lane_cfg[l].edge_flags     <= EDGE;
-      end else if (reg_write && lane == 2'(l)) begin
-        case (address[7:0])
-          ADDR_HIGH_THRESHOLD: lane_cfg[l].high_threshold <= write_value[ENERGY_W-1:0];
-          ADDR_OUTER_LO:       lane_cfg[l].outer_lo       <= write_value[COL_W-1:0];
-          ADDR_OWN_LO:         lane_cfg[l].own_lo         <= write_value[COL_W-1:0];
-          ADDR_OWN_HI:         lane_cfg[l].own_hi         <= write_value[COL_W-1:0];
-          ADDR_OUTER_HI:       lane_cfg[l].outer_hi       <= write_value[COL_W-1:0];
-          ADDR_EDGE:           lane_cfg[l].edge_flags     <= write_value[1:0];
-          default: ;
-        endcase
-      end
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_regs
+    assign lane_cfg_write[l] = reg_write && (lane == 2'(l)) && (address[7:3] == 5'd0);
 
     // Event counters
     always_ff @(posedge clk or negedge rst_n) begin

@@ -19,7 +19,10 @@ module evc_lane
   input  logic               test_en,
   input  logic               run,
 
-  input  lane_cfg_t          lane_cfg,
+  input  logic               lane_cfg_write,
+  input  logic [2:0]         lane_cfg_field,
+  input  logic [11:0]        lane_cfg_value,
+  output lane_cfg_t          lane_cfg,
   input  logic [ROW_W-1:0]   last_row,
   input  logic [3:0]         energy_shift,
   input  logic [3:0]         bin_shift,
@@ -58,23 +61,110 @@ module evc_lane
 
   // --------------------------- local settings --------------------------
 
-  // The settings come from the configuration unit at the west end of the
-  // block, up to 3.7 mm away. A copy in each lane keeps that wire out of the
-  // grow loop's stage B. A write then takes effect one cycle later, well
-  // inside the window that the interface allows.
-  lane_cfg_t          cfg_q;
+  // The lane's own settings are held here, next to the grow loop, and the
+  // configuration unit writes and reads them over the block. Lane n owns
+  // columns 128n to 128n+127 and sees four more on each side, clipped at
+  // the sensor edge.
+  localparam int         OWN_LO   = 128 * LANE;
+  localparam int         OWN_HI   = 128 * LANE + 127;
+  localparam int         OUTER_LO = (OWN_LO >= 4) ? OWN_LO - 4 : 0;
+  localparam int         OUTER_HI = (OWN_HI <= 507) ? OWN_HI + 4 : 511;
+  localparam logic [1:0] EDGE     = {LANE == LANES - 1, LANE == 0};
+
+  lane_cfg_t           cfg_q;
+  logic [5:0]          field_clock;
+  logic [ENERGY_W-1:0] high_threshold_q;
+  logic [COL_W-1:0]    outer_lo_q;
+  logic [COL_W-1:0]    own_lo_q;
+  logic [COL_W-1:0]    own_hi_q;
+  logic [COL_W-1:0]    outer_hi_q;
+  logic [1:0]          edge_flags_q;
+
+  // The gates stay open while the core is in reset, so that the reset
+  // values are clocked in even where the reset never toggles, as in a
+  // simulation that starts in reset.
+  for (genvar f = 0; f < 6; f++) begin : g_field
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .enable  ((lane_cfg_write && lane_cfg_field == 3'(f)) || !core_rst_n),
+      .test_en (test_en),
+      .gclk    (field_clock[f])
+    );
+  end
+
+  always_ff @(posedge field_clock[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      high_threshold_q <= ENERGY_W'(12'h100);
+    end else begin
+      high_threshold_q <= lane_cfg_value[ENERGY_W-1:0];
+    end
+  end
+
+  always_ff @(posedge field_clock[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      outer_lo_q <= COL_W'(OUTER_LO);
+    end else begin
+      outer_lo_q <= lane_cfg_value[COL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge field_clock[2] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      own_lo_q <= COL_W'(OWN_LO);
+    end else begin
+      own_lo_q <= lane_cfg_value[COL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge field_clock[3] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      own_hi_q <= COL_W'(OWN_HI);
+    end else begin
+      own_hi_q <= lane_cfg_value[COL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge field_clock[4] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      outer_hi_q <= COL_W'(OUTER_HI);
+    end else begin
+      outer_hi_q <= lane_cfg_value[COL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge field_clock[5] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      edge_flags_q <= EDGE;
+    end else begin
+      edge_flags_q <= lane_cfg_value[1:0];
+    end
+  end
+
+  always_comb begin
+    cfg_q.high_threshold = high_threshold_q;
+    cfg_q.outer_lo       = outer_lo_q;
+    cfg_q.own_lo         = own_lo_q;
+    cfg_q.own_hi         = own_hi_q;
+    cfg_q.outer_hi       = outer_hi_q;
+    cfg_q.edge_flags     = edge_flags_q;
+  end
+
+  assign lane_cfg = cfg_q;
+
+  // The global settings come from the configuration unit at the west end
+  // of the block, up to 3.7 mm away. A copy in each lane keeps that wire
+  // out of the lane's logic. A write then takes effect one cycle later,
+  // well inside the window that the interface allows.
   logic [ROW_W-1:0]   last_row_q;
   logic [3:0]         energy_shift_q;
   logic [3:0]         bin_shift_q;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_q          <= '0;
       last_row_q     <= '0;
       energy_shift_q <= '0;
       bin_shift_q    <= '0;
     end else begin
-      cfg_q          <= lane_cfg;
       last_row_q     <= last_row;
       energy_shift_q <= energy_shift;
       bin_shift_q    <= bin_shift;
