@@ -54,6 +54,43 @@ module config_unit_lockstep_tb
   outputs_t now;
   outputs_t old;
 
+  // The lane settings live in the lanes, written by the new unit; these
+  // registers stand in for them, with the lanes' reset values.
+  logic [LANES-1:0] lane_cfg_write;
+  logic [2:0]       lane_cfg_field;
+  logic [11:0]      lane_cfg_value;
+  lane_cfg_t        lane_regs [LANES];
+
+  assign now.lane_cfg = lane_regs;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_cfg
+    localparam int OWN_LO   = 128 * l;
+    localparam int OWN_HI   = 128 * l + 127;
+    localparam int OUTER_LO = (OWN_LO >= 4) ? OWN_LO - 4 : 0;
+    localparam int OUTER_HI = (OWN_HI <= 507) ? OWN_HI + 4 : 511;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_regs[l].high_threshold <= ENERGY_W'(12'h100);
+        lane_regs[l].outer_lo       <= COL_W'(OUTER_LO);
+        lane_regs[l].own_lo         <= COL_W'(OWN_LO);
+        lane_regs[l].own_hi         <= COL_W'(OWN_HI);
+        lane_regs[l].outer_hi       <= COL_W'(OUTER_HI);
+        lane_regs[l].edge_flags     <= {l == LANES - 1, l == 0};
+      end else if (lane_cfg_write[l]) begin
+        case (lane_cfg_field)
+          3'd0: lane_regs[l].high_threshold <= lane_cfg_value[ENERGY_W-1:0];
+          3'd1: lane_regs[l].outer_lo       <= lane_cfg_value[COL_W-1:0];
+          3'd2: lane_regs[l].own_lo         <= lane_cfg_value[COL_W-1:0];
+          3'd3: lane_regs[l].own_hi         <= lane_cfg_value[COL_W-1:0];
+          3'd4: lane_regs[l].outer_hi       <= lane_cfg_value[COL_W-1:0];
+          3'd5: lane_regs[l].edge_flags     <= lane_cfg_value[1:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
   config_unit u_new (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -61,7 +98,10 @@ module config_unit_lockstep_tb
     .cfg_word        (cfg_word),
     .cfg_first       (cfg_first),
     .cfg_ready       (now.cfg_ready),
-    .lane_cfg        (now.lane_cfg),
+    .lane_cfg        (lane_regs),
+    .lane_cfg_write  (lane_cfg_write),
+    .lane_cfg_field  (lane_cfg_field),
+    .lane_cfg_value  (lane_cfg_value),
     .last_row        (now.last_row),
     .bin_shift       (now.bin_shift),
     .energy_shift    (now.energy_shift),
