@@ -51,8 +51,8 @@ module close_select
         rec_q.peak_energy[ENERGY_W-1:ENERGY_W-4] <= '0;
         rec_q.peak_row                        <= '0;
         rec_q.peak_col                        <= '0;
-        rec_q.col_min                         <= '0;
-        rec_q.col_max                         <= '0;
+        rec_q.at_outer_lo                     <= 1'b0;
+        rec_q.at_outer_hi                     <= 1'b0;
         rec_q.hot                             <= 1'b0;
         rec_q.pileup                          <= 1'b0;
       end else begin
@@ -61,8 +61,8 @@ module close_select
         rec_q.peak_energy[ENERGY_W-1:ENERGY_W-4] <= close_rec[i].peak_energy[ENERGY_W-1:ENERGY_W-4];
         rec_q.peak_row                        <= close_rec[i].peak_row;
         rec_q.peak_col                        <= close_rec[i].peak_col;
-        rec_q.col_min                         <= close_rec[i].col_min;
-        rec_q.col_max                         <= close_rec[i].col_max;
+        rec_q.at_outer_lo                     <= close_rec[i].at_outer_lo;
+        rec_q.at_outer_hi                     <= close_rec[i].at_outer_hi;
         rec_q.hot                             <= close_rec[i].hot;
         rec_q.pileup                          <= close_rec[i].pileup;
       end
@@ -139,8 +139,8 @@ module close_select
   assign cold     = !head_rec.hot;
   assign outside  = (head_rec.peak_col < lane_cfg.own_lo)
                  || (head_rec.peak_col > lane_cfg.own_hi)
-                 || (head_rec.col_min == lane_cfg.outer_lo && !lane_cfg.edge_flags[0])
-                 || (head_rec.col_max == lane_cfg.outer_hi && !lane_cfg.edge_flags[1]);
+                 || (head_rec.at_outer_lo && !lane_cfg.edge_flags[0])
+                 || (head_rec.at_outer_hi && !lane_cfg.edge_flags[1]);
   assign lk_free  = !lk_valid || lk_ready;
   assign send     = any_head && !cold && !outside && lk_free;
   assign take     = head & {DEPTH{send || (any_head && (cold || outside))}};

@@ -14,6 +14,7 @@ module cluster_table
   input  logic                test_en,
   input  logic [ENERGY_W-1:0] high_threshold,
   input  logic [COL_W-1:0]    outer_lo,
+  input  logic [COL_W-1:0]    outer_hi,
   input  logic                op_valid,
   input  table_op_t           op,
   output logic                op_ready,
@@ -92,6 +93,8 @@ module cluster_table
   table_op_t              c_op;
   logic [K_W-1:0]         c_k;
   logic                   c_hot;
+  logic                   c_at_outer_lo;
+  logic                   c_at_outer_hi;
   logic                   c_split_done;
   owner_t                 c_read     [3];
   logic [DEPTH-1:0]       c_past_prev;
@@ -435,8 +438,6 @@ module cluster_table
   logic [POS_W-1:0]      base_peak_pos;
   logic [SUM_W+1:0]      sum_total;
   logic [COUNT_W+1:0]    count_total;
-  logic [COL_W-1:0]      merged_min;
-  logic [COL_W-1:0]      merged_max;
   entry_t                new_entry;
 
   assign rec_a = entries[member_a].rec;
@@ -460,23 +461,6 @@ module cluster_table
                      + (COUNT_W+2)'(1);
 
   always_comb begin
-    merged_min = rec_a.col_min;
-    merged_max = rec_a.col_max;
-    if (two_members && rec_b.col_min < merged_min) begin
-      merged_min = rec_b.col_min;
-    end
-    if (two_members && rec_b.col_max > merged_max) begin
-      merged_max = rec_b.col_max;
-    end
-    if (c_op.col < merged_min) begin
-      merged_min = c_op.col;
-    end
-    if (c_op.col > merged_max) begin
-      merged_max = c_op.col;
-    end
-  end
-
-  always_comb begin
     new_entry.curr_hi = c_op.col;
     if (alloc) begin
       new_entry.rec.sum         = SUM_W'(c_op.energy);
@@ -484,8 +468,8 @@ module cluster_table
       new_entry.rec.peak_energy = c_op.energy;
       new_entry.rec.peak_row    = c_op.row;
       new_entry.rec.peak_col    = c_op.col;
-      new_entry.rec.col_min     = c_op.col;
-      new_entry.rec.col_max     = c_op.col;
+      new_entry.rec.at_outer_lo = c_at_outer_lo;
+      new_entry.rec.at_outer_hi = c_at_outer_hi;
       new_entry.rec.hot         = c_hot;
       new_entry.rec.pileup      = 1'b0;
     end else begin
@@ -501,8 +485,8 @@ module cluster_table
         new_entry.rec.peak_energy = base_peak_energy;
         {new_entry.rec.peak_row, new_entry.rec.peak_col} = base_peak_pos;
       end
-      new_entry.rec.col_min = merged_min;
-      new_entry.rec.col_max = merged_max;
+      new_entry.rec.at_outer_lo = rec_a.at_outer_lo || (two_members && rec_b.at_outer_lo) || c_at_outer_lo;
+      new_entry.rec.at_outer_hi = rec_a.at_outer_hi || (two_members && rec_b.at_outer_hi) || c_at_outer_hi;
       new_entry.rec.hot     = rec_a.hot || (two_members && rec_b.hot) || c_hot;
       new_entry.rec.pileup  = rec_a.pileup
                               || (two_members && (rec_b.pileup
@@ -680,33 +664,37 @@ module cluster_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid      <= 1'b0;
-      c_op         <= '0;
-      c_k          <= '0;
-      c_hot        <= 1'b0;
-      c_split_done <= 1'b0;
-      c_past_prev  <= '0;
-      c_past_curr  <= '0;
-      c_past_pixel <= 1'b0;
+      c_valid       <= 1'b0;
+      c_op          <= '0;
+      c_k           <= '0;
+      c_hot         <= 1'b0;
+      c_at_outer_lo <= 1'b0;
+      c_at_outer_hi <= 1'b0;
+      c_split_done  <= 1'b0;
+      c_past_prev   <= '0;
+      c_past_curr   <= '0;
+      c_past_pixel  <= 1'b0;
       for (int w = 0; w < 3; w++) begin
-        c_read[w] <= '0;
+        c_read[w]     <= '0;
       end
     end else if (op_ready) begin
-      c_valid      <= op_valid;
-      c_op         <= op;
-      c_k          <= b_k;
-      c_hot        <= op.energy > high_threshold;
-      c_split_done <= 1'b0;
-      c_read       <= window;
-      c_past_prev  <= b_past_prev;
-      c_past_curr  <= b_past_curr;
-      c_past_pixel <= b_past_pixel;
+      c_valid       <= op_valid;
+      c_op          <= op;
+      c_k           <= b_k;
+      c_hot         <= op.energy > high_threshold;
+      c_at_outer_lo <= op.col == outer_lo;
+      c_at_outer_hi <= op.col == outer_hi;
+      c_split_done  <= 1'b0;
+      c_read        <= window;
+      c_past_prev   <= b_past_prev;
+      c_past_curr   <= b_past_curr;
+      c_past_pixel  <= b_past_pixel;
     end else begin
       // held: keep the corrected reads, the next commit is replayed on them
-      c_read       <= fixed_read;
-      c_past_prev  <= past_span;
+      c_read        <= fixed_read;
+      c_past_prev   <= past_span;
       if (do_commit) begin
-        c_split_done <= 1'b1;
+        c_split_done  <= 1'b1;
       end
     end
   end

@@ -213,6 +213,7 @@ module evc_lane
     .test_en        (test_en),
     .high_threshold (cfg_q.high_threshold),
     .outer_lo       (cfg_q.outer_lo),
+    .outer_hi       (cfg_q.outer_hi),
     .op_valid       (op_valid),
     .op             (op),
     .op_ready       (op_ready),
@@ -376,8 +377,8 @@ module evc_lane
     return record.hot
         && record.peak_col >= cfg.own_lo
         && record.peak_col <= cfg.own_hi
-        && !(record.col_min == cfg.outer_lo && !cfg.edge_flags[0])
-        && !(record.col_max == cfg.outer_hi && !cfg.edge_flags[1]);
+        && !(record.at_outer_lo && !cfg.edge_flags[0])
+        && !(record.at_outer_hi && !cfg.edge_flags[1]);
   endfunction
 
   // A pixel word taken while the table keeps up is offered as its own
