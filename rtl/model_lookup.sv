@@ -69,6 +69,14 @@ module model_lookup
   logic               take;
   logic               model_write;
 
+  logic               record_clk;
+  logic               side_2_clk;
+  logic               side_3_clk;
+  logic               held_0_load;
+  logic               held_1_load;
+  logic               held_0_clk;
+  logic               held_1_clk;
+
   logic               sram_enable_q;
   logic               sram_write_q;
   logic               sram_read_q;
@@ -156,40 +164,57 @@ module model_lookup
   end
 
   model_sram u_sram (
-    .clk    (clk),
-    .enable (sram_enable_q),
-    .write  (sram_write_q),
-    .read   (sram_read_q),
-    .addr   (sram_addr_q),
-    .wdata  (sram_wdata_q),
-    .rdata  (sram_rdata)
+    .clk     (clk),
+    .test_en (test_en),
+    .enable  (sram_enable_q),
+    .write   (sram_write_q),
+    .read    (sram_read_q),
+    .addr    (sram_addr_q),
+    .wdata   (sram_wdata_q),
+    .rdata   (sram_rdata)
   );
 
   // --------------------------- record stages --------------------------
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      sum_1_q      <= lk_rec.sum;
-      peak_row_1_q <= lk_rec.peak_row;
-      peak_col_1_q <= lk_rec.peak_col;
-      pileup_1_q   <= lk_rec.pileup;
-    end
+  // Each stage's record is clocked only in the cycle that it loads
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (take),
+    .test_en (test_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    sum_1_q      <= lk_rec.sum;
+    peak_row_1_q <= lk_rec.peak_row;
+    peak_col_1_q <= lk_rec.peak_col;
+    pileup_1_q   <= lk_rec.pileup;
   end
 
-  always_ff @(posedge clk) begin
-    if (sram_read_q) begin
-      side_2_q.scaled   <= scale_energy(sum_1_q, energy_shift);
-      side_2_q.bin      <= scale_bin(sum_1_q, bin_shift);
-      side_2_q.peak_row <= peak_row_1_q;
-      side_2_q.peak_col <= peak_col_1_q;
-      side_2_q.pileup   <= pileup_1_q;
-    end
+  clock_gate u_side_2_gate (
+    .clk     (clk),
+    .enable  (sram_read_q),
+    .test_en (test_en),
+    .gclk    (side_2_clk)
+  );
+
+  always_ff @(posedge side_2_clk) begin
+    side_2_q.scaled   <= scale_energy(sum_1_q, energy_shift);
+    side_2_q.bin      <= scale_bin(sum_1_q, bin_shift);
+    side_2_q.peak_row <= peak_row_1_q;
+    side_2_q.peak_col <= peak_col_1_q;
+    side_2_q.pileup   <= pileup_1_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_2_q) begin
-      side_3_q <= side_2_q;
-    end
+  clock_gate u_side_3_gate (
+    .clk     (clk),
+    .enable  (valid_2_q),
+    .test_en (test_en),
+    .gclk    (side_3_clk)
+  );
+
+  always_ff @(posedge side_3_clk) begin
+    side_3_q <= side_2_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,18 +273,34 @@ module model_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && held_count_q == 2'd2) begin
+  assign held_0_load = (pop && held_count_q == 2'd2)
+                    || (push && (held_count_q == 2'd0 || (held_count_q == 2'd1 && pop)));
+  assign held_1_load = push && ((held_count_q == 2'd1 && !pop) || (held_count_q == 2'd2 && pop));
+
+  clock_gate u_held_0_gate (
+    .clk     (clk),
+    .enable  (held_0_load),
+    .test_en (test_en),
+    .gclk    (held_0_clk)
+  );
+
+  always_ff @(posedge held_0_clk) begin
+    if (held_count_q == 2'd2) begin
       held_q[0] <= held_q[1];
-    end else if (push && (held_count_q == 2'd0 || (held_count_q == 2'd1 && pop))) begin
+    end else begin
       held_q[0] <= fresh_event;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && ((held_count_q == 2'd1 && !pop) || (held_count_q == 2'd2 && pop))) begin
-      held_q[1] <= fresh_event;
-    end
+  clock_gate u_held_1_gate (
+    .clk     (clk),
+    .enable  (held_1_load),
+    .test_en (test_en),
+    .gclk    (held_1_clk)
+  );
+
+  always_ff @(posedge held_1_clk) begin
+    held_q[1] <= fresh_event;
   end
 
   // ----------------------------- checks -------------------------------

@@ -5,6 +5,7 @@
 
 module model_sram (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -15,6 +16,7 @@ module model_sram (
 
   logic [47:0] macro_dout;
   logic        read_q;
+  logic        rdata_clk;
   logic [47:0] rdata_q;
 
   // ------------------------------ macro -------------------------------
@@ -41,17 +43,22 @@ module model_sram (
 
   // ----------------------------- read data ----------------------------
 
-  // The register is loaded only in the cycle after a read, so the word
+  // The register is clocked only in the cycle after a read, so the word
   // stays put through writes and idle cycles. Clock-to-output is 5.3 ns
   // at the slow corner: keep this flop next to the macro pins.
   always_ff @(posedge clk) begin
     read_q <= enable & read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata_q <= macro_dout;
-    end
+  clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (read_q),
+    .test_en (test_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= macro_dout;
   end
 
   assign rdata = rdata_q;
