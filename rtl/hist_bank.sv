@@ -36,6 +36,7 @@ module hist_bank #(
   logic       sweep_active;
   logic [7:0] sweep_addr;
   logic       sweep_next;
+  logic       sweep_clk;
   logic       bank_ready_q;
   logic       read_ready_q;
   logic       read_waiting;
@@ -62,18 +63,29 @@ module hist_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
-      sweep_addr   <= '0;
       bank_ready_q <= 1'b0;
       read_ready_q <= 1'b0;
     end else begin
       sweep_active <= sweep_next;
       bank_ready_q <= ~sweep_next & ~read_waiting;
       read_ready_q <= ~sweep_next & read_waiting;
-      if (sweep_active) begin
-        sweep_addr <= sweep_addr + 8'd1;
-      end else if (clr_start) begin
-        sweep_addr <= '0;
-      end
+    end
+  end
+
+  clock_gate u_sweep_gate (
+    .clk     (clk),
+    .enable  (sweep_active | clr_start),
+    .test_en (test_en),
+    .gclk    (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_addr <= '0;
+    end else if (sweep_active) begin
+      sweep_addr <= sweep_addr + 8'd1;
+    end else begin
+      sweep_addr <= '0;
     end
   end
 
@@ -120,37 +132,100 @@ module hist_bank #(
       add_valid      <= 1'b0;
       write_valid    <= 1'b0;
       history1_valid <= 1'b0;
-      read_kind      <= KIND_UPDATE;
-      fetch_kind     <= KIND_UPDATE;
-      add_kind       <= KIND_UPDATE;
-      write_kind     <= KIND_UPDATE;
     end else begin
       read_valid     <= issue_valid;
       fetch_valid    <= read_valid;
       add_valid      <= fetch_valid;
       write_valid    <= add_valid & (add_kind != KIND_READ);
       history1_valid <= write_valid;
-      read_kind      <= issue_kind;
-      fetch_kind     <= read_kind;
-      add_kind       <= fetch_kind;
-      write_kind     <= add_kind;
     end
   end
 
   // ---------------------------- data path ------------------------------
 
-  logic pipeline_enable;
-  logic data_clk;
+  // Each stage is clocked only when an operation moves into it. A stage
+  // left unclocked keeps a stale operation, which its valid bit masks in
+  // every use: the read enable, the forwarding matches and the results.
+  logic read_clk;
+  logic fetch_clk;
+  logic add_clk;
+  logic write_clk;
+  logic history1_clk;
+  logic history2_clk;
 
-  assign pipeline_enable = issue_valid | read_valid | fetch_valid | add_valid
-                         | write_valid | history1_valid;
-
-  clock_gate u_data_gate (
+  clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (pipeline_enable),
+    .enable  (issue_valid),
     .test_en (test_en),
-    .gclk    (data_clk)
+    .gclk    (read_clk)
   );
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .test_en (test_en),
+    .gclk    (fetch_clk)
+  );
+
+  clock_gate u_add_gate (
+    .clk     (clk),
+    .enable  (fetch_valid),
+    .test_en (test_en),
+    .gclk    (add_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (add_valid & (add_kind != KIND_READ)),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_history1_gate (
+    .clk     (clk),
+    .enable  (write_valid),
+    .test_en (test_en),
+    .gclk    (history1_clk)
+  );
+
+  clock_gate u_history2_gate (
+    .clk     (clk),
+    .enable  (history1_valid),
+    .test_en (test_en),
+    .gclk    (history2_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_kind <= KIND_UPDATE;
+    end else begin
+      read_kind <= issue_kind;
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_kind <= KIND_UPDATE;
+    end else begin
+      fetch_kind <= read_kind;
+    end
+  end
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_kind <= KIND_UPDATE;
+    end else begin
+      add_kind <= fetch_kind;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_kind <= KIND_UPDATE;
+    end else begin
+      write_kind <= add_kind;
+    end
+  end
 
   logic [7:0]  read_addr;
   logic [7:0]  fetch_addr;
@@ -173,21 +248,36 @@ module hist_bank #(
   logic match_history1;
   logic match_history2;
 
-  always_ff @(posedge data_clk) begin
-    read_addr      <= issue_addr;
-    fetch_addr     <= read_addr;
+  always_ff @(posedge read_clk) begin
+    read_addr <= issue_addr;
+    read_inc  <= issue_inc;
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_addr <= read_addr;
+    fetch_inc  <= read_inc;
+  end
+
+  always_ff @(posedge add_clk) begin
     add_addr       <= fetch_addr;
-    write_addr     <= add_addr;
-    history1_addr  <= write_addr;
-    read_inc       <= issue_inc;
-    fetch_inc      <= read_inc;
     add_inc        <= fetch_inc;
-    write_data     <= add_result;
-    history1_data  <= write_data;
-    history2_data  <= history1_data;
     match_write    <= add_valid & (add_kind != KIND_READ) & (add_addr == fetch_addr);
     match_history1 <= write_valid & (write_addr == fetch_addr);
     match_history2 <= history1_valid & (history1_addr == fetch_addr);
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= add_addr;
+    write_data <= add_result;
+  end
+
+  always_ff @(posedge history1_clk) begin
+    history1_addr <= write_addr;
+    history1_data <= write_data;
+  end
+
+  always_ff @(posedge history2_clk) begin
+    history2_data <= history1_data;
   end
 
   // ------------------------------ add ----------------------------------
@@ -235,6 +325,7 @@ module hist_bank #(
 
   hist_sram u_sram (
     .clk          (clk),
+    .test_en      (test_en),
     .read_enable  (read_valid & (read_kind != KIND_CLEAR)),
     .read_addr    (read_addr),
     .read_data    (sram_data),
@@ -245,15 +336,31 @@ module hist_bank #(
 
   // --------------------------- config read -----------------------------
 
+  logic read_done;
+  logic rd_rdata_clk;
+
+  assign read_done = add_valid & (add_kind == KIND_READ);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_rvalid <= 1'b0;
-      rd_rdata  <= '0;
     end else begin
-      rd_rvalid <= add_valid & (add_kind == KIND_READ);
-      if (add_valid && add_kind == KIND_READ) begin
-        rd_rdata <= add_result;
-      end
+      rd_rvalid <= read_done;
+    end
+  end
+
+  clock_gate u_rd_rdata_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .test_en (test_en),
+    .gclk    (rd_rdata_clk)
+  );
+
+  always_ff @(posedge rd_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_rdata <= '0;
+    end else begin
+      rd_rdata <= add_result;
     end
   end
 

@@ -5,6 +5,7 @@
 
 module hist_sram (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
@@ -16,6 +17,7 @@ module hist_sram (
   logic [31:0] macro_dout;
   logic [31:0] unused_port_b_dout;
   logic        read_q;
+  logic        read_data_clk;
   logic [31:0] read_data_q;
 
   // ------------------------------ macro -------------------------------
@@ -63,16 +65,21 @@ module hist_sram (
 
   // ----------------------------- read data ----------------------------
 
-  // Loaded only in the cycle after a read. The flop must sit next to the
+  // Clocked only in the cycle after a read. The flop must sit next to the
   // port A pins, because clock-to-output is 5.3 ns at the slow corner.
   always_ff @(posedge clk) begin
     read_q <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      read_data_q <= macro_dout;
-    end
+  clock_gate u_read_data_gate (
+    .clk     (clk),
+    .enable  (read_q),
+    .test_en (test_en),
+    .gclk    (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data_q <= macro_dout;
   end
 
   assign read_data = read_data_q;
