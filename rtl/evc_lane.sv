@@ -183,6 +183,7 @@ module evc_lane
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .rst_pin_n (rst_core_pin_n),
+    .test_en   (test_en),
     .run       (run),
     .lane_cfg  (cfg_q),
     .last_row  (last_row_q),

@@ -11,6 +11,7 @@ module hit_input
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_pin_n,
+  input  logic             test_en,
   input  logic             run,
   input  lane_cfg_t        lane_cfg,
   input  logic [ROW_W-1:0] last_row,
@@ -37,6 +38,8 @@ module hit_input
   hit_word_t   word;
   logic        consume;
   logic        skid_valid_next;
+  logic        skid_load;
+  logic        skid_clk;
 
   assign head_valid = skid_valid || port_valid;
   assign word       = skid_valid ? skid_data : port_data;
@@ -56,18 +59,35 @@ module hit_input
       port_valid <= 1'b0;
       port_data  <= '0;
       skid_valid <= 1'b0;
-      skid_data  <= '0;
       hit_ready  <= 1'b0;
     end else begin
       if (hit_ready) begin
         port_valid <= hit_valid;
         port_data  <= hit_data;
-        skid_data  <= port_data;
       end else if (!skid_valid && consume) begin
         port_valid <= 1'b0;
       end
       skid_valid <= skid_valid_next;
       hit_ready  <= run && !skid_valid_next;
+    end
+  end
+
+  // The skid register is read only while skid_valid is set, so it is
+  // clocked only when a word that the table did not take moves into it.
+  assign skid_load = hit_ready && port_valid && !consume;
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= port_data;
     end
   end
 
@@ -170,18 +190,32 @@ module hit_input
     end
   end
 
+  logic op_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-      op       <= '0;
-    end else if (load_prefix) begin
+    end else if (load_prefix || load_main) begin
       op_valid <= 1'b1;
-      op       <= prefix_op;
-    end else if (load_main) begin
-      op_valid <= 1'b1;
-      op       <= main_op;
     end else if (op_ready) begin
       op_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_op_gate (
+    .clk     (clk),
+    .enable  (load_prefix | load_main),
+    .test_en (test_en),
+    .gclk    (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op <= '0;
+    end else if (load_prefix) begin
+      op <= prefix_op;
+    end else begin
+      op <= main_op;
     end
   end
 
@@ -224,19 +258,33 @@ module hit_input
   if (LANE == 0) begin : config_tap
     // Bit 31 of a packet word is never read, so it is not stored.
     logic [30:0] cfg_low;
+    logic        cfg_clk;
 
     assign cfg_word = {1'b0, cfg_low};
+
+    clock_gate u_cfg_gate (
+      .clk     (clk),
+      .enable  (load_cfg),
+      .test_en (test_en),
+      .gclk    (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_low <= '0;
+      end else begin
+        cfg_low <= word[30:0];
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         payload_left <= 2'd0;
         cfg_valid    <= 1'b0;
-        cfg_low      <= '0;
         cfg_first    <= 1'b0;
       end else begin
         if (load_cfg) begin
           cfg_valid <= 1'b1;
-          cfg_low   <= word[30:0];
           cfg_first <= (payload_left == 2'd0);
           if (payload_left == 2'd0) begin
             payload_left <= cfg_payload_words(word[30:27]);
