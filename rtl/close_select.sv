@@ -87,7 +87,18 @@ module close_select
   // ahead[i][j] marks slot j as served before slot i. Records of one cycle
   // go after every record already held. Inside that cycle, records of the
   // row-end step follow the early closes, and the lower entry goes first.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The matrix changes only in a cycle with a close, so it is clocked only
+  // then.
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk     (clk),
+    .enable  (|close_valid),
+    .test_en (test_en),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         ahead[i] <= '0;
