@@ -70,8 +70,24 @@ port_budget output clk_core $core_period 40 $core_scan_out
 port_budget input  clk_evt  $evt_period  40 [get_ports {scan_in[7]}]
 port_budget output clk_evt  $evt_period  40 [get_ports {scan_out[7]}]
 
-# Timed only while the flow leaves them free, so that their trees are buffered
-port_budget input  clk_core $core_period 40 [get_ports {scan_en test_mode}]
+# ------------------------------ test pins in the flow -----------------
+
+# Timed only while the flow leaves them free, so that their trees are
+# buffered and their hold is repaired. They take no share of the core
+# period, because they change only under the tester clock.
+port_budget input  clk_core $core_period 0 [get_ports {scan_en test_mode}]
+
+if {$test_pins_free} {
+  # The tester changes both pins on its 50 ns clock and keeps 40% of it
+  # outside the block. The bound is the 30 ns left, less 1.0 ns for setup
+  # or recovery and uncertainty at the capture edge, and less 3.0 ns, the
+  # insertion delay limit, because its arrival counts the mean clock
+  # arrival while its required time ignores the capture clock's. It also
+  # replaces the crossing bound into clk_evt on these paths.
+  set tester_period   50.0
+  set test_pins_bound [expr {$tester_period * 0.60 - 1.0 - 3.0}]
+  set_max_delay $test_pins_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+}
 
 # ------------------------------ resets --------------------------------
 

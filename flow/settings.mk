@@ -12,14 +12,12 @@ export FLOW_THREADS = 8
 export FLOW_SDC       ?= constraints/func.sdc
 
 # The flow times scan_en and test_mode as ordinary inputs, so that their
-# trees are buffered and the shift paths repaired. With no tester clock in
-# the flow, they take the 3.0 ns budget of every clk_core input, which
-# bounds their setup far tighter than the tester's 20 ns of 50 ns. At run
-# 12 this cost at most 3,164 repeaters above what the fanout limit of 8
-# needs, and it was met (+0.210 ns on test_mode into the event reset tree,
-# the flow's worst setup path), so it is kept: a change rebuilds the
-# signed-off base for no figure near a limit. check-test-pins times both
-# pins against the tester clock on the routed base.
+# trees are buffered and their hold is repaired. They take a bound of
+# 26 ns from the tester's 50 ns clock (constraints/func.sdc) in place of
+# the 3.0 ns core budget of release 1.0, which built at most 3,164
+# repeaters above what the fanout limit of 8 needs (run 12).
+# check-test-pins times both pins against the tester clock on the routed
+# base.
 TEST_PINS_FREE  = 1
 export SDC_HELPER_DIR  = /opt/signoff
 
