@@ -124,10 +124,11 @@ Open:
 - Mutant 10 (a lost reset of lane 2's read flush synchronizer) survives. At
   the specified clocks it changes nothing at the ports
   (`runs/2026-12-21-bench.rst`).
-- The flow times `scan_en` and `test_mode` as `clk_core` inputs with a
-  3.0 ns budget, kept with its reason beside `TEST_PINS_FREE` in
-  `flow/settings.mk`; a bound at the tester period is proposed for the next
-  rebuild of the base (`runs/2026-12-21-test-pins.rst`).
+- Since release 1.0 the flow bounds `scan_en` and `test_mode` by 26 ns
+  from the tester clock instead of the 3.0 ns core budget
+  (`constraints/func.sdc`). A base built with it passes the test pin
+  check and sign-off's slack and electrical checks, but has had no whole
+  sign-off (`runs/2026-12-22-test-pins.rst`).
 - The views were not read by a chip flow, the timing models' clock-to-output
   arcs carry no derate, and the shift mode has no timing model
   (`doc/integration.rst`, section 9).
