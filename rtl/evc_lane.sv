@@ -383,13 +383,15 @@ module evc_lane
   endfunction
 
   // A pixel word taken while the table keeps up is offered as its own
-  // operation, unless a row repair goes first or it is packet payload.
+  // operation, unless a row repair goes first, it is packet payload, or it
+  // breaks raster order and is discarded.
   port_to_table: assert property (@(posedge clk_core)
     disable iff (!core_rst_n || !rst_core_pin_n)
     ($past(hit_valid && hit_ready, PORT_TO_TABLE) && $past(hit_data[11:0] != '0, PORT_TO_TABLE)
       && $past(hit_data[20:12] >= cfg_q.outer_lo && hit_data[20:12] <= cfg_q.outer_hi
                && hit_data[20:12] - cfg_q.outer_lo < COL_W'(BAND_W), PORT_TO_TABLE)
-      && $past(hit_ready, 1) && $past(!op_valid || op_ready, 1))
+      && $past(hit_ready, 1) && $past(!op_valid || op_ready, 1)
+      && !$past(u_hit_input.out_of_order, 1))
     |-> cfg_valid
         || op_valid
         && (op.close_all_before || !op.pixel
