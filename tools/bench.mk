@@ -33,6 +33,13 @@ define bench_report
   if [ $$result = FAIL ]; then grep -m 5 'BENCH FAIL\|Error' $(2) | sed 's/^/    /'; fi
 endef
 
+# An extra bench of the same top in Verilator. $(1) is the bench's top,
+# $(2) its sources and $(3) its build folder.
+bench_build = mkdir -p $(3) && \
+  verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module $(1) --Mdir $(3)/verilator -o $(1) \
+    $(2) > $(3)/verilator.log 2>&1 || { grep -m 20 '%Error' $(3)/verilator.log; exit 1; }
+
 .PHONY: bench bench-sim
 
 # ------------------------------ Verilator -----------------------------
