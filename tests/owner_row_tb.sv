@@ -126,7 +126,7 @@ module owner_row_tb;
 
   function automatic void fail(string message);
     failures++;
-    $display("BENCH FAIL %0t ns: %s: %s", $realtime, case_name, message);
+    $display("BENCH FAIL %.1f ns: %s: %s", $realtime, case_name, message);
   endfunction
 
   function automatic string describe(logic [31:0] word);
@@ -370,7 +370,8 @@ module owner_row_tb;
   endfunction
 
   // Every word must be taken and every event and reply that the model
-  // gave must arrive. Late extra words show in the quiet cycles after.
+  // gave must arrive. An event that the model did not give shows in the
+  // quiet cycles after.
   task automatic drain(string step);
     int waited = 0;
 
