@@ -132,6 +132,10 @@ Open:
 - The views were not read by a chip flow, the timing models' clock-to-output
   arcs carry no derate, and the shift mode has no timing model
   (`doc/integration.rst`, section 9).
+- The owner row bench's `raster_order` case stops on the lane's
+  `port_to_table` assertion, which predates the raster-order rule of
+  release 1.1, so sign-off's coverage of the extra bench is open
+  (`runs/2026-12-22-owner-row.rst`, `signoff/pending`).
 - The sign-off limits plan 64,000 cells where the requirements estimate
   about 32,000; the block has 92,388 logic cells, under the bar of 96,000.
 
@@ -155,6 +159,7 @@ Other targets:
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the simulator |
 | `make bench-assertions` | every testbench run in Verilator from an all-ones start, with assertions |
+| `make owner-row`, `make test-owner-row` | the owner row bench's cases in Verilator, and the bench refusing a cluster table with stale reads after a row end |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make synth-unit UNIT=NAME` | one unit synthesized alone, with its cell report |
 | `make lockstep` | `hist_xbar` and `config_unit` against their release 1.0 RTL, cycle by cycle |
