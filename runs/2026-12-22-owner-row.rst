@@ -232,11 +232,23 @@ No raster-order check in ``hit_input`` (O7)           raster_order: a word not t
                                                       (0,20), model expected (0,25)
 ====================================================  ==========================================================
 
-7. Open
+7. Assertion fixed
+==================
+
+The lane's ``port_to_table`` assertion now leaves out a pixel that
+``hit_input`` discards for raster order (commit ``34cdc7b`` on the main
+line, before this bench was merged). With it, ``make owner-row`` passes
+every case alone and in ``all``, and the two rows of ``signoff/pending``
+were not taken over:
+
+.. code-block:: text
+
+   raster_order pass     0.1 s
+   all          pass     0.4 s
+
+8. Open
 =======
 
-* ``raster_order`` fails on the RTL's own assertion (section 5). While it
-  does, sign-off measures no coverage (OPEN), and ``make owner-row`` fails.
 * The mutant check was not run with the extra bench. It builds without
   assertions, where every case passes, but its count with this bench is
   not known.

@@ -132,10 +132,6 @@ Open:
 - The views were not read by a chip flow, the timing models' clock-to-output
   arcs carry no derate, and the shift mode has no timing model
   (`doc/integration.rst`, section 9).
-- The owner row bench's `raster_order` case stops on the lane's
-  `port_to_table` assertion, which predates the raster-order rule of
-  release 1.1, so sign-off's coverage of the extra bench is open
-  (`runs/2026-12-22-owner-row.rst`, `signoff/pending`).
 - The sign-off limits plan 64,000 cells where the requirements estimate
   about 32,000; the block has 92,388 logic cells, under the bar of 96,000.
 
