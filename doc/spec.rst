@@ -160,7 +160,7 @@ Edge   Register loaded                                                    Unit
 =====  =================================================================  =================
 0      Port skid register takes the closing word                          ``hit_input``
 1      Decoded table operation                                            ``hit_input``
-2      Stage B: owner-array reads, early-close compares, hot flag         ``cluster_table``
+2      Stage B: owner-row reads, early-close compares, hot flag           ``cluster_table``
 3      Stage C: match, merge, update, record into its close slot          ``cluster_table``
 4      Lookup request and model address                                   ``close_select``
 5      SRAM address and enable register                                   ``model_lookup``
@@ -289,6 +289,16 @@ clock ports, gives both pins the scan ports' input budget, and must reach the
 scan enable of every scan flip-flop and clock gate and every reset pin behind
 the bypass, with no negative setup or hold slack at the slow and fast corners.
 
+The implementation flow buffers both pins' trees and repairs their hold, so it
+times them as ``clk_core`` inputs with no share of the core period outside the
+block, bounded by a maximum delay from the pin derived from the tester clock.
+The tester keeps 40% of its 50 ns period outside the block, which leaves 30 ns.
+Less 1.0 ns for setup or recovery and uncertainty at the capture edge, and less
+3.0 ns, the insertion delay limit, because the pin's arrival counts from the
+mean clock arrival while the bound leaves out the capture clock's latency, the
+bound is 26 ns. Release 1.0 timed them against the 3.0 ns core budget instead, which
+built repeaters that the tester never needed.
+
 4. Units and pipeline
 =====================
 
@@ -416,7 +426,11 @@ still full.
 ``close_select`` serves one slot per cycle, the oldest batch first and the
 lowest entry first within a batch, where a batch is the records written in one
 cycle. This keeps the lane's close order. It applies the hot and band filter,
-and a dropped record uses its cycle but no lookup. ``model_lookup`` registers
+and a dropped record uses its cycle but no lookup. The band rule reads of a
+cluster's extent only whether it reaches ``outer_lo`` or ``outer_hi``, so the
+entries and slots keep two flags for that in place of ``col_min`` and
+``col_max``, set by any pixel in those columns and joined on a merge. A
+cluster's pixel count is kept to 31, since only the size code reads it. ``model_lookup`` registers
 the SRAM address, reads the macro, registers the read data beside its pins,
 and classifies in the next stage. A model write from ``config_unit`` takes the
 SRAM port for one cycle ahead of lookups. An event fires only when both the
@@ -447,6 +461,13 @@ reply word has class 3, with a header bit that tells the header from the data
 words, and every 32-bit value is split into two 16-bit data words. A receiver
 can then recover its framing after a reset of either domain has cut a reply
 (second review, case 4).
+
+Each lane holds its own band and threshold registers beside its cluster table,
+and ``config_unit`` writes and reads them over the block. The global settings
+(``last_row``, ``bin_shift``, ``energy_shift``) are held in ``config_unit``,
+with a copy in each lane one cycle behind. Model writes and histogram reads
+take their address and data from the packet registers, which hold from the
+last payload word to the next header.
 
 5. Memories
 ===========
