@@ -103,7 +103,8 @@ module model_lookup
   logic [10:0]         energy_code;
   held_event_t         fresh_event;
 
-  held_event_t        held_q [HELD_DEPTH];
+  held_event_t        held_0_q;
+  held_event_t        held_1_q;
   logic [1:0]         held_count_q;
   logic               held_any;
   logic               fire;
@@ -257,8 +258,8 @@ module model_lookup
 
   assign held_any = held_count_q != 2'd0;
   assign ev_valid = held_any | valid_3_q;
-  assign ev_word  = held_any ? held_q[0].word : fresh_event.word;
-  assign ev_upd   = '{cls: ev_word[31:30], bin: (held_any ? held_q[0].bin : fresh_event.bin)};
+  assign ev_word  = held_any ? held_0_q.word : fresh_event.word;
+  assign ev_upd   = '{cls: ev_word[31:30], bin: (held_any ? held_0_q.bin : fresh_event.bin)};
 
   assign fire   = ev_valid & ev_ready;
   assign pop    = fire & held_any;
@@ -277,6 +278,8 @@ module model_lookup
                     || (push && (held_count_q == 2'd0 || (held_count_q == 2'd1 && pop)));
   assign held_1_load = push && ((held_count_q == 2'd1 && !pop) || (held_count_q == 2'd2 && pop));
 
+  // The two held entries are separate registers, because an array written
+  // under two gated clocks reads as a memory to the register checks.
   clock_gate u_held_0_gate (
     .clk     (clk),
     .enable  (held_0_load),
@@ -286,9 +289,9 @@ module model_lookup
 
   always_ff @(posedge held_0_clk) begin
     if (held_count_q == 2'd2) begin
-      held_q[0] <= held_q[1];
+      held_0_q <= held_1_q;
     end else begin
-      held_q[0] <= fresh_event;
+      held_0_q <= fresh_event;
     end
   end
 
@@ -300,7 +303,7 @@ module model_lookup
   );
 
   always_ff @(posedge held_1_clk) begin
-    held_q[1] <= fresh_event;
+    held_1_q <= fresh_event;
   end
 
   // ----------------------------- checks -------------------------------
