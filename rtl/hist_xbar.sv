@@ -177,7 +177,9 @@ module hist_xbar
     logic                head_leaves;
 
     assign head_valid = buffer_count != '0;
-    assign head       = buffer_data[buffer_read];
+    // The read pointer never passes CREDITS - 1. The guard keeps the read
+    // inside the array, so that synthesis and the register check agree.
+    assign head       = (int'(buffer_read) < CREDITS) ? buffer_data[buffer_read] : '0;
 
     // Each buffer slot has its own clock gate, open when the received
     // update is written into it. The slots are separate registers rather
