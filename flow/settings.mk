@@ -58,11 +58,11 @@ export SYNTH_DONT_USE = sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp \
 
 # ------------------------------ floorplan -----------------------------
 
-# The outline is frozen at the cell area of the netlist at RTL freeze
-# (commit 1e86df7), so that later changes to the logic keep the die, the
+# The outline is frozen at the cell area of the netlist at the RTL freeze
+# of release 1.1, so that later changes to the logic keep the die, the
 # pins and the feed points where the chip expects them. Empty makes the
 # outline follow the last synthesis.
-export CORE_CELL_AREA ?= 1806335
+export CORE_CELL_AREA ?= 1221951
 
 export CELL_AREA_FACTOR = 1.25
 export CORE_UTILIZATION = 52
