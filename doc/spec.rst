@@ -22,32 +22,38 @@ and port budgets, and the ECO revision (section 9) is made from the base's
 routed database. Both are signed off by one configuration, with the revision
 as a variant.
 
-The units are listed below with their cell estimates at the nominal table depth
-of 8.
+The units are listed below with the plan's cell estimates at the nominal table
+depth of 8 and the cells of release 1.1 as built, from a synthesis that keeps
+every unit (``make sizes`` on the frozen RTL of commit ``00c0c48``).
 
-=======================  ======  =================================================================  ==============
-Unit                     Copies  Function                                                           Cells per copy
-=======================  ======  =================================================================  ==============
-``hit_input``            4       Skid buffer, word decoding, row and band checks, packet tap        300
-``cluster_table``        4       Owner arrays, grow loop, merge, early and row-end close, eviction  4,800
-``close_select``         4       One close slot per entry, filter, one record per cycle to lookup   900
-``model_lookup``         4       Model SRAM, classification, event word and histogram update        700
-``hist_link``            4       Credited sender toward the crossbar                                250
-``event_queue``          4       Asynchronous FIFO of 8 words, ``clk_core`` to ``clk_evt``          700
-``hist_xbar``            1       Input buffers, merging queues, request-grant-accept arbiter        2,200
-``hist_bank``            6       Read-modify-write pipeline on a two-port SRAM                      400
-``config_unit``          1       Packet parser, registers, counters, reads, clears, replies         1,200
-Clock, reset and scan            Clock gates, reset synchronizers, bit synchronizers                300
-SRAM input hold buffers          About one delay cell per SRAM input bit                            500
-Total                                                                                               about 37,200
-=======================  ======  =================================================================  ==============
+=======================  ======  =================================================================  ==========  ============
+Unit                     Copies  Function                                                           Plan, each  Built, each
+=======================  ======  =================================================================  ==========  ============
+``hit_input``            4       Skid buffer, word decoding, row, band and column checks, packet    300         520 to 610
+                                 tap
+``cluster_table``        4       Owner row, grow loop, merge, early and row-end close, eviction     4,800       8,366
+``close_select``         4       One close slot per entry, filter, one record per cycle to lookup   900         1,195 to 1,243
+``model_lookup``         4       Model SRAM, classification, event word and histogram update        700         813 to 828
+``hist_link``            4       Credited sender toward the crossbar                                250         55 to 56
+``event_queue``          4       Asynchronous FIFO of 8 words, ``clk_core`` to ``clk_evt``          700         659 to 662
+``evc_lane``             4       Lane settings and the copy of the global settings                              117 to 138
+``hist_xbar``            1       Input buffers, merging queues, request-grant-accept arbiter        2,200       7,628
+``hist_bank``            6       Read-modify-write pipeline on a two-port SRAM                      400         579 to 592
+``config_unit``          1       Packet parser, global settings, counters, reads, clears, replies   1,200       1,938
+``reply_merge``          1       Reply stream into event queue 0                                                75
+SRAM wrappers            10      Tie-offs, read data registers at the pins                                      34 to 51
+Clock, reset and scan            Clock gates, reset synchronizers, bit synchronizers                300         15
+SRAM input hold buffers          About one delay cell per SRAM input bit                            500         in layout
+Total                                                                                               37,200      60,781
+=======================  ======  =================================================================  ==========  ============
 
 The requirements estimate about 32,000 cells, and the table above plans
-about 37,200. As built at ``TABLE_DEPTH`` 8 the block has 92,388 logic cells
-(run 12), 19,855 of them flip-flops and 302 clock gates. The owner arrays of
-section 4.1, which the table predates, and the merging queues of
-``hist_xbar`` make most of the difference, as section 2.1 gives by unit.
-``TABLE_DEPTH`` 6 misses the throughput goal, so the depth stays at 8.
+about 37,200. The flat synthesis of release 1.1 has 62,103 logic cells,
+15,310 of them flip-flops and 391 clock gates, against 92,388 in release 1.0
+(run 12) and the 64,000 that the sign-off limits plan. The owner row of
+section 4.1, which the plan's table predates, and the merging queues of
+``hist_xbar`` make most of the difference to the plan. ``TABLE_DEPTH`` 6
+misses the throughput goal, so the depth stays at 8.
 
 2. Sizes and margins
 ====================
@@ -71,55 +77,63 @@ Core at 52% utilization                                            3,050,000 um2
 Core at 4:1                                                        3,500 x 875 um
 =================================================================  ===============
 
-The first synthesis (run 1 in the run records) replaced these figures. The
-outline is frozen at the standard-cell area of the netlist at RTL freeze
-(1,806,335 um2), times 1.25 for scan replacement and repair, with the macros
-at 52% utilization and 4:1. The core is 4,897.9 x 1,224.7 um and the die
-4,918.1 x 1,247.4 um (6,134,810 um2), which the sign-off limits hold as the
-outline goal of at most 6,135,000 um2. As built (run 12) the routed block has
-2,271,545 um2 of standard cells, with 50.5% of the core used after placement
-and 52.2% after routing. The macros stand 702.83 um (histogram) and
-596.48 um (model) tall after turning, so the south band is 522 um under the
-histogram banks and 628 um under the model SRAMs.
+The first synthesis replaced these figures. For release 1.1 the outline is
+frozen at the standard-cell area of the netlist at the RTL freeze
+(1,221,951 um2, commit ``00c0c48``), times 1.25 for scan replacement and repair,
+with the macros at 52% utilization and 4:1 (``CORE_CELL_AREA`` in
+``flow/settings.mk``). The core is 4,286.4 x 1,069.7 um and the die
+4,306.56 x 1,092.42 um (4,704,572 um2, against 6,134,813 um2 in release 1.0),
+which the base revision's sign-off file holds as a goal of at most
+4,705,000 um2. The macros stand 702.83 um (histogram) and 596.48 um (model)
+tall after turning, so the south band is 367 um under the histogram banks
+and 473 um under the model SRAMs, and the lane columns are 692 um wide. The
+ten macros and the 294 pins fit this outline, so it needs no margin beyond
+52%. As built (base build of the frozen RTL) 52.4% of the core is used after
+placement and 54.4% after routing.
 
-The cells of each unit, from a synthesis that keeps the hierarchy (on an
-earlier commit, before each lane got its own copy of the settings), are
-given below. The owner arrays make ``cluster_table`` the largest unit by far, and
-the merging queues of ``hist_xbar`` come second.
+The cells of release 1.0 by unit and by structure, from a synthesis that keeps
+every unit (``make sizes``, ``runs/2026-12-22-cell-budget.rst``), decided what
+release 1.1 changes. The main figures are given below.
 
-=======================  ======  ==============  ===============
-Unit                     Copies  Cells per copy  Plan, per copy
-=======================  ======  ==============  ===============
-``hit_input``            4       620 to 754      300
-``cluster_table``        4       18,392          4,800
-``close_select``         4       1,575 to 1,609  900
-``model_lookup``         4       1,326 to 1,342  700
-``hist_link``            4       57              250
-``event_queue``          4       695 to 699      700
-``reply_merge``          1       85
-``hist_xbar``            1       13,871          2,200
-``hist_bank``            6       707 to 721      400
-``config_unit``          1       3,827           1,200
-SRAM wrappers            10      147 to 187
-=======================  ======  ==============  ===============
+=============================================================  ===========  ======
+Unit or structure, release 1.0                                 Logic cells  Flops
+=============================================================  ===========  ======
+``cluster_table``, each of 4                                   14,520       2,233
+  Owner arrays: 288 columns, their renaming and row-end copy   8,239        1,152
+  Owner window reads                                           1,421        24
+  Entry update and merge                                       2,781        928
+  Close and eviction                                           1,189        62
+``hist_xbar``                                                  9,691        2,312
+  Merging queues, 24 of 4 entries                              3,996        1,728
+``config_unit``                                                3,520        875
+  Model write registers, four copies of one value              742          228
+Every other unit                                               21,493       7,736
+Total, units kept                                              92,784       19,855
+=============================================================  ===========  ======
 
-The sign-off size bar is 96,000 logic cells (1.5 times the planned 64,000).
-The frozen RTL gave 104,071 logic cells, 8% over it. ``TABLE_DEPTH`` 6 gives
-98,167 logic cells but only 3.926 hits per cycle in the workload run, below the
-goal of 3.96, so the depth stays at 8. Three changes to the structure, which
-leave every bench run with the same figures, brought the count under the bar:
+The owner arrays alone held 36% of the block, so the owner row of section 4.1
+replaces them. The other changes remove what served no function: registers
+that held the value of other registers (four copies of each model write, six
+of each histogram read address, 23 reply and clear registers, and a lane
+settings register in ``config_unit`` beside its copy in each lane), hold
+multiplexers where a clock gate serves (crossbar outputs, lookup, bank
+pipeline, skid buffer), 96 incrementers where a lane writes one queue entry a
+cycle, and record fields that no port reads (a cluster's extent, of which the
+band rule reads only whether it reaches the band's outer columns, and a pixel
+count above 31). With the same behaviour at every port, the flat synthesis
+falls from 92,388 to 62,103 logic cells, which the changes give as below.
 
-* The owner window is read through an aligned block of 18 columns, chosen by
-  the upper bits of the column offset, instead of three reads across all 146
-  padded columns.
-* The controls that every owner column of a lane reads are kept as nets, so
-  that synthesis builds them once instead of into each of the 288 columns.
-* Each crossbar queue entry and each input buffer slot has its own clock gate,
-  so that its registers load without a hold multiplexer.
-
-With synthesis at high effort the block has 92,388 logic cells, 302 of them
-clock gates, which is the size as built. The outline stays at the size that
-the netlist at RTL freeze gave, so the placed utilization falls to 50.5%.
+=====================================================================  ===========
+Change, flat synthesis in order                                        Logic cells
+=====================================================================  ===========
+Release 1.0 (run 12)                                                   92,388
+Owner row                                                              75,639
+Shared column decodes, crossbar and configuration cuts, lane-held      67,564
+settings, count to 31
+Outer-column flags in place of the extent                              64,471
+Clock gates for hold multiplexers in the lane units                    61,604
+Frozen RTL (held entries as registers, crossbar read kept in range)    62,103
+=====================================================================  ===========
 
 2.2 Stage timing
 ----------------
