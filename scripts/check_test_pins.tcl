@@ -139,9 +139,11 @@ proc least_repeaters {loads} {
 
 # Every scan flop and every clock gate takes scan_en. Every asynchronous
 # reset that is neither tied off nor taken straight from a reset pin
-# comes through a test_mode bypass. The database escapes the brackets in
-# a name and the timer does not, so the names are compared unescaped.
-set expected [dict create scan_flops {} clock_gates {} resets {}]
+# comes through a test_mode bypass, and so do the enables of the lane
+# settings' clock gates, which stay open while the core is in reset. The
+# database escapes the brackets in a name and the timer does not, so the
+# names are compared unescaped.
+set expected [dict create scan_flops {} clock_gates {} resets {} reset_gates {}]
 set tied 0
 set from_pins {}
 foreach inst [$block getInsts] {
@@ -151,6 +153,9 @@ foreach inst [$block getInsts] {
     dict lappend expected scan_flops "$name/SCE"
   } elseif {[string match sg13g2_slgcp* $master]} {
     dict lappend expected clock_gates "$name/SCE"
+    if {[string match {*.g_field\[*\].u_gate.u_cell} $name]} {
+      dict lappend expected reset_gates "$name/GATE"
+    }
   }
   set reset [$inst findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
@@ -170,6 +175,7 @@ set groups {
   scan_en   scan_flops
   scan_en   clock_gates
   test_mode resets
+  test_mode reset_gates
 }
 
 # ------------------------------ timed endpoints -----------------------
