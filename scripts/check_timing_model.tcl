@@ -14,15 +14,22 @@ set tolerance    0.010
 
 # ------------------------------ constraints ---------------------------
 
+# Plain budgets by clock: period, setup uncertainty, outside delay
+set plain_clocks {
+  clk_core {period 7.5  uncertainty 0.20 budget 3.0}
+  clk_evt  {period 10.0 uncertainty 0.30 budget 4.0}
+}
+set hold_uncertainty 0.05
+
 # Both sides get the same plain constraints, timed from the clock edge at
 # the block's pin. The model's clock-to-output and clock tree arcs carry
 # no derate, so the derate stays on, as the chip must apply it.
 proc port_constraints {} {
-  create_clock -name clk_core -period 7.5  [get_ports clk_core]
-  create_clock -name clk_evt  -period 10.0 [get_ports clk_evt]
-  set_clock_uncertainty -setup 0.20 [get_clocks clk_core]
-  set_clock_uncertainty -setup 0.30 [get_clocks clk_evt]
-  set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_evt}]
+  dict for {clock figures} $::plain_clocks {
+    create_clock -name $clock -period [dict get $figures period] [get_ports $clock]
+    set_clock_uncertainty -setup [dict get $figures uncertainty] [get_clocks $clock]
+  }
+  set_clock_uncertainty -hold $::hold_uncertainty [get_clocks {clk_core clk_evt}]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_timing_derate -early 0.95
@@ -33,7 +40,8 @@ proc port_constraints {} {
   set core_outputs [get_ports {hit*_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
   set evt_inputs   [get_ports {evt*_ready scan_in[7]}]
   set evt_outputs  [get_ports {evt*_data[*] evt*_valid scan_out[7]}]
-  foreach {clock budget} {clk_core 3.0 clk_evt 4.0} inputs [list $core_inputs $evt_inputs] outputs [list $core_outputs $evt_outputs] {
+  foreach clock {clk_core clk_evt} inputs [list $core_inputs $evt_inputs] outputs [list $core_outputs $evt_outputs] {
+    set budget [dict get $::plain_clocks $clock budget]
     set_input_delay  -clock $clock -max $budget $inputs
     set_input_delay  -clock $clock -min 0       $inputs
     set_output_delay -clock $clock -max $budget $outputs
@@ -60,7 +68,7 @@ proc port_slacks {ports} {
 
 # ------------------------------ flat ----------------------------------
 
-if {$step eq "flat"} {
+proc read_flat {corner} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(MACRO_LEFS) {
@@ -71,6 +79,10 @@ if {$step eq "flat"} {
   }
   read_db $::env(CHECK_ODB)
   read_spef $::env(CHECK_SPEF)
+}
+
+if {$step eq "flat"} {
+  read_flat $corner
   port_constraints
 
   set handle [open $report w]
@@ -160,6 +172,75 @@ if {$step eq "model"} {
   puts $result [format "%s: %d ports, largest slack gap %.4f ns, limit %.3f ns, %d misses" \
     $corner [llength $lines] $worst $tolerance $failed]
   close $result
+  exit
+}
+
+# ------------------------------ derate margin -------------------------
+
+# Each port's arcs on the flat layout under the plain constraints, with
+# and without the derate. An output's arcs are its latest and earliest
+# arrival from an ideal clock edge at the pin. An input's setup and hold
+# times at the pin follow from its slacks and the plain budgets.
+proc port_arcs {port} {
+  set input [expr {[get_property $port direction] eq "input"}]
+  set direction [expr {$input ? "-from" : "-to"}]
+  set arcs {}
+  foreach kind {max min} {
+    set paths [find_timing_paths $direction $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $kind path at port [get_full_name $port]"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {!$input} {
+      lappend arcs $slack [get_property $path arrival]
+    } elseif {$kind eq "max"} {
+      set clock [dict get $::plain_clocks [get_name [get_property $path startpoint_clock]]]
+      lappend arcs $slack [expr {[dict get $clock period] - [dict get $clock uncertainty] - [dict get $clock budget] - $slack}]
+    } else {
+      lappend arcs $slack [expr {-$slack - $::hold_uncertainty}]
+    }
+  }
+  return $arcs
+}
+
+if {$step eq "margin"} {
+  read_flat $corner
+  port_constraints
+  set groups {
+    "hit inputs"    {hit*_data[*] hit*_valid}
+    "hit outputs"   {hit*_ready}
+    "event inputs"  {evt*_ready}
+    "event outputs" {evt*_data[*] evt*_valid}
+    "scan inputs"   {scan_in[*]}
+    "scan outputs"  {scan_out[*]}
+  }
+  set derated [dict create]
+  foreach {group patterns} $groups {
+    foreach port [get_ports $patterns] {
+      dict set derated [get_full_name $port] [port_arcs $port]
+    }
+  }
+  unset_timing_derate
+  set underated [dict create]
+  dict for {name arcs} $derated {
+    dict set underated $name [port_arcs [get_ports $name]]
+  }
+
+  set handle [open $report w]
+  puts $handle "$corner: plain budgets, ideal clock edge at the pin, 10 fF load"
+  puts $handle [format "%-14s %-14s %-22s %10s %10s %10s" group port arc "no derate" derated "gap (ns)"]
+  foreach {group patterns} $groups {
+    set names [lmap port [get_ports $patterns] { get_full_name $port }]
+    set output [string match "*outputs" $group]
+    foreach slack_index {0 2} label [expr {$output ? {"clock-to-output late" "clock-to-output early"} : {setup hold}}] {
+      set worst [lindex [lsort -real -index 1 [lmap name $names { list $name [lindex [dict get $derated $name] $slack_index] }]] 0 0]
+      set with    [lindex [dict get $derated $worst] [expr {$slack_index + 1}]]
+      set without [lindex [dict get $underated $worst] [expr {$slack_index + 1}]]
+      puts $handle [format "%-14s %-14s %-22s %10.3f %10.3f %+10.3f" $group $worst $label $without $with [expr {$with - $without}]]
+    }
+  }
+  close $handle
   exit
 }
 
