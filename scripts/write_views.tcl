@@ -118,6 +118,15 @@ if {$step eq "timing"} {
   set ::clock_tree_built 1
   source $::env(SDC_HELPER_DIR)/sdc.tcl
 
+  # Derate probe: the same model with the derate taken off, written only
+  # to show which of the model's arcs carry it
+  if {[info exists ::env(VIEW_UNDERATED_MODEL)]} {
+    unset_timing_derate
+    write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
+      $::env(VIEW_UNDERATED_MODEL)
+    exit
+  }
+
   write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
     $out/${design}_$corner.lib
   report_mean_arrival $out/clocks_$corner.rpt [list $corner]
