@@ -14,32 +14,33 @@ is given in the interface specification, and the design in the specification
 and plan.
 
 Two revisions are delivered. The base revision keeps today's pins and the 40%
-port budgets, and is signed off (sign-off run 12, commit ``739e455``). The ECO
-revision is made by a script on the base's routed database. It moves the event
-pins of lanes 2 and 3 to the east edge for the frame builder's new floorplan
-and tightens the port budgets to 50% (section 8). Both stay available until
-that floorplan is approved.
+port budgets. The ECO revision is made by a script on the base's routed
+database. It moves the event pins of lanes 2 and 3 to the east edge for the
+frame builder's new floorplan and tightens the port budgets to 50% (section
+8). Both stay available until that floorplan is approved.
 
-The figures in these notes come from the views that ``make views`` built at
-commit ``7d92b48``, and from sign-off run 12 where named. The base's views
-were written from its routed database, whose layout inputs are those of
-commit ``739e455``. The ECO's views were written from the database that
-``make eco`` built on it with the ECO script of commit ``3acf148``. The run
-record of the hand-off views in ``runs/`` lists both builds. The ECO
-revision's sign-off figures come from its sign-off run 14 (commit
-``1148f61``).
+These notes describe release 1.1, whose outline is smaller than release
+1.0's. The figures come from the views that ``make views`` built at commit
+``fc4472c``. The base's views were written from its routed database, whose
+layout inputs are those of commit ``2bc3e2b``, and the ECO's from the
+database that ``make eco`` built on it with the ECO script of the same
+commit. The run record of the release 1.1 hand-off views in ``runs/`` lists
+both builds. Release 1.1 has had no sign-off run yet. Where a figure can only
+come from sign-off (power, IR drop, DRC and LVS), these notes say so, and
+release 1.0's figure is given only where it is named as such.
 
-The outline below is read from the LEF abstract. The planned core of 3,500 x
-875 um in the specification was an estimate before the first synthesis and no
-longer applies.
+The outline below is read from the LEF abstract and the core from the routed
+layout's rows. The outline is frozen at the cell area of the release 1.1
+netlist at 52% utilization and 4:1, so later changes to the logic keep the
+die, the pins and the feed points.
 
 ==========================  ======================  ======================
 Figure                      Base                    ECO revision
 ==========================  ======================  ======================
-Outline (LEF ``SIZE``)      4,918.08 x 1,247.40 um  4,918.08 x 1,247.40 um
-Core (sign-off run 12)      4,897.92 x 1,224.72 um  kept
+Outline (LEF ``SIZE``)      4,306.56 x 1,092.42 um  4,306.56 x 1,092.42 um
+Core                        4,286.40 x 1,069.74 um  kept
 Signal pins                 294                     294
-Supply pin shapes           154 on TopMetal1        154, as in the base
+Supply pin shapes           138 on TopMetal1        138, as in the base
 ==========================  ======================  ======================
 
 2. Pins
@@ -53,17 +54,17 @@ given from the south edge.
 ==============  =====  =====  ==============  ====================  ====================================================
 Pins            Count  Edge   Layers          Span (um)             Contents
 ==============  =====  =====  ==============  ====================  ====================================================
-Hit lane 0      34     South  Metal2, Metal4  353.28 to 511.68      ``hit0_data``, ``hit0_valid``, ``hit0_ready``
-Hit lane 1      34     South  Metal2, Metal4  1,446.24 to 1,604.64
-Hit lane 2      34     South  Metal2, Metal4  3,313.44 to 3,471.84
-Hit lane 3      34     South  Metal2, Metal4  4,406.40 to 4,564.80
-Event lane 0    34     North  Metal2, Metal4  353.28 to 511.68      ``evt0_data``, ``evt0_valid``, ``evt0_ready``
-Event lane 1    34     North  Metal2, Metal4  1,446.24 to 1,604.64
-Event lane 2    34     North  Metal2, Metal4  3,313.44 to 3,471.84  ECO: east edge (section 8)
-Event lane 3    34     North  Metal2, Metal4  4,406.40 to 4,564.80  ECO: east edge (section 8)
-Clock and test  22     West   Metal3          570.78 to 676.62      clocks, resets, ``test_mode``, ``scan_en``,
+Hit lane 0      34     South  Metal2, Metal4  276.96 to 435.36      ``hit0_data``, ``hit0_valid``, ``hit0_ready``
+Hit lane 1      34     South  Metal2, Metal4  1,216.80 to 1,375.20
+Hit lane 2      34     South  Metal2, Metal4  2,931.36 to 3,089.76
+Hit lane 3      34     South  Metal2, Metal4  3,871.20 to 4,029.60
+Event lane 0    34     North  Metal2, Metal4  276.96 to 435.36      ``evt0_data``, ``evt0_valid``, ``evt0_ready``
+Event lane 1    34     North  Metal2, Metal4  1,216.80 to 1,375.20
+Event lane 2    34     North  Metal2, Metal4  2,931.36 to 3,089.76  ECO: east edge (section 8)
+Event lane 3    34     North  Metal2, Metal4  3,871.20 to 4,029.60  ECO: east edge (section 8)
+Clock and test  22     West   Metal3          493.50 to 599.34      clocks, resets, ``test_mode``, ``scan_en``,
                                                                     ``scan_in``, ``scan_out``
-Supply          2      Top    TopMetal1       28.98 to 4,905.18     ``VDD`` and ``VSS`` stripes (section 6)
+Supply          2      Top    TopMetal1       28.98 to 4,262.58     ``VDD`` and ``VSS`` stripes (section 6)
 ==============  =====  =====  ==============  ====================  ====================================================
 
 Lane pins stand at a pitch of 4.8 um and alternate between Metal2 and
@@ -77,7 +78,10 @@ gives, for every pin shape, its edge, its order along the edge (south to north
 on the west and east edges, west to east elsewhere), its layer, its centre and
 its size. They are generated from each revision's built LEF by ``make
 pin-order-base`` and ``make pin-order-eco``, and ``make check-pin-order``
-fails when a committed file differs from the LEF it was built from.
+fails when a committed file differs from the LEF it was built from. Against
+release 1.0, every lane pin has moved west with its lane's column and the
+west pins have moved 77.28 um south, so the chip's floorplan must take the
+release 1.1 files.
 
 Every hit and event port is driven by, or drives, a flip-flop placed at its
 pin, through a port buffer.
@@ -117,20 +121,24 @@ pin, the timing views' clock tree arcs give the earliest and latest register.
 ==============  ===================  ===================  ===================
 Clock           Corner               Mean, ideal edge     Mean, buffer driver
 ==============  ===================  ===================  ===================
-``clk_core``    ``slow_1p08V_125C``  2.196 ns             2.322 ns
-``clk_core``    ``typ_1p20V_25C``    1.388 ns             1.459 ns
-``clk_core``    ``fast_1p32V_m40C``  0.949 ns             0.988 ns
-``clk_evt``     ``slow_1p08V_125C``  1.208 ns             1.269 ns
-``clk_evt``     ``typ_1p20V_25C``    0.766 ns             0.803 ns
-``clk_evt``     ``fast_1p32V_m40C``  0.527 ns             0.549 ns
+``clk_core``    ``slow_1p08V_125C``  2.055 ns             2.169 ns
+``clk_core``    ``typ_1p20V_25C``    1.312 ns             1.376 ns
+``clk_core``    ``fast_1p32V_m40C``  0.905 ns             0.941 ns
+``clk_evt``     ``slow_1p08V_125C``  1.015 ns             1.127 ns
+``clk_evt``     ``typ_1p20V_25C``    0.667 ns             0.731 ns
+``clk_evt``     ``fast_1p32V_m40C``  0.478 ns             0.513 ns
 ==============  ===================  ===================  ===================
 
 The ECO revision keeps the clock tree, and its views give the same means
-within 2 ps (``clk_evt`` at the slow corner, 1.210 ns). The block's own skew is 0.325 ns
-(``clk_core``) and 0.026 ns (``clk_evt``) at the slow corner, and its latest
-register sees ``clk_core`` 2.439 ns after the pin, within the limits of 0.6 ns
-and 3.0 ns (own clock check, sign-off run 12). The lane port registers lie
-within 0.035 ns of their domain's mean.
+within 4 ps (``clk_evt`` at the slow corner, 1.019 ns with an ideal edge and
+1.131 ns with the buffer driver). The
+block's own skew is 0.422 ns (``clk_core``) and 0.016 ns (``clk_evt``) at the
+slow corner, and its latest register sees ``clk_core`` 2.367 ns after the
+pin, within the limits of 0.6 ns and 3.0 ns (own clock check, ``make
+check-clocks``, on the base's routed layout). The ECO's own clock check gives
+the same figures but 0.021 ns for ``clk_evt``. The lane port registers'
+offset from the mean is a sign-off figure and has not been measured on
+release 1.1.
 
 4. Port budgets
 ===============
@@ -164,10 +172,10 @@ handed-over functional SDC, at the revision's own budgets.
 ===============  =============  ============  =============  ============
 Ports            Base setup     Base hold     ECO setup      ECO hold
 ===============  =============  ============  =============  ============
-Hit inputs       +2.655 ns      +0.101 ns     +1.906 ns      +0.101 ns
-Event inputs     +2.245 ns      +0.198 ns     +1.303 ns      +0.199 ns
-``hitN_ready``   +1.780 ns      +0.384 ns     +1.029 ns      +0.384 ns
-Event outputs    +3.828 ns      +0.119 ns     +2.527 ns      +0.152 ns
+Hit inputs       +2.622 ns      +0.086 ns     +1.872 ns      +0.086 ns
+Event inputs     +3.441 ns      +0.131 ns     +2.435 ns      +0.191 ns
+``hitN_ready``   +1.820 ns      +0.397 ns     +1.070 ns      +0.397 ns
+Event outputs    +3.537 ns      +0.136 ns     +2.543 ns      +0.224 ns
 ===============  =============  ============  =============  ============
 
 The frame builder files events into sub-frames by the block's latency bound,
@@ -185,61 +193,53 @@ tester clock, so every chain shifts on one clock.
 =====  ============  =====  ============
 Chain  Clock         Flops  Wire (mm)
 =====  ============  =====  ============
-0      ``clk_core``  2,805  54.4
-1      ``clk_core``  2,804  52.8
-2      ``clk_core``  2,805  48.5
-3      ``clk_core``  2,804  52.5
-4      ``clk_core``  2,805  61.6
-5      ``clk_core``  2,804  62.8
-6      ``clk_core``  2,805  69.1
-7      ``clk_evt``   223    18.2
+0      ``clk_core``  2,155  38.4
+1      ``clk_core``  2,156  38.3
+2      ``clk_core``  2,155  37.4
+3      ``clk_core``  2,155  42.2
+4      ``clk_core``  2,155  45.5
+5      ``clk_core``  2,156  51.5
+6      ``clk_core``  2,155  52.4
+7      ``clk_evt``   223    18.5
 =====  ============  =====  ============
 
-A full load of the longest chain takes 2,805 shift cycles, 140 us at 50 ns.
+A full load of the longest chain takes 2,156 shift cycles, 108 us at 50 ns.
 Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so the
 handed-over SDC and timing models do not time them. Their paths at the
 tester clock (``scan_en`` into every scan flip-flop and clock gate,
 ``test_mode`` through the reset bypass into every reset) are timed by the
-block's own test pin check against the budget above, and pass on the base
-at the slow and fast corners (run record "Test pins between shift and
-capture"). The chip must deliver both pins within that budget of the
-tester clock.
+block's own test pin check against the budget above. On both revisions of
+release 1.1 every expected endpoint meets that budget at the slow and fast
+corners, with at least 17.7 ns of setup and 0.22 ns of hold slack, but the
+check fails because ``test_mode`` also reaches the enables of the 24 clock
+gates of the lane settings (``g_field``), which are opened during a core
+reset. The chip must deliver both pins within the budget of the tester
+clock.
 
 6. Power
 ========
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide, which run
 north-south over the whole core at a pitch of 75.6 um, with further stripes
-over each SRAM placed from its supply pins. The LEF abstract gives 76 ``VDD``
-and 78 ``VSS`` stripe shapes, which the pin order file lists with their
+over each SRAM placed from its supply pins. The LEF abstract gives 69 ``VDD``
+and 69 ``VSS`` stripe shapes, which the pin order file lists with their
 positions.
 
 The chip's TopMetal2 straps are assumed to run east-west every 150 um for each
 net, ``VSS`` half a pitch above ``VDD``. Their crossings with the stripes of
-the same net are the feed points, 602 for ``VDD`` and 621 for ``VSS``, at
-which the block's static drop was measured. They are listed in
+the same net are the feed points, 479 for ``VDD`` and 481 for ``VSS``, at
+which sign-off measures the block's static drop. They are listed in
 ``signoff/power_sources.toml``, which ``make power-sources`` generates from
 the routed layout. The chip must strap the block at that pitch or finer.
 
-The block's figures at the typical corner on the workload run are below
-(sign-off run 12).
-
-=================================  ========================
-Figure                             Value
-=================================  ========================
-Power                              98.3 mW (22.9 mW clock)
-Supply current at 1.2 V            82 mA
-Static IR drop, ``VDD``            0.112% (1.34 mV)
-Static IR drop, ``VSS``            0.072%
-Static IR drop limit of the block  3% each rail
-=================================  ========================
-
-The drops add between the levels. If the chip holds 3% on each rail from its
-pads to the cells, its own grid may drop at most 2.888% on ``VDD`` and 2.928%
-on ``VSS`` up to the feed points, at the current of all four blocks. The
-ECO revision adds 91 cells to the base's 127,782 and keeps its grid, and its
-drop in sign-off run 14 is the base's, 0.112% on ``VDD`` and 0.072% on
-``VSS``.
+The block's static IR drop limit is 3% on each rail. The drops add between
+the levels, so the chip's own grid may drop at most 3% less the block's drop
+up to the feed points, at the current of all four blocks. Power, supply
+current and IR drop of release 1.1 are sign-off figures and will be given
+after its sign-off run. Release 1.0 drew 98.3 mW at the typical corner on the
+workload run, with 0.112% drop on ``VDD`` and 0.072% on ``VSS`` (sign-off run
+12, on its larger outline). The ECO revision adds 56 cells to the base's
+87,825 and keeps its grid.
 
 7. Hand-off views
 =================
@@ -291,27 +291,55 @@ session of its own with only that corner's libraries loaded, because a
 session with several corners gave the fast model the slow clock-to-output
 times. The models contain the setup and hold arcs of every input, the
 clock-to-output arcs of every output and the clock tree arcs of both clocks.
-The setup and hold arcs include the block's 5% derate. The clock-to-output
-and clock tree arcs do not, so the chip must derate the block's arcs by 0.95
-early and 1.05 late, as sign-off derates every cell. ``make
-check-timing-model`` instantiates each model alone and times its lane and
-scan ports under plain budgets with that derate, against the flat layout
-under the same constraints. On both revisions, all 288 ports agree with flat timing
-within 6.5 ps in setup and hold at every corner, against a limit of 10 ps.
+
+The SDC that the models are written from carries sign-off's 5% derate (0.95
+early, 1.05 late), but the model writer takes it into some arcs only. Each
+model was written a second time with the derate taken off and the two were
+compared table by table (``make model-margin``). The result at the slow
+corner is given below, and the fast corner and the ECO revision's models
+give the same pattern.
+
+=======================  ======  ==========================  ==========================
+Timing type              Tables  Changed by the derate       Largest change
+=======================  ======  ==========================  ==========================
+``setup_rising``         291     all                         0.193 ns
+``hold_rising``          288     all                         0.193 ns
+``min_pulse_width``      4       all                         0.246 ns
+``minimum_period``       4       all                         0.425 ns
+``rising_edge``          1,152   none                        0
+Clock tree paths         8       none                        0
+=======================  ======  ==========================  ==========================
+
+The setup and hold arcs therefore include the block's derate, and the
+clock-to-output (``rising_edge``) and clock tree arcs do not. In a probe by
+hand the writer left them unchanged also with the derate given per cell kind,
+or on every instance and net of the block, so the models can't carry it on
+those arcs.
+The chip must derate the block instance's cell delays by 0.95 early and 1.05
+late, as sign-off derates every cell, and must not derate its timing checks
+(``-cell_check``), which would count the derate twice on the setup and hold
+arcs. Section 9 gives the margin that this adds. ``make check-timing-model``
+instantiates each model alone and times its lane and scan ports under plain
+budgets with that derate, against the flat layout under the same
+constraints. On both revisions, all 288 ports agree with flat timing within
+5.9 ps in setup and hold at every corner, against a limit of 10 ps.
 
 Each SPEF is the revision's routed extraction by the flow, with the layout
 tool's extractor and the flow platform's rule file, which holds one nominal
 model. As in sign-off, the slow SPEF scales every capacitance by 1.12 and the
 fast SPEF by 0.88, with resistance unchanged. The scale stands in the header
 (``*C_UNIT 1.12 PF``, ``*C_UNIT 0.88 PF``), and every value is the extracted
-one. The flow's extraction gives 1,112.7 pF of net capacitance in all, 2.6%
-more than sign-off's own extraction (1,084.4 pF) of the base's layout, and
-the base views' slow setup slack is +0.291 ns against sign-off's +0.269 ns.
+one. The flow's extraction gives 903.7 pF of net capacitance in all on the
+base and 911.0 pF on the ECO revision (release 1.0: 1,112.7 pF). Sign-off's
+own extraction has not been run on release 1.1, so the gap between the two
+(2.6% in release 1.0) is not known. The base views' worst slacks are +0.327
+ns setup and +0.184 ns hold at the slow corner, and +0.051 ns hold at the
+fast corner.
 
-The views of one revision build in about two minutes on two threads: one
-session of 2 s for the abstract and netlists, about 40 s and 30 s for the two
-mode SDCs, and about 15 s for each corner's model. The GDS and each SPEF take
-about 200 MB.
+The views of one revision build in about 40 s on four threads: one session
+of 1 s for the abstract and netlists, about 15 s and 10 s for the two mode
+SDCs, and about 4 s for each corner's model. The GDS takes about 150 MB and
+each SPEF about 140 MB.
 
 8. ECO revision
 ===============
@@ -330,28 +358,20 @@ The moved pins lie on the east edge as given below, spans being pin centres
 in um from the south edge. Read from north to south they keep the base's
 order from west to east, lane 2 first, so the order runs on round the
 north-east corner. Pins stand 4.2 um apart and alternate between
-Metal3 and Metal5, with wider steps of up to 7.14 um that keep the Metal5
+Metal3 and Metal5, with wider steps of up to 6.72 um that keep the Metal5
 pins clear of the grid's Metal5 stripes. Every other pin stands exactly as in
 the base, as the two pin order files show.
 
 ==============  =====  =====  ==============  ======================
 Pins            Count  Edge   Layers          Span (um)
 ==============  =====  =====  ==============  ======================
-Event lane 2    34     East   Metal3, Metal5  1,057.14 to 1,225.98
-Event lane 3    34     East   Metal3, Metal5  894.60 to 1,052.52
+Event lane 2    34     East   Metal3, Metal5  925.26 to 1,071.00
+Event lane 3    34     East   Metal3, Metal5  769.02 to 921.06
 ==============  =====  =====  ==============  ======================
 
-The ECO's own report gives +0.210 ns setup and +0.051 ns hold at 50%, with
-91 cells added and 68 moved (0.12% of the base's instances). Its sign-off
-figures are below.
-
-=======================================  =========================================
-Figure                                   ECO revision, sign-off run 14
-=======================================  =========================================
-Sign-off at the 50% budgets              SIGNOFF PASS
-Setup and hold, worst of all corners     +0.272 ns, +0.046 ns
-Static IR drop                           0.112% ``VDD``, 0.072% ``VSS``
-=======================================  =========================================
+The ECO's own report gives +0.576 ns setup and +0.064 ns hold at 50%, with
+56 cells added and 68 moved (0.14% of the base's instances) and no routing
+violation. The ECO revision of release 1.1 has not been through sign-off.
 
 9. What was not checked
 =======================
@@ -369,13 +389,48 @@ The items below were not checked, or were checked only as stated.
   hold cuts, which lie inside the block.
 * ``scan_en`` and ``test_mode`` are timed only by the block's own test pin
   check on each revision's routed layout, not by the views.
-* No view was read by a chip flow. Besides the layout tool, OpenSTA read the
-  base's three Liberty files and OpenROAD its LEF abstract, once by hand.
-* The GDS was not checked again after the copy. The base's DRC, with the
-  kit's main deck only, and its LVS passed in sign-off run 12, while the
-  kit's extra rule decks and metal density were not run. The ECO
-  revision's DRC, with the same deck, and its LVS passed in sign-off run 14.
-* Each SPEF comes from the flow's extraction, not sign-off's, and differs
-  from sign-off's by the figures of section 7.
+* The own test pin check fails on both revisions, because ``test_mode``
+  reaches 24 clock gate enables that it does not expect (section 5).
+* No view was read by a chip flow. Only the layout tool read the LEF
+  abstracts and timing models, in the timing model check.
+* The GDS was not checked again after the copy, and neither revision of
+  release 1.1 has had a DRC or LVS run.
+* Each SPEF comes from the flow's extraction, not sign-off's, and its gap to
+  sign-off's extraction was not measured on release 1.1 (section 7).
 * The chip's share of the IR drop and the chip's clock balancing to the
   means of section 3 are the chip's to check.
+
+The models' clock-to-output and clock tree arcs carry no derate (section 7).
+When the chip derates the block instance's cell delays, as section 7 asks,
+nothing need be added. Otherwise the chip must add the margin below to every
+output of the block: 5% of the clock-to-output arc late, and 5% taken off it
+early. The table gives, for the worst port of each group on the base, its
+arcs on flat timing with and without the derate, under the plain budgets of
+``make check-timing-model`` (ideal clock edge at the pin, 10 fF load). The gap of
+an output is the margin to add. An input's setup and hold times are given
+for comparison, and the models already hold their derated values. The ECO revision gives the same figures,
+except that its worst event ports for hold and early arrival are
+``evt1_ready`` and ``evt3_data[13]``, whose margins are within 15 ps of
+those below.
+
+=============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
+Ports          Arc                    Worst, slow        No derate  Derated  Gap     Worst, fast        No derate  Derated  Gap
+=============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
+Hit outputs    Clock-to-output late   ``hit1_ready``     4.264      4.477    +0.213  ``hit1_ready``     1.781      1.870    +0.089
+Hit outputs    Clock-to-output early  ``hit0_ready``     3.549      3.371    -0.177  ``hit0_ready``     1.448      1.375    -0.072
+Event outputs  Clock-to-output late   ``evt0_data[1]``   3.026      3.177    +0.151  ``evt0_data[1]``   1.163      1.221    +0.058
+Event outputs  Clock-to-output early  ``evt2_data[28]``  1.526      1.450    -0.076  ``evt2_data[21]``  0.687      0.653    -0.034
+Scan outputs   Clock-to-output late   ``scan_out[6]``    3.305      3.470    +0.165  ``scan_out[6]``    1.370      1.438    +0.068
+Scan outputs   Clock-to-output early  ``scan_out[4]``    2.697      2.562    -0.135  ``scan_out[7]``    1.107      1.052    -0.055
+Hit inputs     Setup                  ``hit0_valid``     -0.667     -0.516   +0.151  ``hit0_valid``     -0.414     -0.352   +0.062
+Hit inputs     Hold                   ``hit2_data[14]``  1.516      1.635    +0.119  ``hit2_data[14]``  0.674      0.726    +0.052
+Event inputs   Setup                  ``evt0_ready``     1.019      1.151    +0.132  ``evt0_ready``     0.314      0.370    +0.056
+Event inputs   Hold                   ``evt3_ready``     0.423      0.492    +0.068  ``evt3_ready``     0.246      0.277    +0.031
+Scan inputs    Setup                  ``scan_in[5]``     -1.010     -0.875   +0.135  ``scan_in[5]``     -0.496     -0.437   +0.059
+Scan inputs    Hold                   ``scan_in[2]``     1.278      1.409    +0.131  ``scan_in[0]``     0.628      0.680    +0.052
+=============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
+
+All figures are in ns. The largest margin is 0.213 ns late and 0.177 ns
+early, on ``hitN_ready`` at the slow corner. The clock tree arcs lack the
+same 5%, which moves the latest ``clk_core`` register by about 0.11 ns at the
+slow corner for the chip's clock balancing.
