@@ -46,7 +46,8 @@ run 12's routed layout by an own check that rebuilds nothing
 (``2026-12-21-test-pins.rst``). The eco's clock cells and its count of
 instances added or moved were compared with the base's by ``make
 check-eco`` (``2026-12-21-eco-compare.rst``). The hand-off views are
-recorded in ``2026-12-21-views.rst``. The cells of each unit and of the
+recorded in ``2026-12-21-views.rst``, and those of release 1.1, with the
+derate that the timing models carry and miss, in ``2026-12-22-views.rst``. The cells of each unit and of the
 largest structures, from a synthesis that keeps every unit, are recorded
 in ``2026-12-22-cell-budget.rst`` (``make sizes``). The release 1.1 changes to
 ``hist_xbar`` and ``config_unit`` were measured on each unit alone and on
