@@ -57,7 +57,7 @@ OWN_CHECKS += eco-scan-sim eco-xcheck eco-check-clocks eco-check-test-pins eco-e
 
 # The north-east corner of the eco, where the moved pins stand, reduced
 # for its run record.
-ECO_PICTURE_AREA = 4500 850 4918.08 1247.4
+ECO_PICTURE_AREA = 3890 695 4306.56 1092.42
 
 .PHONY: picture-eco
 
