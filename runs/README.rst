@@ -5,12 +5,13 @@ Run table
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures at the slow corner
 (``slow_1p08V_125C``), as the flow's last stage of that run reported them,
-and for runs 5 to 17 as sign-off reported them (run 5's setup is the
-route stage's ``clk_core`` group, as its sign-off report was not kept
-whole). Hold is sign-off's worst over every corner from run 5 on. A run
-that ended before its DRC says none in that column, and n/a stands where
-the run's figure was lost with it. Cell area is the standard-cell area
-without the macros (861,000 um2).
+and for runs 5 to 17 and from run 20 on as sign-off reported them (run 5's
+setup is the route stage's ``clk_core`` group, as its sign-off report was
+not kept whole). Hold is sign-off's worst over every corner from run 5 on,
+except runs 18 and 19, which stopped at the flow. Overflow is counted at
+global route in gcell edges. A run that ended before its DRC says none in
+that column, and n/a stands where the run's figure was lost with it. Cell
+area is the standard-cell area without the macros (861,000 um2).
 
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cell area   Util.
@@ -33,6 +34,9 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 15   2026-12-21-eco.rst                4900b62  eco, sdc only  n/a       n/a       n/a        0         none   2,272,785   52.2
 16   2026-12-21-release.rst            9e475cb  sign-off       +0.269    0.000     +0.046     0         0      2,271,545   52.2
 17   2026-12-21-release.rst            9e475cb  eco sign-off   +0.272    0.000     +0.046     0         0      2,272,785   52.2
+18   2026-12-22-recovery.rst           be99244  detail route   +0.316    0.000     +0.063     39        0      1,890,745   54.2
+19   2026-12-22-recovery.rst           970de5c  detail route   +0.550    0.000     +0.083     79        0      1,637,393   54.6
+20   2026-12-22-recovery.rst           2bc3e2b  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
