@@ -103,6 +103,7 @@ module owner_row_tb;
 
   longint core_edges;
   int     events_seen [LANES];
+  int     singles_seen [LANES];
 
   // column of the last pixel taken since the last row end, frame start or
   // reset, -1 when there is none
@@ -245,6 +246,7 @@ module owner_row_tb;
 
     if (lane == 0 && reply_open) fail($sformatf("event 0x%08h inside reply 0x%08h", word, reply_header));
     events_seen[lane]++;
+    if (word[31:30] == CLASS_SINGLE) singles_seen[lane]++;
     if (state.events.size() == 0) begin
       fail($sformatf("lane %0d: event 0x%08h (%s) that the model did not give", lane, word, describe(word)));
       return;
@@ -327,16 +329,25 @@ module owner_row_tb;
   endtask
 
   // Every size code and the peak codes of energies up to 1023
-  task automatic load_models();
+  task automatic load_models(bit graded = 0);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int address = 0; address < 256; address++) begin
-        logic [47:0] windows = varied_windows(lane, address);
+        logic [47:0] windows = graded ? graded_windows(address / 16) : varied_windows(lane, address);
         if (address % 16 > LAST_PEAK_CODE) continue;
         packet(OP_WRITE_MODEL, lane, address, {8'h00, windows[47:24]}, {8'h00, windows[23:0]});
       end
     end
     drain("model load");
   endtask
+
+  // The single window starts at 600 for size code 0 and at 850 or more
+  // for every other code, so a one-pixel cluster of 600 to 849 is single
+  // only under its own size code. Below 600 it is backscatter.
+  function automatic logic [47:0] graded_windows(int size_code);
+    int single_lo = (600 + 250 * size_code > 3000) ? 3000 : 600 + 250 * size_code;
+    int single_hi = single_lo + 799;
+    return {12'(single_lo), 12'(single_hi), 12'(single_hi + 1), 12'd4095};
+  endfunction
 
   task automatic set_last_row(int row);
     write_reg(0, 'h10, row);
@@ -482,6 +493,7 @@ module owner_row_tb;
     set_last_row(last_row);
     for (int lane = 0; lane < LANES; lane++) begin
       events_seen[lane]   = 0;
+      singles_seen[lane]  = 0;
       errors_before[lane] = model.error_count[lane];
       evicts_before[lane] = model.evict_count[lane];
     end
@@ -843,6 +855,56 @@ module owner_row_tb;
     end_case(5, 0, 0);
   endtask
 
+  // Eight one-pixel clusters in one row take entries 0 to 7 and close
+  // together at the next row end, so each close slot serves one kept
+  // cluster. Under the graded windows each of them is single, and a
+  // wrong size code from any slot makes it backscatter.
+  task automatic size_code_slots();
+    load_models(1);
+    begin_case("size_code_slots", 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int base = model.own_lo[lane];
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        push(lane, pixel_word(1, base + 10 + 10 * entry, 600 + 30 * entry, entry == DEPTH - 1));
+      end
+      push(lane, marker_word(2, base));
+    end
+    end_case(DEPTH, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (singles_seen[lane] != DEPTH) begin
+        fail($sformatf("lane %0d: %0d single events, expected %0d", lane, singles_seen[lane], DEPTH));
+      end
+    end
+    load_models();
+  endtask
+
+  // Each lane sends 264 one-pixel clusters of energy 500, which the
+  // graded windows class as backscatter in bin 31. That bin sits in bank
+  // 5 (class 2, odd bins), and its count passes 1023, so bit 10 of the
+  // bank's read data is 1 when READ_HIST reads it back.
+  task automatic count_bit_ten();
+    load_models(1);
+    begin_case("count_bit_ten", 87);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int base = model.own_lo[lane];
+      for (int row = 0; row < 88; row += 2) begin
+        for (int column = 0; column < 6; column++) begin
+          push(lane, pixel_word(row, base + 8 + 20 * column, 500, column == 5));
+        end
+        push(lane, marker_word(row + 1, base));
+      end
+    end
+    end_case(264, 0, 0);
+
+    if (model.hist_lo[CLASS_BACKSCATTER][31] < 1024 || model.hist_lo[CLASS_BACKSCATTER][31] > 2047) begin
+      fail($sformatf("class 2 bin 31 holds %0d, which leaves bit 10 clear", model.hist_lo[CLASS_BACKSCATTER][31]));
+    end
+    push(0, header_word(OP_READ_HIST, CLASS_BACKSCATTER, 16, 16));
+    drain("histogram read");
+    $display("%s: class 2 bin 31 read back at %0d", case_name, model.hist_lo[CLASS_BACKSCATTER][31]);
+    load_models();
+  endtask
+
   // ------------------------------ main ----------------------------------
 
   task automatic start_up();
@@ -876,17 +938,20 @@ module owner_row_tb;
       "early_close_frees":    early_close_frees();
       "evict_back_to_back":   evict_back_to_back();
       "merge_bridges":        merge_bridges();
+      "size_code_slots":      size_code_slots();
+      "count_bit_ten":        count_bit_ten();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
 
   initial begin
     string selected;
-    // raster_order goes last, so that the other cases still run while the
-    // lane's port_to_table assertion stops on a discarded pixel
+    // The cases of the owner row review first, then those that load
+    // graded windows and restore the varied ones after
     string names [$] = '{"early_close_same_row", "ring_back_to_back", "row_end_back_to_back", "block_edge",
                          "reset_mid_row", "new_frame_mid_row", "frame_end_pixel", "early_close_frees",
-                         "evict_back_to_back", "merge_bridges", "raster_order"};
+                         "evict_back_to_back", "merge_bridges", "raster_order", "size_code_slots",
+                         "count_bit_ten"};
 
     for (int lane = 0; lane < LANES; lane++) begin
       hit_data[lane]   = 32'h0;
