@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# survivors.mk
+# Mutant survivors in copies of the RTL
+# ----------------------------------------------------------------------
+
+SURVIVOR_DIR    = $(BUILD)/tests/survivors
+SURVIVOR_OPEN   = lag_renamed flush_reset pick_head
+
+.PHONY: test-size-code-slots test-count-bit-ten survivor-runs
+
+# ------------------------------ copies --------------------------------
+
+# $(1) names the survivor. Its script in tests/cases is applied to every
+# RTL file of the copy, and must change at least one.
+define survivor_copy
+	@rm -rf $(SURVIVOR_DIR)/$(1) && mkdir -p $(SURVIVOR_DIR)/$(1)/rtl
+	@changed=0; \
+	for file in $(RTL_FILES); do \
+	  sed -f tests/cases/survivor_$(1).sed $$file > $(SURVIVOR_DIR)/$(1)/$$file; \
+	  cmp -s $$file $(SURVIVOR_DIR)/$(1)/$$file || changed=1; \
+	done; \
+	if [ $$changed -eq 0 ]; then echo "tests/cases/survivor_$(1).sed no longer changes the RTL"; exit 1; fi
+	@$(call bench_build,$(OWNER_ROW_TOP),$(patsubst rtl/%,$(SURVIVOR_DIR)/$(1)/rtl/%,$(OWNER_ROW_SOURCES)),$(SURVIVOR_DIR)/$(1))
+endef
+
+# $(1) names the survivor, $(2) the case and $(3) the start of the first
+# failure that the case must give
+define survivor_refused
+	@log=$(SURVIVOR_DIR)/$(1)/$(2).log; \
+	if $(SURVIVOR_DIR)/$(1)/verilator/$(OWNER_ROW_TOP) +case=$(2) +period_ns=$(BENCH_PERIOD) \
+	     > $$log 2>&1 && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "$(2) passed the RTL with survivor $(1)"; exit 1; \
+	elif grep 'BENCH FAIL' $$log | head -n 1 | grep -qF '$(3)'; then \
+	  grep -m 1 'BENCH FAIL' $$log; \
+	  echo "$(2) refused survivor $(1), as it must"; \
+	else \
+	  echo "$(2) failed on survivor $(1) for another reason"; tail -n 20 $$log; exit 1; \
+	fi
+endef
+
+survivor-copy-%: $(OWNER_ROW_SOURCES) tests/cases/survivor_%.sed
+	$(call survivor_copy,$*)
+
+# ------------------------------ caught --------------------------------
+
+test-size-code-slots: survivor-copy-slot_size
+	$(call survivor_refused,slot_size,size_code_slots,size_code_slots: lane 3: event)
+
+test-count-bit-ten: survivor-copy-bank_bit
+	$(call survivor_refused,bank_bit,count_bit_ten,count_bit_ten: reply)
+
+OWN_CHECKS += test-size-code-slots test-count-bit-ten
+
+# ------------------------------- open ---------------------------------
+
+# Every case on each survivor that no input at the ports shows. Each
+# should pass. This records the runs and checks nothing.
+survivor-runs: $(SURVIVOR_OPEN:%=survivor-copy-%)
+	@failed=0; \
+	for name in $(SURVIVOR_OPEN); do \
+	  start=$$(date +%s.%N); \
+	  $(SURVIVOR_DIR)/$$name/verilator/$(OWNER_ROW_TOP) +case=all +period_ns=$(BENCH_PERIOD) \
+	    > $(SURVIVOR_DIR)/$$name/all.log 2>&1; \
+	  $(call bench_report,$$name,$(SURVIVOR_DIR)/$$name/all.log); \
+	done
