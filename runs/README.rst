@@ -44,8 +44,9 @@ Runs that built no layout of their own are recorded as well:
 ``2026-12-21-equivalence.rst`` (the proofs of the placed and routed
 netlists against the RTL, and of the size change) and
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
-lane's assertions on) and ``2026-12-22-owner-row.rst`` (the owner row
-bench on the RTL of release 1.1). The test pins were timed at the tester clock on
+lane's assertions on), ``2026-12-22-owner-row.rst`` (the owner row
+bench on the RTL of release 1.1) and ``2026-12-22-mutants.rst`` (tests and
+arguments for the mutant survivors of the release 1.1 RTL). The test pins were timed at the tester clock on
 run 12's routed layout by an own check that rebuilds nothing
 (``2026-12-21-test-pins.rst``). The eco's clock cells and its count of
 instances added or moved were compared with the base's by ``make

@@ -156,6 +156,7 @@ Other targets:
 | `make bench-sim` | every testbench run in the simulator |
 | `make bench-assertions` | every testbench run in Verilator from an all-ones start, with assertions |
 | `make owner-row`, `make test-owner-row` | the owner row bench's cases in Verilator, and the bench refusing a cluster table with stale reads after a row end |
+| `make test-size-code-slots`, `make test-count-bit-ten`, `make survivor-runs` | the owner row bench on copies of the RTL with a mutant survivor put in: refusing survivors 18 and 8, and passing the three that no input shows |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make synth-unit UNIT=NAME` | one unit synthesized alone, with its cell report |
 | `make lockstep` | `hist_xbar` and `config_unit` against their release 1.0 RTL, cycle by cycle |
