@@ -37,6 +37,9 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 18   2026-12-22-recovery.rst           be99244  detail route   +0.316    0.000     +0.063     39        0      1,890,745   54.2
 19   2026-12-22-recovery.rst           970de5c  detail route   +0.550    0.000     +0.083     79        0      1,637,393   54.6
 20   2026-12-22-recovery.rst           2bc3e2b  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
+21   2026-12-22-signoff.rst            2bc3e2b  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
+22   2026-12-22-signoff.rst            3edd5e7  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
+23   2026-12-22-signoff.rst            3edd5e7  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:

@@ -16,79 +16,76 @@ lane port to 50%.
 
 ![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the routed base revision (drawn by `flow/picture.tcl`
-from the layout of run 12, which the release run rebuilt unchanged, and
-reduced by `make picture-routed`): the model SRAM pairs and the three
-histogram bank pairs hang from the north edge, with the logic of the four
-lanes between and below them. The eco revision differs only by its 68 east
-pins, their port buffers and 91 repeaters.
+The picture shows the routed base revision of release 1.1 (drawn by
+`flow/picture.tcl` from the frozen base's layout and reduced by `make
+picture-routed`): the model SRAM pairs and the three histogram bank pairs
+hang from the north edge, with the logic of the four lanes between and below
+them. The eco revision differs only by its 68 east pins, their port buffers
+and 56 repeaters.
+
+## Release 1.1
+
+Release 1.1 recovers area and power with the same behaviour at every port.
+Each lane's cluster table holds its ownership in one owner row in place of
+two owner arrays, logic that served no function is gone from the other
+units, hold multiplexers became clock gates, the flow bounds the test pins
+from the tester clock, and the outline is derived again from the frozen
+netlist at 52% utilization. The block has 62,103 logic cells against 92,388,
+a die of 4.70 mm2 against 6.13 mm2, and draws 61.8 mW against 98.3 mW in the
+workload window (`runs/2026-12-22-recovery.rst`).
+
+Both revisions give SIGNOFF PASS in a whole sign-off run (run 22, base, and run 23, eco), and every own check passes. The release run from a clean checkout, with the release bars, is in progress.
+
+The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
+`2bc3e2b`. The routed netlists of both revisions are proved equal to the
+frozen RTL with scan enable low (`make equiv-final`, `make eco-equiv`).
+The changed plan of the cluster table was reviewed twice before its RTL was
+written (`doc/design_review.rst`, sections 4 and 5).
 
 ## Release 1.0
 
-Release 1.0 is commit `9e475cb`. From a clean checkout of that commit,
-`make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS, ran the
-whole sign-off of each with the release bars, and ran every own check of
-the project. The base gives SIGNOFF PASS (run 16) and the eco SIGNOFF PASS
-(run 17), each with its record check 20 of 20, and every own check passes,
-in 68 minutes in all (`runs/2026-12-21-release.rst`).
-
-Both revisions are signed off. One item stays open as a fault of the
-sign-off command, listed in `signoff/pending`: sign-off merges the locked
-limits ahead of the eco's own file and binds the first port entry that
-matches, so its `sdc` check holds the eco's SDC to the locked 40% only
-(run 15). The own check `make check-eco-budgets` holds it to the eco's 50%
-in its place, and sign-off's `slack` check times every lane port at 50%.
-
-The frozen RTL is that of commit `2fd2043`: the RTL declared frozen at
-`1e86df7`, with the size change of `42c6b81` and the lane's assertions
-qualified by the reset pin, which leaves the synthesized netlist
-byte-identical. The RTL of `1e86df7`, and the routed netlists of both
-revisions, are proved equal to it with scan enable low
-(`runs/2026-12-21-equivalence.rst`).
-
-## In progress: release 1.1
-
-Release 1.1 recovers area and power without changing what the block
-does, and releases both revisions again. It replaces the two owner arrays
-of each lane's cluster table by one owner row that holds the current row
-up to the last pixel and the previous row beyond it, cuts logic that
-serves no function in other units, derives the scan enable's bound from
-the tester clock, and gives the block a smaller outline at 52% utilization.
-Until its release run, the figures below are those of release 1.0, and the
-main branch builds the 1.0 layout or a step towards 1.1.
+Release 1.0 is commit `9e475cb`, signed off in both revisions with the
+release bars (runs 16 and 17, `runs/2026-12-21-release.rst`). To rebuild it,
+check out that commit into a clean folder and run `make signoff
+SIGNOFF_FLAGS=--release` there; its README gives its figures.
 
 ## Targets
 
-The table below compares the targets with the measured results of the
-release runs, run 16 (base) and run 17 (eco) at commit `9e475cb`, and
-of the own checks of the same build. Every run is recorded in `runs/`.
+The table below compares the targets with the measured results of the whole
+sign-off runs of the frozen build, run 22 (base) and run 23 (eco) at commit
+`3edd5e7` (layouts of `2bc3e2b`), and of the own checks of the same build.
+Every run is recorded in `runs/`.
 
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (16) | SIGNOFF PASS (17) |
-| Setup, routed, both modes, every corner | slack >= 0 | +0.269 ns (func, slow) | +0.272 ns (func, slow) |
-| Hold, routed, both modes, every corner | slack >= 0 | +0.046 ns (fast) | +0.046 ns (fast) |
-| Lane port budgets, functional mode | 40% base, 50% eco | met; worst `hit0_ready` +1.912 ns | met; worst `hit0_ready` +1.162 ns; SDC at 50% on all 272 lane ports (own check) |
+| Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22) | SIGNOFF PASS (23) |
+| Sign-off with the release bars | SIGNOFF PASS | release run in progress | release run in progress |
+| Setup, routed, both modes, every corner | slack >= 0 | +0.288 ns (func, slow) | +0.288 ns (func, slow) |
+| Hold, routed, both modes, every corner | slack >= 0 | +0.055 ns (fast) | +0.055 ns (fast) |
+| Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit1_ready` +1.994 ns | met; worst output `hit1_ready` +1.244 ns; SDC at 50% on all 272 lane ports (own check) |
 | Capacitance, slew and fanout, every corner | no pin over | none over | none over |
-| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.325, 0.143 ns; `clk_evt` 0.026, 0.023 ns | `clk_core` 0.325, 0.145 ns; `clk_evt` 0.028, 0.023 ns |
-| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.439, 1.106 ns; `clk_evt` 1.299, 0.606 ns | `clk_core` 2.439, 1.108 ns; `clk_evt` 1.301, 0.606 ns |
-| Port registers against the mean clock arrival (sign-off) | near the mean | 0.039 ns | 0.038 ns |
+| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.422, 0.184 ns; `clk_evt` 0.016, 0.018 ns | `clk_core` 0.422, 0.184 ns; `clk_evt` 0.021, 0.022 ns |
+| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.367, 1.088 ns; `clk_evt` 1.154, 0.563 ns | `clk_core` 2.367, 1.088 ns; `clk_evt` 1.159, 0.566 ns |
+| Port registers against the mean clock arrival (sign-off) | near the mean | 0.045 ns | 0.044 ns |
 | Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 3.988 |
 | Throughput, single-bin workload | 4 hits per cycle | 4.000 | 4.000 |
 | Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 8 |
-| Logic cells, synthesis | about 32,000 (sign-off bar 96,000) | 92,388 at `TABLE_DEPTH` 8 | 92,388 |
-| Utilization (own measure: cells and macros over the core) | 52% at floorplan | 50.5% placed, 52.2% routed | 52.2% routed |
-| Outline | 4:1, die <= 6,135,000 um2 | die 4,918.1 x 1,247.4 um (6,134,813 um2), core 4.00:1 | same outline |
-| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 159 of 127,782 (0.124%) |
-| Clock cells of the eco against the base's (own check) | identical | | 4,474 identical |
-| Static IR drop at the chip's feed points | <= 3% per rail | 0.112% VDD, 0.072% VSS | 0.112% VDD, 0.072% VSS |
+| Logic cells, synthesis (sign-off's count) | about 32,000; 64,000 planned | 62,103 at `TABLE_DEPTH` 8 | 62,103 |
+| Power in the workload window (sign-off) | as low as the function allows | 61.78 mW (98.34 in release 1.0) | 61.85 mW (98.42 in release 1.0) |
+| Utilization (cells and macros over the core) | 52% at floorplan | 52.4% placed, 54.4% routed | 54.4% routed |
+| Outline | 4:1, die <= 4,705,000 um2 | die 4,306.56 x 1,092.42 um (4,704,572 um2), core 4.01:1 | same outline |
+| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 124 of 87,825 (0.141%) |
+| Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
+| Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
+| DRC, the kit's extra rule decks (run alone) | clean | running | running |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
-| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +25.83 ns, hold +0.233 ns | setup +25.83 ns, hold +0.233 ns |
-| Line and branch coverage | >= 90% | 99.4%, 97.2% | 99.4%, 97.2% |
-| Mutants caught | >= 85% | 96.7% (29 of 30) | 96.7% (29 of 30) |
+| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.710 ns, hold +0.222 ns | setup +17.700 ns, hold +0.222 ns |
+| Line and branch coverage | >= 90% | 99.6%, 97.4% | 99.6%, 97.4% |
+| Mutants caught, with the owner row bench | >= 85% | 90.0% (27 of 30) | 90.0% (27 of 30) |
+| Mutants caught, the design's own bench (binds at a release) | >= 85% | 83.3% (25 of 30) | 83.3% (25 of 30) |
 | Hand-off views and pin order files | built and checked | built, checked | built, checked |
 
 ## What is closed and open
@@ -100,8 +97,10 @@ Closed:
   (`doc/pins/`).
 - Reference model (`model/`) and the self-checking testbench (`tb/`), eleven
   runs passing in Verilator and in the simulator, from a zero start and from
-  an all-ones start with the lane's assertions on.
-- The frozen RTL (`rtl/`) at `TABLE_DEPTH` 8, with its proofs.
+  an all-ones start with the lane's assertions on, and the owner row bench
+  (`tests/owner_row_tb.sv`), an extra bench of thirteen cases.
+- The frozen RTL of release 1.1 (`rtl/`) at `TABLE_DEPTH` 8, at 62,103
+  logic cells, under the 64,000 that the sign-off limits plan.
 - Constraints by mode (`constraints/`), the sign-off configuration of both
   revisions (`signoff/`) and the chip's feed points for the IR analysis.
 - The flow from synthesis through scan stitching, clock trees, routing, a
@@ -109,31 +108,34 @@ Closed:
   which the hand-off includes.
 - The hand-off views of both revisions (`make views`): GDS, LEF abstract,
   timing models and SPEF at the slow, typical and fast corners, netlists
-  with and without supply pins, and the SDC of each mode.
+  with and without supply pins, and the SDC of each mode, with the margin
+  that the chip adds where the models' clock-to-output arcs carry no derate
+  (`doc/integration.rst`, section 9).
 - The project's own checks (`scripts/`, `tests/`, `make own-checks`), each
   seen to refuse a bad input.
 
 Open:
 
-- The eco's 50% port budgets are not judged by sign-off's `sdc` check (the
-  tool item above); an own check stands in.
-- DRC ran the kit's main deck only. The release run, like every whole run
-  here, leaves the kit's extra rule decks out, as sign-off's release bars
-  allow above 10,000 cells, and metal density was not checked (the block
-  has no fill).
-- Mutant 10 (a lost reset of lane 2's read flush synchronizer) survives. At
-  the specified clocks it changes nothing at the ports
-  (`runs/2026-12-21-bench.rst`).
-- Since release 1.0 the flow bounds `scan_en` and `test_mode` by 26 ns
-  from the tester clock instead of the 3.0 ns core budget
-  (`constraints/func.sdc`). A base built with it passes the test pin
-  check and sign-off's slack and electrical checks, but has had no whole
-  sign-off (`runs/2026-12-22-test-pins.rst`).
-- The views were not read by a chip flow, the timing models' clock-to-output
-  arcs carry no derate, and the shift mode has no timing model
-  (`doc/integration.rst`, section 9).
+- With the release bars, sign-off counts mutants caught by the design's own testbench alone, which is locked for this release and catches 25 of 30 (bar 26). The owner row bench catches two more (survivors 8 and 18), and its cases are given to be folded into the locked testbench (`runs/2026-12-22-mutants.rst`).
+- The eco's 50% port budgets are not judged by sign-off's `sdc` check (a
+  fault of the command, listed in `signoff/pending`; tried again with
+  sign-off 1.6d); the own check `make check-eco-budgets` stands in, and
+  sign-off's `slack` check times every lane port at 50%.
+- The kit's extra rule decks run on their own on each revision (`-D decks=extra --only drc`), and their result is recorded in `runs/2026-12-22-extra-decks.rst` once they end. Metal density was not checked (the block has no fill).
+- Survivors 3, 10 and 19 are argued to show at no port
+  (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
+  owner row's `lag` and `last_owner` registers, which no read can see; the
+  logic stays, since the project does not change the design to remove a
+  mutant.
+- A frame end that carries a pixel, an applied row end and a new frame each
+  cost the lane one cycle, as in release 1.0, where the requirements allow
+  a stall only on table overflow (design review, O6 and P2).
+- The cluster tables' registers draw 13.3 mW, of which 5.8 mW is clock pin
+  power of registers that load the value they hold (`runs/2026-12-22-recovery.rst`).
+- The views were not read by a chip flow, and the shift mode has no timing
+  model (`doc/integration.rst`, section 9).
 - The sign-off limits plan 64,000 cells where the requirements estimate
-  about 32,000; the block has 92,388 logic cells, under the bar of 96,000.
+  about 32,000; the block has 62,103.
 
 ## Use
 
@@ -174,7 +176,7 @@ Other targets:
 | `make scan-sim`, `make xcheck` | scan shift and four-state simulations |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make equiv-final`, `make eco-equiv` | the routed netlist of the base, or of the eco, against the frozen RTL |
-| `make equiv-size` | the RTL of `1e86df7` against the frozen RTL |
+| `make equiv-size` | release 1.0's proof of its size change, run from a checkout of release 1.0 |
 | `make check-eco` | the eco's clock cells against the base's, and its count of cells added or moved |
 | `make check-eco-budgets` | every lane port of the eco's sign-off SDC against the eco's 50% |
 | `make early` | sign-off's early check on the placed DEF |
