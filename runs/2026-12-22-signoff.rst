@@ -64,24 +64,24 @@ were committed, and were put back from run 22's report in the form that
 
 The main figures of both revisions are given below, from runs 22 and 23.
 
-=========================================  ==================  ==================
-Figure                                     Base (run 22)       Eco (run 23)
-=========================================  ==================  ==================
-Setup, worst, slow (ns)                    +0.288              +0.288
-Hold, worst, fast (ns)                     +0.055              +0.055
-Worst lane output, setup, slow (ns)        +1.994 (hit1_ready) +1.244 (hit1_ready)
-Port registers against the mean (ns)       0.045               0.044
-Clock skew, sign-off (ns)                  0.285               0.285
-Static IR drop, VDD and VSS                0.156%, 0.074%      0.156%, 0.074%
-Power in the workload window (mW)          61.78               61.85
-Logic cells                                62,103              62,103
-Placed cells                               87,815              87,871
-Utilization, routed                        54.4%               54.4%
-DRC (main deck), LVS, antennas, routing    clean               clean
-Mutants, with the owner row bench          27 of 30            27 of 30
-Mutants, the design's own bench            25 of 30            25 of 30
-Lines, branches                            99.6%, 97.4%        99.6%, 97.4%
-=========================================  ==================  ==================
+=========================================  ====================  ====================
+Figure                                     Base (run 22)         Eco (run 23)
+=========================================  ====================  ====================
+Setup, worst, slow (ns)                    +0.288                +0.288
+Hold, worst, fast (ns)                     +0.055                +0.055
+Worst lane output, setup, slow (ns)        +1.994 (hit1_ready)   +1.244 (hit1_ready)
+Port registers against the mean (ns)       0.045                 0.044
+Clock skew, sign-off (ns)                  0.285                 0.285
+Static IR drop, VDD and VSS                0.156%, 0.074%        0.156%, 0.074%
+Power in the workload window (mW)          61.78                 61.85
+Logic cells                                62,103                62,103
+Placed cells                               87,815                87,871
+Utilization, routed                        54.4%                 54.4%
+DRC (main deck), LVS, antennas, routing    clean                 clean
+Mutants, with the owner row bench          27 of 30              27 of 30
+Mutants, the design's own bench            25 of 30              25 of 30
+Lines, branches                            99.6%, 97.4%          99.6%, 97.4%
+=========================================  ====================  ====================
 
 4. Own checks
 =============
