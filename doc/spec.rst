@@ -653,7 +653,8 @@ from 0, then valid and ready, alternate between Metal3 and Metal5 at 4.2 um,
 and a Metal5 pin keeps 0.6 um from the supply stripes. Each pin's port buffer
 follows it to the east edge of the core, so the chip sees the base's drive
 and load at every pin. The event queues of lanes 2 and 3 stay at the north
-edge, from a few hundred um to over 1 mm from the new pins, and each lengthened wire gets one
-repeater. On the release 1.1 base the eco adds 56 cells and moves 68, 0.141%
-of the base's 87,825 instances without fillers, and meets the 50% budgets
-with 1.2 ns or more on every lane output (sign-off run 23).
+edge, from a few hundred um to over 1 mm from the new pins, and each
+lengthened wire gets one repeater. On the release 1.1 base the eco adds 56
+cells and moves 68, 0.141% of the base's 87,825 instances without fillers,
+and meets the 50% budgets with 1.2 ns or more on every lane output (sign-off
+run 23).
