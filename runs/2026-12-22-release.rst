@@ -8,13 +8,27 @@ Release 1.1
 Release 1.1 is commit ``93edf17``. A clean clone of it, with an empty build
 folder, ran ``make signoff SIGNOFF_FLAGS=--release``: the base and the eco
 to GDS, the whole sign-off of each with the release bars, and every own
-check. RELEASE_TIME
+check. It took 56 minutes in all (03:00 to 03:57), at the Makefile's twelve sign-off cores.
 
 .. code-block:: text
 
-RELEASE_LINES
+   SIGNOFF FAIL anise_evc-base (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 325 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL anise_evc-eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   own checks passed: equiv-final test-equiv-final check-floorplan ... check-timing-model test-check-timing-model
 
-RELEASE_VERDICT
+Both revisions pass every check of the release bars but one: with
+``--release`` sign-off counts the mutants that the design's own testbench
+catches, and that testbench, locked for this release, catches 25 of 30 where
+the bar is 26. The owner row bench catches two more (survivors 8 and 18),
+which is why the whole runs 22 and 23 gave SIGNOFF PASS, but sign-off leaves
+an extra bench out at a release (``2026-12-22-mutants.rst``). Release 1.1 is
+therefore not signed off with the release bars. The record check passed 20
+of 20 on both revisions, so the rebuilt layouts have the figures of runs 22
+and 23, and every own check passed. The base's run is run 24 and the eco's
+run 25.
 
 2. Release 1.0 against release 1.1
 ==================================

@@ -40,6 +40,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 21   2026-12-22-signoff.rst            2bc3e2b  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 22   2026-12-22-signoff.rst            3edd5e7  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
 23   2026-12-22-signoff.rst            3edd5e7  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
+24   2026-12-22-release.rst            93edf17  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
+25   2026-12-22-release.rst            93edf17  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:

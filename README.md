@@ -34,7 +34,18 @@ netlist at 52% utilization. The block has 62,103 logic cells against 92,388,
 a die of 4.70 mm2 against 6.13 mm2, and draws 61.8 mW against 98.3 mW in the
 workload window (`runs/2026-12-22-recovery.rst`).
 
-Both revisions give SIGNOFF PASS in a whole sign-off run (run 22, base, and run 23, eco), and every own check passes. The release run from a clean checkout, with the release bars, is in progress.
+Release 1.1 is commit `93edf17`. Both revisions give SIGNOFF PASS in a
+whole sign-off run of the frozen build (run 22, base, and run 23, eco), and
+every own check passes. From a clean checkout of `93edf17`, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions with the same figures
+(record check 20 of 20) and passed every own check, but the release bars
+fail one check on each revision (runs 24 and 25,
+`runs/2026-12-22-release.rst`): at a release sign-off counts only the
+mutants that the design's own testbench catches, and that testbench, locked
+for this release, catches 25 of 30 where the bar is 26. The owner row bench
+catches two more, which is why the whole runs pass. Release 1.1 is
+therefore not signed off with the release bars, and its testbench needs the
+owner row bench's two survivor cases folded in.
 
 The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
 `2bc3e2b`. The routed netlists of both revisions are proved equal to the
@@ -59,7 +70,7 @@ Every run is recorded in `runs/`.
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
 | Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22) | SIGNOFF PASS (23) |
-| Sign-off with the release bars | SIGNOFF PASS | release run in progress | release run in progress |
+| Sign-off with the release bars | SIGNOFF PASS | SIGNOFF FAIL on mutants only, 25 of 30 by the locked bench (24) | SIGNOFF FAIL on mutants only (25) |
 | Setup, routed, both modes, every corner | slack >= 0 | +0.288 ns (func, slow) | +0.288 ns (func, slow) |
 | Hold, routed, both modes, every corner | slack >= 0 | +0.055 ns (fast) | +0.055 ns (fast) |
 | Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit1_ready` +1.994 ns | met; worst output `hit1_ready` +1.244 ns; SDC at 50% on all 272 lane ports (own check) |
