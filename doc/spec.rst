@@ -630,6 +630,13 @@ Run             Checks
 
 Every run also checks the latency of every uncontended cluster at the ports.
 
+The owner row bench (``tests/owner_row_tb.sv``), an extra bench of the same
+top, runs the directed cases of the two reviews of the owner row
+(doc/design_review.rst, sections 4 and 5) and two cases for mutants that the
+testbench above does not catch (a kept cluster from every close slot under
+windows graded by size code, and a histogram count past 1,023 in bank 5). It
+compares every event word and counter with the same reference model.
+
 9. ECO revision
 ===============
 
