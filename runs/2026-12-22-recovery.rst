@@ -145,5 +145,5 @@ listed as open, since the RTL is frozen.
 ==============
 
 Mutants are short of the bar (section 4). The kit's extra rule decks ran
-separately (``2026-12-22-extra-decks.rst``). Density was not checked, as in
-release 1.0.
+separately and did not finish (``2026-12-22-extra-decks.rst``). Density was
+not checked, as in release 1.0.

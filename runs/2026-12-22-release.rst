@@ -73,5 +73,5 @@ under the 0.6 ns target.
 ==============
 
 The release bars leave out the kit's extra rule decks above 10,000 cells;
-they ran on their own (``2026-12-22-extra-decks.rst``). Density was not
-checked.
+run on their own, they finished on neither revision before this release
+was landed (``2026-12-22-extra-decks.rst``). Density was not checked.

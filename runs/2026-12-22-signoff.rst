@@ -97,5 +97,6 @@ and hold +0.222 ns on ``scan_en`` and meets the tester clock on every group.
 5. Not checked
 ==============
 
-The kit's extra rule decks are left out of these runs and ran on their own
-(``2026-12-22-extra-decks.rst``). Density was not checked.
+The kit's extra rule decks are left out of these runs. Run on their own,
+they did not finish (``2026-12-22-extra-decks.rst``). Density was not
+checked.

@@ -78,3 +78,6 @@ proves the RTL of ``1e86df7`` equal to it, and ``make equiv-final`` and
 ``make eco-equiv`` prove the routed netlists of both revisions equal to it,
 with scan enable low (``2026-12-21-equivalence.rst``). An RTL change after
 freeze needs a reason from a report, a review or a failing test.
+
+The kit's extra rule decks of release 1.1, run on their own on each
+revision, are recorded in ``2026-12-22-extra-decks.rst``; neither finished.

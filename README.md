@@ -89,7 +89,7 @@ Every run is recorded in `runs/`.
 | Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
 | Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | running | running |
+| DRC, the kit's extra rule decks (run alone) | clean | not finished: sign-off's 180-minute time-out | not finished: stopped after 2 h 23 min |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
@@ -132,7 +132,12 @@ Open:
   fault of the command, listed in `signoff/pending`; tried again with
   sign-off 1.6d); the own check `make check-eco-budgets` stands in, and
   sign-off's `slack` check times every lane port at 50%.
-- The kit's extra rule decks run on their own on each revision (`-D decks=extra --only drc`), and their result is recorded in `runs/2026-12-22-extra-decks.rst` once they end. Metal density was not checked (the block has no fill).
+- The kit's extra rule decks (`-D decks=extra --only drc`) finished on
+  neither revision: the base's reached sign-off's time-out of 180 minutes,
+  and the eco's was stopped after 2 hours 23 minutes when this release was
+  landed (`runs/2026-12-22-extra-decks.rst`). They need a run of several
+  hours a revision with a larger `patience`. Metal density was not checked
+  (the block has no fill).
 - Survivors 3, 10 and 19 are argued to show at no port
   (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
   owner row's `lag` and `last_owner` registers, which no read can see; the
