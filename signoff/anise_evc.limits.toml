@@ -72,7 +72,7 @@ output_pct = [0, 40]
 figure = "bench_hits_per_cycle"
 min    = 3.96
 
-# Outline at RTL freeze: 52% utilization at floorplan, 4:1
+# Outline of the recovered netlist: 52% utilization at floorplan, 4:1
 [[goal]]
 figure = "die_area_um2"
-max    = 6135000
+max    = 4705000
