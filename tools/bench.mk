@@ -6,7 +6,7 @@
 BENCH_TOP     = anise_evc_tb
 BENCH_FILES   = model/evc_model_pkg.sv tb/evc_tb_pkg.sv tb/anise_evc_tb.sv
 BENCH_CELLS   = tb/cells/sg13g2_slgcp_1.v
-BENCH_RUNS   ?= workload single_bin config rows overflow seams banks row_errors burst reset_core reset_evt
+BENCH_RUNS   ?= workload single_bin config rows overflow seams banks row_errors burst reset_core reset_evt owner_row
 BENCH_PERIOD ?= 7.5
 BENCH_THREADS = 3
 BENCH_DIR     = $(BUILD)/bench
@@ -33,7 +33,7 @@ define bench_report
   if [ $$result = FAIL ]; then grep -m 5 'BENCH FAIL\|Error' $(2) | sed 's/^/    /'; fi
 endef
 
-# An extra bench of the same top in Verilator. $(1) is the bench's top,
+# The testbench in Verilator on other sources. $(1) is the bench's top,
 # $(2) its sources and $(3) its build folder.
 bench_build = mkdir -p $(3) && \
   verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
