@@ -46,7 +46,8 @@
       "+test=row_errors",
       "+test=burst",
       "+test=reset_core",
-      "+test=reset_evt"
+      "+test=reset_evt",
+      "+test=owner_row"
     ]
   },
   "spec": "doc/spec.rst",

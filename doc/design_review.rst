@@ -194,9 +194,9 @@ changed plan was reviewed in the same way before its RTL was written, by a
 reviewer who had no part in the change and was given only the requirements
 and the changed plan. The reviewer worked the cases listed at the end of this
 section and reported the faults below. The first version of the plan was then
-fixed, and the fixed text went to a second review (section 5). The ``owner_row``
-bench named in the last column is the extra bench in ``tests/``, whose cases
-carry the names given.
+fixed, and the fixed text went to a second review (section 5). The last column
+names the testbench's runs, and for its ``owner_row`` run the cases by their
+names.
 
 ===  ========  ============================================  ============================================  ==================================
 ID   Severity  Failing case                                  Fix, or reason for none                       Covered by

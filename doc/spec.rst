@@ -14,7 +14,7 @@ sends one 32-bit event word per kept cluster on its event lane. Every event
 also counts in one bin of a per-class energy histogram, held in six two-port
 banks behind a four-to-six crossbar. Configuration packets arrive in-band on
 hit lane 0 and are answered on event lane 0. What is seen at the ports and
-registers is specified in doc/interface.rst.
+registers is specified in the interface specification.
 
 The block is one flat level with ten SRAMs, so its sign-off timing is the flat
 timing. It is delivered in two revisions. The base revision keeps today's pins
@@ -183,13 +183,13 @@ Edge   Register loaded                                                    Unit
 8      Event queue write and update into the link                         ``event_queue``
 =====  =================================================================  =================
 
-Classification is the logic between the read data register and the queue
-write. The reply merge on lane 0 adds no register, so lane 0 has the same
-count. Clusters of one lane that close together share close selection, the
-model SRAM port and the event queue, so each cluster ahead of another adds one
-cycle. With 8 cycles the first three clusters closed by the same word still
-meet 10, and a longer burst, as at a frame end, is bounded by L0 + k as
-doc/interface.rst states. The frame builder files events by that bound.
+Classification is the logic between the read data register and the queue write.
+The reply merge on lane 0 adds no register, so lane 0 has the same count.
+Clusters of one lane that close together share close selection, the model SRAM
+port and the event queue, so each cluster ahead of another adds one cycle. With
+8 cycles the first three clusters closed by the same word still meet 10, and a
+longer burst, as at a frame end, is bounded by L0 + k as the interface
+specification states. The frame builder files events by that bound.
 
 2.4 Event queue depth
 ---------------------
@@ -283,7 +283,7 @@ review (cases 2 and 3).
 * In test mode the pins drive the logic resets directly.
 
 The minimum reset width of 8 cycles of each clock, and what each reset alone
-does at the ports, are given in doc/interface.rst, section 8.
+does at the ports, are given in the interface specification, section 8.
 
 3.3 Modes
 ---------
@@ -322,7 +322,7 @@ built repeaters that the tester never needed.
 The table takes one word per cycle per lane. A word carries a pixel (row r,
 column c, energy), a row end, or both, or closes every entry as a new frame.
 Columns are taken as the offset k = c - ``outer_lo``, 0 to 143. Matching
-follows doc/interface.rst section 5.2 exactly.
+follows section 5.2 of the interface specification exactly.
 
 Ownership is held in one owner row, ``frontier``, of 144 elements. An element
 holds a valid bit and the number of the entry that owns a pixel in that column.
@@ -345,12 +345,12 @@ Neighbour           Read from
 ==================  ==============================================================
 
 In raster order k lies above ``last_k``, so elements k and k + 1 still hold the
-previous row. ``hit_input`` keeps the column of the last pixel that it passed to
-the table, and forgets it at every row end (received, applied, or carried by a
-discarded pixel), at a new frame and at a core reset. A pixel in the band whose
-column is not above it breaks raster order. ``hit_input`` discards it and counts
-an error, and passes its row end on as a row marker (doc/interface.rst section
-5.1), so the table never sees a pixel out of order.
+previous row. ``hit_input`` keeps the column of the last pixel that it passed
+to the table, and forgets it at every row end (received, applied, or carried by
+a discarded pixel), at a new frame and at a core reset. A pixel in the band
+whose column is not above it breaks raster order. ``hit_input`` discards it and
+counts an error, and passes its row end on as a row marker (interface
+specification, section 5.1), so the table never sees a pixel out of order.
 
 The row and its registers are written as follows.
 
@@ -417,9 +417,9 @@ close slots. A word held in stage C (eviction, a full close slot, or the second
 pass of a frame end that carries a pixel) keeps its corrected reads and
 corrects them again for each commit. The second pass of a frame end that
 carries a pixel closes every open entry in one batch, in entry order, which is
-the order that doc/interface.rst section 5.2 step 5 gives. With these
-corrections the table equals the one-word-at-a-time model of doc/interface.rst
-section 5.
+the order that section 5.2, step 5, of the interface specification gives. With
+these corrections the table equals the one-word-at-a-time model of the
+interface specification section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
@@ -606,11 +606,11 @@ case analysis of the modes.
 8. Verification
 ===============
 
-The reference model takes one word at a time, as doc/interface.rst describes,
-and the self-checking top-level testbench compares the block's event words,
-replies, histogram counts and counters with it. The testbench is written from
-the specification by an engineer other than the RTL's authors. Its runs are
-listed below.
+The reference model takes one word at a time, as the interface specification
+describes, and the self-checking top-level testbench compares the block's event
+words, replies, histogram counts and counters with it. The testbench is written
+from the specification by an engineer other than the RTL's authors. Its runs
+are listed below.
 
 ==============  ==========================================================================
 Run             Checks
@@ -626,16 +626,19 @@ Run             Checks
 ``burst``       Frame-end burst in one lane against the latency bound
 ``reset_core``  Core reset alone in traffic, the sweep, model contents, first access after
 ``reset_evt``   Event reset alone in traffic, no stale or repeated word, first access after
+``owner_row``   The owner row's directed cases, in turn
 ==============  ==========================================================================
 
-Every run also checks the latency of every uncontended cluster at the ports.
+Each of the first eleven runs also checks the latency of every uncontended
+cluster at the ports.
 
-The owner row bench (``tests/owner_row_tb.sv``), an extra bench of the same
-top, runs the directed cases of the two reviews of the owner row
-(doc/design_review.rst, sections 4 and 5) and two cases for mutants that the
-testbench above does not catch (a kept cluster from every close slot under
-windows graded by size code, and a histogram count past 1,023 in bank 5). It
+The ``owner_row`` run takes the directed cases of the two reviews of the
+owner row (design review, sections 4 and 5) and two cases for mutants that
+the other runs do not catch (a kept cluster from every close slot under
+windows graded by size code, and a histogram count past 1,023 in bank 5),
+thirteen cases in turn. It drives the ports from its own stimulus and
 compares every event word and counter with the same reference model.
+``+case=NAME`` runs one case alone.
 
 9. ECO revision
 ===============

@@ -1,17 +1,14 @@
 # ----------------------------------------------------------------------
 # owner_row.mk
-# Owner row bench and its fault case
+# Owner row cases and their fault case
 # ----------------------------------------------------------------------
 
-OWNER_ROW_TOP     = owner_row_tb
-OWNER_ROW_FILES   = model/evc_model_pkg.sv tb/evc_tb_pkg.sv tests/owner_row_tb.sv
-OWNER_ROW_SOURCES = $(RTL_FILES) $(SRAM_FILES) $(BENCH_CELLS) $(OWNER_ROW_FILES)
+# Each case of the testbench's owner_row run on its own
 OWNER_ROW_DIR     = $(BUILD)/owner_row
-OWNER_ROW_BINARY  = $(OWNER_ROW_DIR)/verilator/$(OWNER_ROW_TOP)
 OWNER_ROW_CASES   = early_close_same_row ring_back_to_back row_end_back_to_back block_edge \
                     reset_mid_row new_frame_mid_row frame_end_pixel raster_order \
                     early_close_frees evict_back_to_back merge_bridges \
-                    size_code_slots count_bit_ten all
+                    size_code_slots count_bit_ten
 
 OWNER_ROW_FAULT      = tests/cases/owner_row_kept.sed
 OWNER_ROW_FAULT_DIR  = $(BUILD)/tests/owner_row_kept
@@ -22,14 +19,12 @@ OWNER_ROW_FAULT_TEXT = ring_back_to_back: lane 0: event
 
 # ------------------------------ all cases -----------------------------
 
-$(OWNER_ROW_BINARY): $(OWNER_ROW_SOURCES)
-	@$(call bench_build,$(OWNER_ROW_TOP),$(OWNER_ROW_SOURCES),$(OWNER_ROW_DIR))
-
-owner-row: $(OWNER_ROW_BINARY)
+owner-row: $(BENCH_BINARY)
+	@mkdir -p $(OWNER_ROW_DIR)
 	@failed=0; \
 	for run in $(OWNER_ROW_CASES); do \
 	  start=$$(date +%s.%N); \
-	  $(OWNER_ROW_BINARY) +case=$$run +period_ns=$(BENCH_PERIOD) > $(OWNER_ROW_DIR)/$$run.log 2>&1; \
+	  $(BENCH_BINARY) +test=owner_row +case=$$run +period_ns=$(BENCH_PERIOD) > $(OWNER_ROW_DIR)/$$run.log 2>&1; \
 	  $(call bench_report,$$run,$(OWNER_ROW_DIR)/$$run.log); \
 	done; \
 	[ $$failed -eq 0 ]
@@ -38,23 +33,23 @@ owner-row: $(OWNER_ROW_BINARY)
 
 # After a row end, stage C keeps every element that stage B read, as the
 # first plan did. The ring's centre pixel then joins the ring.
-test-owner-row: $(OWNER_ROW_SOURCES) $(OWNER_ROW_FAULT)
+test-owner-row: $(BENCH_SOURCES) $(OWNER_ROW_FAULT)
 	@rm -rf $(OWNER_ROW_FAULT_DIR) && mkdir -p $(OWNER_ROW_FAULT_DIR)/rtl
 	@cp $(RTL_FILES) $(OWNER_ROW_FAULT_DIR)/rtl/
 	@sed -f $(OWNER_ROW_FAULT) rtl/cluster_table.sv > $(OWNER_ROW_FAULT_DIR)/rtl/cluster_table.sv
 	@if cmp -s rtl/cluster_table.sv $(OWNER_ROW_FAULT_DIR)/rtl/cluster_table.sv; then \
 	  echo "$(OWNER_ROW_FAULT) no longer changes rtl/cluster_table.sv"; exit 1; \
 	fi
-	@$(call bench_build,$(OWNER_ROW_TOP),$(patsubst rtl/%,$(OWNER_ROW_FAULT_DIR)/rtl/%,$(OWNER_ROW_SOURCES)),$(OWNER_ROW_FAULT_DIR))
+	@$(call bench_build,$(BENCH_TOP),$(patsubst rtl/%,$(OWNER_ROW_FAULT_DIR)/rtl/%,$(BENCH_SOURCES)),$(OWNER_ROW_FAULT_DIR))
 	@log=$(OWNER_ROW_FAULT_DIR)/$(OWNER_ROW_FAULT_CASE).log; \
-	if $(OWNER_ROW_FAULT_DIR)/verilator/$(OWNER_ROW_TOP) +case=$(OWNER_ROW_FAULT_CASE) +period_ns=$(BENCH_PERIOD) \
+	if $(OWNER_ROW_FAULT_DIR)/verilator/$(BENCH_TOP) +test=owner_row +case=$(OWNER_ROW_FAULT_CASE) +period_ns=$(BENCH_PERIOD) \
 	     > $$log 2>&1 && ! grep -q 'BENCH FAIL' $$log; then \
-	  echo "the owner row bench passed a table that keeps every element after a row end"; exit 1; \
+	  echo "the owner_row run passed a table that keeps every element after a row end"; exit 1; \
 	elif grep 'BENCH FAIL' $$log | head -n 1 | grep -qF '$(OWNER_ROW_FAULT_TEXT)'; then \
 	  grep -m 1 'BENCH FAIL' $$log; \
-	  echo "the owner row bench refused the fault, as it must"; \
+	  echo "the owner_row run refused the fault, as it must"; \
 	else \
-	  echo "the owner row bench failed for another reason"; tail -n 20 $$log; exit 1; \
+	  echo "the owner_row run failed for another reason"; tail -n 20 $$log; exit 1; \
 	fi
 
 OWN_CHECKS += owner-row test-owner-row

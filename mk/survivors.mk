@@ -20,14 +20,14 @@ define survivor_copy
 	  cmp -s $$file $(SURVIVOR_DIR)/$(1)/$$file || changed=1; \
 	done; \
 	if [ $$changed -eq 0 ]; then echo "tests/cases/survivor_$(1).sed no longer changes the RTL"; exit 1; fi
-	@$(call bench_build,$(OWNER_ROW_TOP),$(patsubst rtl/%,$(SURVIVOR_DIR)/$(1)/rtl/%,$(OWNER_ROW_SOURCES)),$(SURVIVOR_DIR)/$(1))
+	@$(call bench_build,$(BENCH_TOP),$(patsubst rtl/%,$(SURVIVOR_DIR)/$(1)/rtl/%,$(BENCH_SOURCES)),$(SURVIVOR_DIR)/$(1))
 endef
 
 # $(1) names the survivor, $(2) the case and $(3) the start of the first
 # failure that the case must give
 define survivor_refused
 	@log=$(SURVIVOR_DIR)/$(1)/$(2).log; \
-	if $(SURVIVOR_DIR)/$(1)/verilator/$(OWNER_ROW_TOP) +case=$(2) +period_ns=$(BENCH_PERIOD) \
+	if $(SURVIVOR_DIR)/$(1)/verilator/$(BENCH_TOP) +test=owner_row +case=$(2) +period_ns=$(BENCH_PERIOD) \
 	     > $$log 2>&1 && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "$(2) passed the RTL with survivor $(1)"; exit 1; \
 	elif grep 'BENCH FAIL' $$log | head -n 1 | grep -qF '$(3)'; then \
@@ -38,7 +38,7 @@ define survivor_refused
 	fi
 endef
 
-survivor-copy-%: $(OWNER_ROW_SOURCES) tests/cases/survivor_%.sed
+survivor-copy-%: $(BENCH_SOURCES) tests/cases/survivor_%.sed
 	$(call survivor_copy,$*)
 
 # ------------------------------ caught --------------------------------
@@ -53,13 +53,15 @@ OWN_CHECKS += test-size-code-slots test-count-bit-ten
 
 # ------------------------------- open ---------------------------------
 
-# Every case on each survivor that no input at the ports shows. Each
-# should pass. This records the runs and checks nothing.
+# Every run of the testbench on each survivor that no input at the ports
+# shows. Each should pass. This records the runs and checks nothing.
 survivor-runs: $(SURVIVOR_OPEN:%=survivor-copy-%)
 	@failed=0; \
 	for name in $(SURVIVOR_OPEN); do \
-	  start=$$(date +%s.%N); \
-	  $(SURVIVOR_DIR)/$$name/verilator/$(OWNER_ROW_TOP) +case=all +period_ns=$(BENCH_PERIOD) \
-	    > $(SURVIVOR_DIR)/$$name/all.log 2>&1; \
-	  $(call bench_report,$$name,$(SURVIVOR_DIR)/$$name/all.log); \
+	  for run in $(BENCH_RUNS); do \
+	    start=$$(date +%s.%N); \
+	    $(SURVIVOR_DIR)/$$name/verilator/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	      > $(SURVIVOR_DIR)/$$name/$$run.log 2>&1; \
+	    $(call bench_report,$$name/$$run,$(SURVIVOR_DIR)/$$name/$$run.log); \
+	  done; \
 	done

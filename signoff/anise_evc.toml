@@ -106,15 +106,6 @@ scheme = "synchroniser"
 from   = ["u_core_reset.in_reset_q", "u_evt_reset.in_reset_q"]
 reason = "each domain's reset state reaches the other side of every event queue as a flush request"
 
-# ------------------------------ benches -------------------------------
-
-# Directed cases of the cluster table's owner row, from the review of the
-# owner row (design review, section 4)
-[[extra_bench]]
-top      = "owner_row_tb"
-files    = ["model/evc_model_pkg.sv", "tb/evc_tb_pkg.sv", "tests/owner_row_tb.sv"]
-plusargs = ["+case=all"]
-
 # ------------------------------ power ---------------------------------
 
 # Activity is taken over the window in which the workload run measures
