@@ -43,7 +43,7 @@ set table   [open $folder/gcells.txt w]
 puts $table "# Written by scripts/congestion_grid.tcl from $odb"
 puts $table "grid_x $columns"
 puts $table "grid_y $rows"
-set over_gcells 0
+set over [dict create]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} {
     continue
@@ -58,13 +58,14 @@ foreach layer [$tech getLayers] {
       }
       puts $table "$name $x $y $capacity $usage"
       if {$usage > $capacity} {
-        incr over_gcells
+        dict incr over $name
       }
     }
   }
 }
 close $table
-puts "gcell grid: [llength $columns] x [llength $rows], $over_gcells gcell layers over capacity"
+set counts [lmap {name count} $over { format "%s %d" $name $count }]
+puts "gcell grid: [llength $columns] x [llength $rows]; gcells over capacity by layer: [join $counts {, }]"
 
 # ------------------------------ net lengths ---------------------------
 

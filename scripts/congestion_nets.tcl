@@ -392,6 +392,23 @@ dict for {place list} $places {
   puts $report "  $place: [join [lmap {unit count} $sorted { format "%s %d" $unit $count }] {, }]"
 }
 
+set banks   0
+set clocks  0
+set unnamed 0
+dict for {name row} $rows {
+  set units [dict get $row units]
+  if {[lsearch -glob $units {g_bank*}] >= 0} {
+    incr banks
+  }
+  if {"clock tree" in $units} {
+    incr clocks
+  }
+  if {$units eq "unnamed"} {
+    incr unnamed
+  }
+}
+puts $report "  all places: [dict size $rows] nets, $banks of a bank, $clocks clock nets, $unnamed unnamed"
+
 # Lengths
 set total_global 0.0
 set total_routed 0.0
@@ -407,13 +424,13 @@ dict for {name row} $rows {
 }
 puts $report ""
 puts $report "Lengths in um, and the share of nets routed over 1.25 times their global length"
-puts $report [format "%-32s %10s %10s %10s %8s %8s %8s" nets HPWL global routed r/HPWL r/global longer]
-puts $report [format "%-32s %10.0f %10.0f %10.0f %8.3f %8.3f %7.1f%%" "[dict size $rows] through the overflow" \
+puts $report [format "%-32s %10s %10s %10s %8s %8s %14s" nets HPWL global routed r/HPWL r/global longer]
+puts $report [format "%-32s %10.0f %10.0f %10.0f %8.3f %8.3f %6d (%4.1f%%)" "[dict size $rows] through the overflow" \
   $total_hpwl $total_global $total_routed [expr {$total_routed / $total_hpwl}] \
-  [expr {$total_routed / $total_global}] [expr {100.0 * $longer / [dict size $rows]}]]
-puts $report [format "%-32s %10.0f %10.0f %10.0f %8.3f %8.3f %7.1f%%" "$other_nets others" \
+  [expr {$total_routed / $total_global}] $longer [expr {100.0 * $longer / [dict size $rows]}]]
+puts $report [format "%-32s %10.0f %10.0f %10.0f %8.3f %8.3f %6d (%4.1f%%)" "$other_nets others" \
   $other_hpwl $other_global $other_routed [expr {$other_routed / $other_hpwl}] \
-  [expr {$other_routed / $other_global}] [expr {100.0 * $other_longer / $other_nets}]]
+  [expr {$other_routed / $other_global}] $other_longer [expr {100.0 * $other_longer / $other_nets}]]
 
 set by_excess [lsort -real -decreasing -index 1 [lmap name [dict keys $rows] {
   list $name [expr {[dict get $rows $name routed] - [dict get $rows $name global]}]
