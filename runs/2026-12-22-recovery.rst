@@ -9,7 +9,8 @@ Release 1.0 had 92,388 logic cells (run 12) against a plan of 37,200 and a
 sign-off plan of 64,000, on a die of 6.13 mm2, and drew 98.34 mW in the
 workload window. This record covers the RTL changes of release 1.1, the
 layouts that judged them (runs 18 and 19), the build of the frozen RTL at the
-new outline, and its first whole sign-off (run 20). The cells by unit and
+new outline, the overflow of its global route, and its first whole sign-off
+(run 20). The cells by unit and
 structure that decided the changes are in ``2026-12-22-cell-budget.rst``, the
 crossbar and configuration cuts in ``2026-12-22-crossbar-config.rst``, the
 clock gating of the lane units in ``2026-12-22-power.rst`` and the test pin
@@ -67,22 +68,132 @@ Run  Commit   RTL and outline                    WNS (ns)  Hold (ns)  Overflow  
 ===  =======  =================================  ========  =========  ========  ====  ==========  =====
 
 The overflow is counted at global route in gcell edges over adjusted
-capacity, and every run routed with no violation. The overflow sits at the
-mouth of the channel between histogram banks 2 and 3, where the bank
-pipelines meet the south band (x about 2,170 um, y 430 to 510 um):
-
-.. code-block:: text
-
-   violation type: Vertical congestion
-        comment: capacity:11 usage:14 congestion:3
-        bbox = (2246.4000, 482.4000) - (2253.6000, 489.6000) on Layer -
+capacity, and every run routed with no violation. Section 4 places the
+overflow of the frozen base. Runs 18 and 19 had other outlines and were not
+analysed in this way.
 
 The frozen outline follows from the netlist's standard-cell area
 (1,221,951 um2) as the specification, section 2.1, derives it: core
 4,286.4 x 1,069.7 um and die 4,306.56 x 1,092.42 um, 4,704,572 um2 against
 6,134,813 um2 in release 1.0.
 
-4. Sign-off of the frozen base
+4. Global routing
+=================
+
+The global route of the frozen base leaves 68 gcell edges over their
+adjusted capacity, by 78 tracks in all, where release 1.0 had none. Every
+one of them is vertical, and all lie in the histogram cluster, in the
+channels that the banks' pin edges face, from the macros' south ends at
+y 378 um northwards. ``make congestion FLOW_THREADS=4`` (commit ``df31037``,
+11 s) read the frozen base's build of ``2bc3e2b``, whose layouts runs 20 to
+25 signed off, and rebuilt no stage. It places each edge by the macros on
+either side, as given below.
+
+=======================================  =====  ======  ===================  ===============  ====
+Place                                    Edges  Tracks  x (um)               y (um)           Nets
+                                                over
+=======================================  =====  ======  ===================  ===============  ====
+Channel of banks 0 and 1 (class 0)       20     22      1,778.4 to 1,836.0   374.4 to 662.4   202
+Channel of banks 2 and 3 (class 1)       42     50      2,124.0 to 2,181.6   374.4 to 597.6   297
+Gap between banks 1 and 2 (macro halos)  6      6       1,972.8 to 1,987.2   374.4 to 403.2   24
+All                                      68     78                                            513
+=======================================  =====  ======  ===================  ===============  ====
+
+The worst edges are two tracks over, for example at the mouth of the class 1
+channel:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+        comment: capacity:17 usage:19 congestion:2
+        bbox = (2167.2000, 381.6000) - (2174.4000, 388.8000) on Layer -
+
+The channel of class 2 (banks 4 and 5) stays within capacity. Each 60 um
+channel holds the pipelines of its two banks, their read data registers and
+the tie cells of the macros' unused pins, 150 to 210 tie cells a bank
+inside the overflow's boxes. Of the 513 nets, 348 belong to a bank by their
+own name or a pin's (write data, read and write addresses, read data into
+the pin registers), 59 are clock nets and 121 carry no unit's name. The
+mouth of the class 0 channel also carries nets of the class 1 banks, 23 of
+bank 2's pipeline and 12 of bank 3's. Two of the 68 edges are listed with
+one track over where their usage equals their capacity (x 2,138.4 um,
+y 532.8 um and x 2,160.0 um, y 417.6 um), so the database's gcell usage
+gives 66 edges over by 76 tracks. By layer it puts the excess on Metal2 in
+63 gcells and on Metal4 in 11.
+
+The map below (``2026-12-22-congestion.png``, drawn by ``make
+congestion-map`` with ``scripts/congestion_map.tcl``) shows the vertical
+layers over the six banks and the south band, x 1,550 to 2,750 um, with each
+gcell's usage over its capacity from 95% to 112%. The tracks that a macro
+blocks count as used, so the macros read 100% and the overflow at the
+channel mouths stands out above them.
+
+.. image:: 2026-12-22-congestion.png
+
+The detailed routing stage routes globally once more after the fillers are
+placed, and found 60 edges over by 65 tracks. Its first pass left 32,457
+violations over the whole block and its second 43, and the later passes
+closed them all:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 60 gcell edges exceed the adjusted capacity by 65 tracks; all have free tracks.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The violation files of the route and post-route stages are both empty, so
+no violation is left in these places. Where the passes' violations lay is
+not known, because the file keeps only the last pass.
+
+The routed lengths of the 513 nets were compared with their half-perimeter
+and their global route, against every other routed net of the block. The
+global length counts one gcell per wire, which overstates short nets, so
+both groups are routed shorter than their global routes.
+
+=================================  ==========  ==========  ==========  ========  =========  ============
+Nets                               HPWL (um)   Global      Routed      Routed /  Routed /   Routed over
+                                               (um)        (um)        HPWL      global     1.25 global
+=================================  ==========  ==========  ==========  ========  =========  ============
+513 through the overflow           113,405     148,054     125,768     1.109     0.849      10 (1.9%)
+84,677 others                      5,665,209   8,037,991   6,108,764   1.078     0.760      6,767 (8.0%)
+=================================  ==========  ==========  ==========  ========  =========  ============
+
+The router gave these nets 11% over their half-perimeter against 8% for the
+rest, so the overflow cost a few detours and no more. The longest are the
+four nets of bank 3's pipeline below, each about 600 um longer than its
+global route and about twice its half-perimeter, with over 1.7 ns of slack.
+
+====================================  ========  =========  =========  ===========
+Net                                   HPWL      Global     Routed     Setup slack
+                                      (um)      (um)       (um)       (ns)
+====================================  ========  =========  =========  ===========
+``g_bank[3].u_bank.write_data[8]``    587.8     684.0      1,318.5    +1.751
+``g_bank[3].u_bank.write_data[7]``    687.4     792.0      1,407.1    +2.870
+``g_bank[3].u_bank.write_data[9]``    634.9     763.2      1,347.4    +1.759
+``g_bank[3].u_bank.read_addr[7]``     578.1     705.6      1,118.7    +5.581
+====================================  ========  =========  =========  ===========
+
+Setup was timed as the flow's routed stages time it: the post-route
+database at the slow corner with its extracted SPEF and without sign-off's
+derate. The block's worst slack there is +0.576 ns, on lane 1's cluster
+table, and no net of the overflow lies on that path. Within 0.5 ns of it lie
+44 data nets and 3 clock nets of the overflow, the nearest data net at
++0.739 ns. They are on the banks' increment with forwarding
+(``match_write``, ``match_history1`` and ``match_history2`` into
+``write_data`` and ``rd_rdata``), on SRAM read data into the pin
+registers, and on one path of lane 3's close select. Four of them were routed over 1.25 times their
+half-perimeter: ``_006911_`` (+0.787 ns, 1,132 um against 790 um),
+``net20594`` (+0.870 ns, 469 against 243 um), ``net20588`` (+0.976 ns, 581
+against 297 um) and ``_033637_`` (+1.068 ns, 450 against 320 um).
+
+The lane 3 path (``net5798`` and ``net5793``, +0.860 and +0.910 ns) crosses
+the gap between banks 1 and 2. A probe of that path by hand found that it
+runs from the close select's registers at x about 3,550 um to logic placed
+in the south band under banks 1 and 2, at x about 1,940 um, and back. That
+logic has only lane 3's close select registers in its fan-in and fan-out,
+so it stands 1.6 mm from its lane. It meets timing, and is listed here as a
+weakness of the placement.
+
+5. Sign-off of the frozen base
 ==============================
 
 Run 20 is the whole sign-off of the frozen base (``2bc3e2b``), 17 minutes at
@@ -117,7 +228,7 @@ Static IR drop                             0.112%          0.156%
 DRC (main deck), LVS                       clean           clean
 =========================================  ==============  ==============
 
-5. Power by group
+6. Power by group
 =================
 
 ``make power-groups`` sorts sign-off's power of each instance into groups.
@@ -141,9 +252,15 @@ mW is clock pin power of registers that load the value they hold, mostly the
 owner row's groups on a pixel that changes no element of the group. That is
 listed as open, since the RTL is frozen.
 
-6. Not checked
+7. Not checked
 ==============
 
-Mutants are short of the bar (section 4). The kit's extra rule decks ran
+Mutants are short of the bar (section 5). The kit's extra rule decks ran
 separately and did not finish (``2026-12-22-extra-decks.rst``). Density was
 not checked, as in release 1.0.
+
+The overflow of section 4 was placed on the base alone. The eco revision's
+routes, and sign-off's own timing of the overflow's nets with its derate
+and extraction, were not read net by net. The places of the routing passes'
+violations were not kept, and the placement of lane 3's close select logic
+under banks 1 and 2 was not changed.
