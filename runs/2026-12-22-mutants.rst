@@ -17,13 +17,12 @@ The RTL, the locked testbench and the draw stay as they are.
 ===============
 
 Every run below used the RTL of ``00c0c48``, which is unchanged up to
-this record. The make targets ran in the build folder
-``/var/cache/anise/h_mut_build``.
+this record. The make targets ran in the build folder (``build/``) of a
+checkout of each commit named below.
 
 * ``signoff run signoff/anise_evc.toml --only coverage,mutants -j 6``
-  on the owner row bench of ``2bc3e2b`` (before, output in
-  ``/var/cache/anise/s4_so_cov1``), and on that of ``647d07e`` (after,
-  output in ``/var/cache/anise/h_mut_so``).
+  on the owner row bench of ``2bc3e2b`` (before) and on that of
+  ``647d07e`` (after), each with ``--out`` in an output folder of its own.
 * ``make owner-row`` on ``647d07e``.
 * Each survivor applied by a sed script (``tests/cases/survivor_*.sed``) to
   a copy of the RTL in the build folder, and the owner row bench built on

@@ -18,7 +18,7 @@ that it stands for.
 
 All runs were on the RTL of commit ``be99244`` (the owner row RTL),
 with the bench, make rules and sign-off entry of commit ``ec48c74``, in
-the build folder ``/var/cache/anise/h_bench_build``:
+the build folder (``build/``) of a checkout of that commit:
 
 * ``make owner-row``, which runs every case alone and then all of them in
   one run, and ``make test-owner-row``.
