@@ -49,35 +49,58 @@ Runs that built no layout of their own are recorded as well:
 ``2026-12-21-equivalence.rst`` (the proofs of the placed and routed
 netlists against the RTL, and of the size change) and
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
-lane's assertions on), ``2026-12-22-owner-row.rst`` (the owner row
-bench on the RTL of release 1.1) and ``2026-12-22-mutants.rst`` (tests and
-arguments for the mutant survivors of the release 1.1 RTL). The test pins were timed at the tester clock on
-run 12's routed layout by an own check that rebuilds nothing
-(``2026-12-21-test-pins.rst``). The eco's clock cells and its count of
-instances added or moved were compared with the base's by ``make
-check-eco`` (``2026-12-21-eco-compare.rst``). The hand-off views are
-recorded in ``2026-12-21-views.rst``, and those of release 1.1, with the
-derate that the timing models carry and miss, in ``2026-12-22-views.rst``. The cells of each unit and of the
-largest structures, from a synthesis that keeps every unit, are recorded
-in ``2026-12-22-cell-budget.rst`` (``make sizes``). The release 1.1 changes to
-``hist_xbar`` and ``config_unit`` were measured on each unit alone and on
-the block's synthesis, with no layout (``2026-12-22-crossbar-config.rst``).
+lane's assertions on), ``2026-12-22-owner-row.rst`` (the owner row bench on
+the RTL of release 1.1) and ``2026-12-22-mutants.rst`` (tests and arguments
+for the mutant survivors of the release 1.1 RTL). In release 1.0 the test
+pins were timed at the tester clock on run 12's routed layout by an own
+check that rebuilds nothing (``2026-12-21-test-pins.rst``), and the eco's
+clock cells and its count of instances added or moved were compared with
+the base's by ``make check-eco`` (``2026-12-21-eco-compare.rst``). In
+release 1.1 both are own checks, which passed on the build of runs 22 and
+23 and again in the release run. The hand-off views are recorded in
+``2026-12-21-views.rst``, and those of release 1.1, with the derate that
+the timing models carry and miss, in ``2026-12-22-views.rst``. The cells
+of each unit and of the largest structures, from a synthesis that keeps
+every unit, are recorded in ``2026-12-22-cell-budget.rst`` (``make
+sizes``). The release 1.1 changes to ``hist_xbar`` and ``config_unit`` were
+measured on each unit alone and on the block's synthesis, with no layout
+(``2026-12-22-crossbar-config.rst``). The overflow of the frozen base's
+global route is placed, and its nets judged on the routed layout, by
+``make congestion``, which rebuilds nothing (``2026-12-22-recovery.rst``,
+section 4).
+
+Two records of release 1.1 built layouts outside the numbered runs:
+``2026-12-22-test-pins.rst`` (the bound of the test pins from the tester
+clock) and ``2026-12-22-power.rst`` (power by group of release 1.0 and the
+clock gating of the lane units).
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
-run 12 for the base and run 14 for the eco. It is written by that command,
-and sign-off's ``record`` check compares each whole run with it. Run 11's
-commit ``a916bf3`` was rewritten before it landed.
+run 22 for the base and run 23 for the eco, both on the frozen build of
+release 1.1 (``2026-12-22-signoff.rst``). It is written by that command,
+and sign-off's ``record`` check compares each whole run with it. In release
+1.0 it held runs 12 and 14. Run 11's commit ``a916bf3`` was rewritten
+before it landed.
 
-RTL freeze: declared at commit ``1e86df7``. The frozen RTL is that of
-commit ``2fd2043``. It carries the size change of commit ``42c6b81``, which
+Release 1.1 has its RTL frozen at commit ``00c0c48`` and its outline at
+``2bc3e2b``. Runs 22 (base) and 23 (eco) gave SIGNOFF PASS on that build.
+The release candidate ``93edf17`` rebuilt both revisions from a clean
+checkout with the same figures, and its runs 24 and 25 failed at the
+release bars on mutants alone (``2026-12-22-release.rst``). ``make
+equiv-final`` and ``make eco-equiv`` prove the routed netlists of both
+revisions equal to the frozen RTL with scan enable low, and both passed
+among the own checks of that run. An RTL change after freeze needs a reason
+from a report, a review or a failing test.
+
+In release 1.0 (commit ``9e475cb``, runs 16 and 17) the RTL freeze was
+declared at commit ``1e86df7``, and the frozen RTL is that of commit
+``2fd2043``. It carries the size change of commit ``42c6b81``, which
 answers the size check of runs 9 and 10, and the qualification of the
 lane's assertions by the reset pin, after which synthesis gives a
 byte-identical netlist (``2026-12-21-assertions.rst``). ``make equiv-size``
-proves the RTL of ``1e86df7`` equal to it, and ``make equiv-final`` and
-``make eco-equiv`` prove the routed netlists of both revisions equal to it,
-with scan enable low (``2026-12-21-equivalence.rst``). An RTL change after
-freeze needs a reason from a report, a review or a failing test.
+proves the RTL of ``1e86df7`` equal to it, and the routed netlists of both
+revisions of release 1.0 were proved equal to it with scan enable low
+(``2026-12-21-equivalence.rst``).
 
 The kit's extra rule decks of release 1.1, run on their own on each
 revision, are recorded in ``2026-12-22-extra-decks.rst``; neither finished.
