@@ -516,23 +516,25 @@ columns below.
 ========================  ==========  ==========================================================================
 Column                    Width (um)  Contents
 ========================  ==========  ==========================================================================
-Lane 0                    495         Lane 0 logic, ``config_unit``
+Lane 0                    692         Lane 0 logic, ``config_unit``
 Model pair 0 and 1        248         Lane 0's SRAM with pins west and lane 1's with pins east, back to back
-Lane 1                    495         Lane 1 logic
+Lane 1                    692         Lane 1 logic
 Histogram cluster         1,022       Three bank pairs, one per class, pin edges facing a 60 um channel that
                                       holds both banks' pipelines, and ``hist_xbar`` in the south band below
-Lane 2                    495         Lane 2 logic
+Lane 2                    692         Lane 2 logic
 Model pair 2 and 3        248         Lane 2's SRAM with pins west and lane 3's with pins east
-Lane 3                    495         Lane 3 logic
+Lane 3                    692         Lane 3 logic
 ========================  ==========  ==========================================================================
 
-The columns add up to 3,498 um. A model pair is two macros of 118.78 um and
-10 um of halo, and the histogram cluster is three pairs of 2 x 136.97 + 60 um
-with 10 um between pairs. A lane's data flows from its hit pins on the south
-edge through its table, past its SRAM's pin edge, to its event queue at the
-north edge. The links to ``hist_xbar`` run through the south band. The macros
-and pins are placed by queries on the instance and port names, not by fixed
-coordinates.
+The widths are those of release 1.1, whose columns fill the core's 4,286.4 um.
+A model pair is two macros of 118.78 um and 10 um of halo, and the histogram
+cluster is three pairs of 2 x 136.97 + 60 um with 10 um between pairs. The
+lane columns share what the macros leave, 692 um each, where the plan's core
+of 3,500 um gave them 495 um. A lane's data flows from its hit pins on the
+south edge through its table, past its SRAM's pin edge, to its event queue at
+the north edge. The links to ``hist_xbar`` run through the south band. The
+macros and pins are placed by queries on the instance and port names, not by
+fixed coordinates.
 
 6.2 Pins
 --------
