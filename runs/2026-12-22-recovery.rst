@@ -130,10 +130,10 @@ channel mouths stands out above them.
 
 .. image:: 2026-12-22-congestion.png
 
-The detailed routing stage routes globally once more after the fillers are
-placed, and found 60 edges over by 65 tracks. Its first pass left 32,457
-violations over the whole block and its second 43, and the later passes
-closed them all:
+The detailed routing stage routes globally once more after placing the
+fillers, and its own global route has 60 edges over by 65 tracks. The
+detailed router's first pass left 32,457 violations over the whole block
+and its second 43, and later passes closed them all:
 
 .. code-block:: text
 
@@ -172,7 +172,7 @@ Net                                   HPWL      Global     Routed     Setup slac
 ``g_bank[3].u_bank.read_addr[7]``     578.1     705.6      1,118.7    +5.581
 ====================================  ========  =========  =========  ===========
 
-Setup was timed as the flow's routed stages time it: the post-route
+Setup was timed as the flow's routed stages time it, on the post-route
 database at the slow corner with its extracted SPEF and without sign-off's
 derate. The block's worst slack there is +0.576 ns, on lane 1's cluster
 table, and no net of the overflow lies on that path. Within 0.5 ns of it lie
