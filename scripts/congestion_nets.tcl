@@ -22,8 +22,9 @@ foreach file [concat $congestion $::env(CONGESTION_COUNT) $lengths $::env(CONGES
 # nets through the gcell edge, its capacity and usage, and its box.
 set edges {}
 set handle [open $congestion]
-set lines [split [string trimright [read $handle]] "\n"]
+set text [string trimright [read $handle]]
 close $handle
+set lines [expr {$text eq "" ? {} : [split $text "\n"]}]
 if {[llength $lines] % 4 != 0} {
   error "$congestion: [llength $lines] lines, not whole entries of four"
 }
