@@ -53,6 +53,13 @@ if {[llength $counted] != 2 || [lindex $counted 1] != [llength $edges]} {
   error "$congestion holds [llength $edges] edges where $::env(CONGESTION_COUNT) counts [lindex $counted 1]"
 }
 
+if {[llength $edges] == 0} {
+  set report [open $folder/nets.rpt w]
+  puts $report "Overflow of $congestion: none"
+  close $report
+  exit
+}
+
 # ------------------------------ routed design -------------------------
 
 # Timed as the flow's routed stages time it, at the slow corner with
