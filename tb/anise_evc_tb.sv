@@ -1755,6 +1755,7 @@ module owner_row_cases
   evc_model model;
   string    case_name;
   int       failures;
+  bit       released;
 
   // words waiting at each hit port, whether each must be taken in the
   // cycle after the word before it, and the idle cycles ahead of each
@@ -1894,7 +1895,9 @@ module owner_row_cases
 
   // ----------------------------- event ports ----------------------------
 
-  always @(posedge clk_evt) if (start) begin
+  // Outputs are judged only from the first release of the resets, since
+  // the block's state before it is arbitrary
+  always @(posedge clk_evt) if (start && released) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (evt_valid[lane] === 1'b1 && evt_ready[lane]) begin
         if (lane == 0 && evt_data[lane][31:30] == CLASS_REPLY) receive_reply(evt_data[lane]);
@@ -2576,6 +2579,7 @@ module owner_row_cases
     #(core_period_ns * 0.3);
     rst_core_n = 1'b1;
     rst_evt_n  = 1'b1;
+    released   = 1'b1;
     while (hit_ready[0] !== 1'b1 || hit_ready[1] !== 1'b1 || hit_ready[2] !== 1'b1 || hit_ready[3] !== 1'b1) begin
       @(posedge clk_core);
       if (core_edges > 2000) begin
@@ -2625,6 +2629,7 @@ module owner_row_cases
       ready_edge[lane] = 0;
     end
     failures    = 0;
+    released    = 1'b0;
     next_pause  = 0;
     core_edges  = 0;
     watch_reset = 1'b0;
