@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
 # assertions.mk
-# Bench runs from all ones with assertions on
+# Bench runs from zeros and all ones with assertions on
 # ----------------------------------------------------------------------
 
 ASSERT_DIR       = $(BUILD)/assertions
 ASSERT_BINARY    = $(ASSERT_DIR)/verilator/$(BENCH_TOP)
-ASSERT_START     = +verilator+rand+reset+1
+ASSERT_STARTS    = zeros ones
 ASSERT_CASE      = tests/cases/close_all_pixel.sed
 ASSERT_CASE_DIR  = $(BUILD)/tests/close_all_pixel
 ASSERT_CASE_RUN  = row_errors
@@ -19,8 +19,10 @@ assert_build = mkdir -p $(2) && \
     --top-module $(BENCH_TOP) --Mdir $(2)/verilator -o $(BENCH_TOP) \
     $(1) > $(2)/verilator.log 2>&1 || { grep -m 20 '%Error' $(2)/verilator.log; exit 1; }
 
-# $(1) is the binary, $(2) the run and $(3) the log
-assert_run = $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) $(ASSERT_START) > $(3) 2>&1
+# $(1) is the binary, $(2) the run, $(3) the log and $(4) the start (zeros
+# or ones)
+assert_run = $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) \
+  +verilator+rand+reset+$$([ $(4) = ones ] && echo 1 || echo 0) > $(3) 2>&1
 
 # ------------------------------ all runs ------------------------------
 
@@ -31,19 +33,21 @@ $(ASSERT_BINARY): $(BENCH_SOURCES)
 # no failed assertion or other error.
 bench-assertions: $(ASSERT_BINARY)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(ASSERT_DIR)/$$run.log; \
-	  $(call assert_run,$(ASSERT_BINARY),$$run,$$log); status=$$?; \
-	  if [ $$status -eq 0 ] \
-	     && grep -v '^- ' $$log | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS' \
-	     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
-	    printf '%-12s pass\n' $$run; \
-	  else \
-	    printf '%-12s FAIL (exit %d)\n' $$run $$status; failed=$$((failed + 1)); \
-	    grep -m 3 'BENCH FAIL\|%Error' $$log | sed 's/^/    /'; \
-	  fi; \
+	for start in $(ASSERT_STARTS); do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(ASSERT_DIR)/$$run.$$start.log; \
+	    $(call assert_run,$(ASSERT_BINARY),$$run,$$log,$$start); status=$$?; \
+	    if [ $$status -eq 0 ] \
+	       && grep -v '^- ' $$log | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS' \
+	       && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	      printf '%-12s %-5s pass\n' $$run $$start; \
+	    else \
+	      printf '%-12s %-5s FAIL (exit %d)\n' $$run $$start $$status; failed=$$((failed + 1)); \
+	      grep -m 3 'BENCH FAIL\|%Error' $$log | sed 's/^/    /'; \
+	    fi; \
+	  done; \
 	done; \
-	echo "bench from all ones with assertions: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	echo "bench from zeros and all ones with assertions: $$failed of $$(( $(words $(BENCH_RUNS)) * $(words $(ASSERT_STARTS)) )) runs failed"; \
 	[ $$failed -eq 0 ]
 
 # ------------------------------ own case ------------------------------
@@ -59,7 +63,7 @@ test-bench-assertions: $(BENCH_SOURCES) $(ASSERT_CASE)
 	fi
 	@$(call assert_build,$(patsubst rtl/%,$(ASSERT_CASE_DIR)/rtl/%,$(BENCH_SOURCES)),$(ASSERT_CASE_DIR))
 	@log=$(ASSERT_CASE_DIR)/$(ASSERT_CASE_RUN).log; \
-	if $(call assert_run,$(ASSERT_CASE_DIR)/verilator/$(BENCH_TOP),$(ASSERT_CASE_RUN),$$log); then \
+	if $(call assert_run,$(ASSERT_CASE_DIR)/verilator/$(BENCH_TOP),$(ASSERT_CASE_RUN),$$log,ones); then \
 	  echo "the bench passed a close-all operation with a pixel"; exit 1; \
 	elif grep -q 'Assertion failed' $$log && grep 'Assertion failed' $$log | head -n 1 | grep -qF '$(ASSERT_CASE_TEXT)'; then \
 	  grep -m 1 'Assertion failed' $$log; \
