@@ -180,14 +180,14 @@ table, and no net of the overflow lies on that path. Within 0.5 ns of it lie
 +0.739 ns. They are on the banks' increment with forwarding
 (``match_write``, ``match_history1`` and ``match_history2`` into
 ``write_data`` and ``rd_rdata``), on SRAM read data into the pin
-registers, and on one path of lane 3's close select. Four of them were routed over 1.25 times their
-half-perimeter: ``_006911_`` (+0.787 ns, 1,132 um against 790 um),
+registers, and on one path of lane 3's close select. Four of them were routed over 1.25
+times their half-perimeter: ``_006911_`` (+0.787 ns, 1,132 um against 790 um),
 ``net20594`` (+0.870 ns, 469 against 243 um), ``net20588`` (+0.976 ns, 581
 against 297 um) and ``_033637_`` (+1.068 ns, 450 against 320 um).
 
 The lane 3 path (``net5798`` and ``net5793``, +0.860 and +0.910 ns) crosses
-the gap between banks 1 and 2. A probe of that path by hand found that it
-runs from the close select's registers at x about 3,550 um to logic placed
+the gap between banks 1 and 2. A probe of that path, with a script that is
+not committed, found that it runs from the close select's registers at x about 3,550 um to logic placed
 in the south band under banks 1 and 2, at x about 1,940 um, and back. That
 logic has only lane 3's close select registers in its fan-in and fan-out,
 so it stands 1.6 mm from its lane. It meets timing, and is listed here as a
