@@ -50,8 +50,11 @@ Runs that built no layout of their own are recorded as well:
 netlists against the RTL, and of the size change) and
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
 lane's assertions on), ``2026-12-22-owner-row.rst`` (the owner row bench on
-the RTL of release 1.1) and ``2026-12-22-mutants.rst`` (tests and arguments
-for the mutant survivors of the release 1.1 RTL). In release 1.0 the test
+the RTL of release 1.1), ``2026-12-22-mutants.rst`` (tests and arguments
+for the mutant survivors of the release 1.1 RTL) and
+``2026-12-22-testbench.rst`` (the owner row cases folded into the design's
+testbench as its ``owner_row`` run, with the function checks and the
+gate-level runs that followed). In release 1.0 the test
 pins were timed at the tester clock on run 12's routed layout by an own
 check that rebuilds nothing (``2026-12-21-test-pins.rst``), and the eco's
 clock cells and its count of instances added or moved were compared with
