@@ -34,21 +34,21 @@ netlist at 52% utilization. The block has 62,103 logic cells against 92,388,
 a die of 4.70 mm2 against 6.13 mm2, and draws 61.8 mW against 98.3 mW in the
 workload window (`runs/2026-12-22-recovery.rst`).
 
-Release 1.1 is commit `93edf17`. Both revisions give SIGNOFF PASS in a
-whole sign-off run of the frozen build (run 22, base, and run 23, eco), and
-every own check passes. From a clean checkout of `93edf17`, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both revisions with the same figures
-(record check 20 of 20) and passed every own check, but the release bars
-fail one check on each revision (runs 24 and 25,
-`runs/2026-12-22-release.rst`): at a release sign-off counts only the
-mutants that the design's own testbench catches, and that testbench, locked
-for this release, catches 25 of 30 where the bar is 26. The owner row bench
-catches two more, which is why the whole runs pass. Release 1.1 is
-therefore not signed off with the release bars, and its testbench needs the
-owner row bench's two survivor cases folded in.
+Both revisions give SIGNOFF PASS in a whole sign-off run of the frozen
+build (run 22, base, and run 23, eco), and every own check passes. The
+candidate commit `93edf17` failed the release bars on mutants alone (runs 24
+and 25, `runs/2026-12-22-release.rst`): at a release sign-off counts only
+the mutants that the design's own testbench catches, and that testbench,
+then locked, caught 25 of 30 where the bar is 26, while the two cases that
+catch the other two sat in a separate bench. Those cases, with the rest of
+the owner row cases, are now the testbench's twelfth run, `owner_row`, and
+the design's testbench alone catches 27 of 30 mutants and 20 of 20 in
+control logic (`runs/2026-12-22-testbench.rst`). The release run of the
+commit that carries this change, from a clean checkout, is the next step,
+and its result will be given here.
 
 The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
-`2bc3e2b`. The routed netlists of both revisions are proved equal to the
+`2bc3e2b`; neither changed after. The routed netlists of both revisions are proved equal to the
 frozen RTL with scan enable low (`make equiv-final`, `make eco-equiv`).
 The changed plan of the cluster table was reviewed twice before its RTL was
 written (`doc/design_review.rst`, sections 4 and 5).
@@ -70,7 +70,7 @@ Every run is recorded in `runs/`.
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
 | Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22) | SIGNOFF PASS (23) |
-| Sign-off with the release bars | SIGNOFF PASS | SIGNOFF FAIL on mutants only, 25 of 30 by the locked bench (24) | SIGNOFF FAIL on mutants only (25) |
+| Sign-off with the release bars | SIGNOFF PASS | candidate `93edf17`: SIGNOFF FAIL on mutants only, 25 of 30 (24); release run to follow | candidate: SIGNOFF FAIL on mutants only (25); release run to follow |
 | Setup, routed, both modes, every corner | slack >= 0 | +0.288 ns (func, slow) | +0.288 ns (func, slow) |
 | Hold, routed, both modes, every corner | slack >= 0 | +0.055 ns (fast) | +0.055 ns (fast) |
 | Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit1_ready` +1.994 ns | met; worst output `hit1_ready` +1.244 ns; SDC at 50% on all 272 lane ports (own check) |
@@ -89,14 +89,13 @@ Every run is recorded in `runs/`.
 | Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
 | Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | not finished: sign-off's 180-minute time-out | not finished: stopped after 2 h 23 min |
+| DRC, the kit's extra rule decks (run alone) | clean | running again with six hours' patience; not finished in release 1.1's first attempt (180-minute time-out) | running again; first attempt stopped after 2 h 23 min |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
 | `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.710 ns, hold +0.222 ns | setup +17.700 ns, hold +0.222 ns |
 | Line and branch coverage | >= 90% | 99.6%, 97.4% | 99.6%, 97.4% |
-| Mutants caught, with the owner row bench | >= 85% | 90.0% (27 of 30) | 90.0% (27 of 30) |
-| Mutants caught, the design's own bench (binds at a release) | >= 85% | 83.3% (25 of 30) | 83.3% (25 of 30) |
+| Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20), function checks at `fb1ba8c` | same RTL and testbench |
 | Hand-off views and pin order files | built and checked | built, checked | built, checked |
 
 ## What is closed and open
@@ -106,10 +105,11 @@ Closed:
 - Specification, interface, design review and integration notes for both
   revisions (`doc/`), with the team's pin order file of each revision
   (`doc/pins/`).
-- Reference model (`model/`) and the self-checking testbench (`tb/`), eleven
+- Reference model (`model/`) and the self-checking testbench (`tb/`), twelve
   runs passing in Verilator and in the simulator, from a zero start and from
-  an all-ones start with the lane's assertions on, and the owner row bench
-  (`tests/owner_row_tb.sv`), an extra bench of thirteen cases.
+  an all-ones start with the lane's assertions on, and at gate level. The
+  twelfth run, `owner_row`, holds the thirteen directed cases of the owner
+  row, among them the two that catch mutant survivors 8 and 18.
 - The frozen RTL of release 1.1 (`rtl/`) at `TABLE_DEPTH` 8, at 62,103
   logic cells, under the 64,000 that the sign-off limits plan.
 - Constraints by mode (`constraints/`), the sign-off configuration of both
@@ -127,17 +127,18 @@ Closed:
 
 Open:
 
-- With the release bars, sign-off counts mutants caught by the design's own testbench alone, which is locked for this release and catches 25 of 30 (bar 26). The owner row bench catches two more (survivors 8 and 18), and its cases are given to be folded into the locked testbench (`runs/2026-12-22-mutants.rst`).
+- Release 1.1 at the release bars: the release run from a clean checkout
+  has not yet run on the testbench with the `owner_row` run.
 - The eco's 50% port budgets are not judged by sign-off's `sdc` check (a
   fault of the command, listed in `signoff/pending`; tried again with
   sign-off 1.6d); the own check `make check-eco-budgets` stands in, and
   sign-off's `slack` check times every lane port at 50%.
 - The kit's extra rule decks (`-D decks=extra --only drc`) finished on
-  neither revision: the base's reached sign-off's time-out of 180 minutes,
-  and the eco's was stopped after 2 hours 23 minutes when this release was
-  landed (`runs/2026-12-22-extra-decks.rst`). They need a run of several
-  hours a revision with a larger `patience`. Metal density was not checked
-  (the block has no fill).
+  neither revision in release 1.1's first attempt: the base's reached
+  sign-off's time-out of 180 minutes, and the eco's was stopped after
+  2 hours 23 minutes (`runs/2026-12-22-extra-decks.rst`). Both run again
+  with a patience of 6 (six hours), alone but for one sign-off run at four
+  threads. Metal density was not checked (the block has no fill).
 - Survivors 3, 10 and 19 are argued to show at no port
   (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
   owner row's `lag` and `last_owner` registers, which no read can see; the
@@ -158,7 +159,7 @@ Open:
 The project needs the sign-off command `signoff` (installed on the machine;
 only its SIGNOFF PASS is a sign-off), the IHP SG13G2 PDK under `$PDK_ROOT`,
 the OpenROAD flow platform under `$FLOW_HOME`, Verilator, OpenROAD, KLayout
-with its Python module (`$PYTHON_EXE`), ImageMagick for the README picture,
+with its Python module (`$PYTHON_EXE`), ImageMagick for the reduced pictures,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also says which tool runs each step.
 
@@ -172,11 +173,12 @@ Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the simulator |
-| `make bench-assertions` | every testbench run in Verilator from an all-ones start, with assertions |
-| `make owner-row`, `make test-owner-row` | the owner row bench's cases in Verilator, and the bench refusing a cluster table with stale reads after a row end |
-| `make test-size-code-slots`, `make test-count-bit-ten`, `make survivor-runs` | the owner row bench on copies of the RTL with a mutant survivor put in: refusing survivors 18 and 8, and passing the three that no input shows |
+| `make bench-assertions` | every testbench run in Verilator from a zero and an all-ones start, with assertions |
+| `make owner-row`, `make test-owner-row` | each case of the `owner_row` run alone, and the run refusing a cluster table with stale reads after a row end |
+| `make test-size-code-slots`, `make test-count-bit-ten`, `make survivor-runs` | the testbench on copies of the RTL with a mutant survivor put in: refusing survivors 18 and 8, and every run passing on the three that no input shows |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make synth-unit UNIT=NAME` | one unit synthesized alone, with its cell report |
+| `make sizes` | cells, flops and clock gates of every unit and of the main structures |
 | `make lockstep` | `hist_xbar` and `config_unit` against their release 1.0 RTL, cycle by cycle |
 | `make place` | floorplan, scan flops, power grid, scan chains and placement |
 | `make route` | clock trees, global and detailed routing |
@@ -197,7 +199,10 @@ Other targets:
 | `make check-eco-budgets` | every lane port of the eco's sign-off SDC against the eco's 50% |
 | `make early` | sign-off's early check on the placed DEF |
 | `make power-sources` | the chip's feed points for the IR analysis, from the routed layout |
-| `make picture-routed` | the reduced picture of the routed layout for this README |
+| `make picture-routed`, `make picture-eco` | the reduced pictures of the routed base for this README and of the eco |
+| `make congestion` | the global route's congestion map and the routed nets through its overflow |
+| `make power-groups` | sign-off's power of the workload window by group (registers, clock tree, logic, SRAMs) |
+| `make model-margin` | the margin the chip adds to the timing models' clock-to-output arcs |
 | `make views`, `make views-base`, `make views-eco` | the hand-off views of both revisions, or of one, in `build/views/` |
 | `make pin-order-base`, `make pin-order-eco` | the committed pin order file of a revision, from its built LEF |
 | `make check-pin-order`, `make check-timing-model` | the pin order files against the LEF, the timing models against flat timing |
@@ -224,6 +229,6 @@ with the run's record.
 | `tests/` | own test benches and the bad inputs that each own check must refuse |
 | `signoff/` | sign-off configuration of both revisions, locked limits and pending items |
 | `eco/` | the eco script and its settings |
-| `mk/` | make rules of the own checks, the eco and the views |
+| `mk/` | make rules of the own checks, the eco, the views and the reports |
 | `doc/` | specification, interface, design review, integration notes, pin order files |
 | `runs/` | run table and run records |
