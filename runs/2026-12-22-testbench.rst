@@ -53,13 +53,13 @@ Run                                                     Result                  
 ======================================================  ==========================================  =======
 ``make bench`` (Verilator), twelve runs                 all pass, 15.1 s of runs together           3.5 min
 ``make bench-sim BENCH_RUNS=owner_row`` (simulator)     pass, same lines as Verilator               2 s
-``make bench-assertions``, zeros and all ones           24 of 24 pass                               7 min
+``make bench-assertions``, zeros and all ones           24 of 24 pass                               10 min
 ``make owner-row``, each case alone                     13 of 13 pass
 ``make test-owner-row``                                 fault refused (``ring_back_to_back``)
 ``make test-size-code-slots``                           survivor 18 refused
 ``make test-count-bit-ten``                             survivor 8 refused
 ``make survivor-runs``                                  every run passes on survivors 3, 10 and 19
-sign-off ``--only lock,design,bench,coverage,mutants``  see below                                   31 min
+sign-off ``--only lock,design,bench,coverage,mutants``  see below                                   19 min
 sign-off ``--only gatesim``                             24 of 24                                    7 min
 ======================================================  ==========================================  =======
 
