@@ -94,7 +94,34 @@ and fast, a ``clk_core`` skew of 0.422 and 0.184 ns with the latest sink at
 latest sink at 1.154 and 0.563 ns. The test pin check gives setup +17.710 ns
 and hold +0.222 ns on ``scan_en`` and meets the tester clock on every group.
 
-5. Not checked
+5. Runs 26 and 27
+=================
+
+Runs 26 (base) and 27 (eco) repeated the whole sign-off on the same build,
+with the testbench that holds the owner row cases as its ``owner_row`` run
+(``ef142b3``, ``2026-12-22-testbench.rst``) and ``--record``, each at four
+cores beside the two extra-deck runs:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2495 s
+   SIGNOFF PASS anise_evc-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 2414 s
+   SIGNOFF PASS anise_evc-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Run 26 took 42 minutes (05:35 to 06:17) and run 27 40 minutes (06:21 to
+07:01). The mutant check now counts the design's testbench alone, which
+catches 27 of 30 and 20 of 20 in control logic on both revisions, and the
+gate-level check ran all twelve runs on both netlists of each revision. The
+figures equal those of runs 22 and 23. The ``runs/signoff.csv`` that
+``--record`` wrote is the same file, byte for byte, as the one committed
+after runs 22 and 23, so its rows are sign-off's own output again.
+
+6. Not checked
 ==============
 
 The kit's extra rule decks are left out of these runs. Run on their own,

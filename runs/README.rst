@@ -42,6 +42,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 23   2026-12-22-signoff.rst            3edd5e7  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 24   2026-12-22-release.rst            93edf17  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
 25   2026-12-22-release.rst            93edf17  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
+26   2026-12-22-signoff.rst            ef142b3  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
+27   2026-12-22-signoff.rst            ef142b3  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -79,8 +81,9 @@ clock gating of the lane units).
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
-run 22 for the base and run 23 for the eco, both on the frozen build of
-release 1.1 (``2026-12-22-signoff.rst``). It is written by that command,
+runs 26 (base) and 27 (eco), both on the frozen build of release 1.1
+(``2026-12-22-signoff.rst``). They wrote the same file, byte for byte, as
+runs 22 and 23 had. It is written by that command,
 and sign-off's ``record`` check compares each whole run with it. In release
 1.0 it held runs 12 and 14. Run 11's commit ``a916bf3`` was rewritten
 before it landed.
@@ -89,7 +92,9 @@ Release 1.1 has its RTL frozen at commit ``00c0c48`` and its outline at
 ``2bc3e2b``. Runs 22 (base) and 23 (eco) gave SIGNOFF PASS on that build.
 The release candidate ``93edf17`` rebuilt both revisions from a clean
 checkout with the same figures, and its runs 24 and 25 failed at the
-release bars on mutants alone (``2026-12-22-release.rst``). ``make
+release bars on mutants alone (``2026-12-22-release.rst``). Runs 26 and 27
+gave SIGNOFF PASS on the same build with the testbench that holds the owner
+row cases (``2026-12-22-testbench.rst``). ``make
 equiv-final`` and ``make eco-equiv`` prove the routed netlists of both
 revisions equal to the frozen RTL with scan enable low, and both passed
 among the own checks of that run. An RTL change after freeze needs a reason
