@@ -28,9 +28,9 @@ commit. The run record of the release 1.1 hand-off views in ``runs/`` lists
 both builds. The figures that only sign-off gives (power, IR drop, the port
 registers' offset from the mean, DRC and LVS) come from its whole runs 22
 (base) and 23 (ECO revision) on the same layouts, both SIGNOFF PASS ("Sign-off
-of release 1.1, both revisions"). The release candidate, commit ``93edf17``,
-rebuilt both revisions with the same figures and failed the release bars on
-mutants alone (runs 24 and 25, "Release 1.1"). Release 1.0's figures are
+of release 1.1, both revisions"). Release 1.1, commit ``5b90407``,
+rebuilt both revisions with the same figures and passed the release bars
+(runs 28 and 29, "Release 1.1"). Release 1.0's figures are
 given only where they are named as such.
 
 The outline below is read from the LEF abstract and the core from the routed

@@ -2,13 +2,46 @@
 Release 1.1
 =============
 
-1. Run
-======
+1. Release run
+==============
 
-Release 1.1 is commit ``93edf17``. A clean clone of it, with an empty build
-folder, ran ``make signoff SIGNOFF_FLAGS=--release``: the base and the eco
-to GDS, the whole sign-off of each with the release bars, and every own
-check. It took 56 minutes in all (03:00 to 03:57), at the Makefile's twelve sign-off cores.
+Release 1.1 is commit ``5b90407``. A clean clone of it, with an empty
+build folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4``:
+the base and the eco to GDS, the whole sign-off of each with the release
+bars, and every own check. Sign-off ran at four cores because the kit's
+extra rule decks of both revisions ran beside it
+(``2026-12-22-extra-decks.rst``). It took 1 hour 49 minutes in all (07:11
+to 09:00): the flow 4 minutes, the base's sign-off 40, the eco's 39 and the
+own checks 26.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2322 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS anise_evc-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2266 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS anise_evc-eco: 31 passed; not applicable: rebuilt, levels, faults
+   own checks passed: equiv-final test-equiv-final check-floorplan ... check-timing-model test-check-timing-model
+
+Both revisions give SIGNOFF PASS with the release bars. The design's
+testbench, with the owner row cases as its ``owner_row`` run
+(``2026-12-22-testbench.rst``), catches 27 of 30 mutants and 20 of 20 in
+control logic on each revision. The record check passed 20 of 20 against
+``runs/signoff.csv`` as runs 26 and 27 wrote it, so the rebuilt layouts have
+the figures of runs 22 to 27. Every own check and its test on a bad input
+passed, 43 targets, among them ``owner-row``, ``test-owner-row``,
+``test-size-code-slots`` and ``test-count-bit-ten`` on the design's
+testbench. The base's run is run 28 and the eco's run 29. The GDS files
+differ from those of the frozen build only in the library dates of their
+headers.
+
+1.1 The candidate
+-----------------
+
+The first candidate, commit ``93edf17``, ran the same command at twelve
+cores in 56 minutes (03:00 to 03:57) and failed the release bars on mutants
+alone:
 
 .. code-block:: text
 
@@ -17,25 +50,20 @@ check. It took 56 minutes in all (03:00 to 03:57), at the Makefile's twelve sign
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL anise_evc-eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
-   own checks passed: equiv-final test-equiv-final check-floorplan ... check-timing-model test-check-timing-model
 
-Both revisions pass every check of the release bars but one: with
-``--release`` sign-off counts the mutants that the design's own testbench
-catches, and that testbench, locked for this release, catches 25 of 30 where
-the bar is 26. The owner row bench catches two more (survivors 8 and 18),
-which is why the whole runs 22 and 23 gave SIGNOFF PASS, but sign-off leaves
-an extra bench out at a release (``2026-12-22-mutants.rst``). Release 1.1 is
-therefore not signed off with the release bars. The record check passed 20
-of 20 on both revisions, so the rebuilt layouts have the figures of runs 22
-and 23, and every own check passed. The base's run is run 24 and the eco's
-run 25.
+With ``--release`` sign-off counts only the mutants that the design's own
+testbench catches. The two cases that catch survivors 8 and 18 were then in
+a separate owner row bench, which whole runs count and a release does not
+(``2026-12-22-mutants.rst``). Its record check passed 20 of 20 and every own
+check passed. Its runs are runs 24 and 25.
 
 2. Release 1.0 against release 1.1
 ==================================
 
 The table compares the two releases. Release 1.0's figures are those of its
 release runs 16 and 17 and of its own checks, and release 1.1's those of
-runs 24 and 25 and of the own checks of the same build.
+runs 28 and 29 and of the own checks of the same build, which equal those
+of runs 22 to 27.
 
 ===============================================  =====================  =====================
 Figure                                           Release 1.0            Release 1.1
@@ -59,7 +87,7 @@ Port registers against the mean, base (ns)       0.039                  0.045
 Static IR drop, VDD and VSS                      0.112%, 0.072%         0.156%, 0.074%
 Repeaters on the test pin and bypass trees       8,138                  5,140
 Eco cells added or moved                         159 (0.124%)           124 (0.141%)
-Mutants, own bench (with the extra bench)        29 of 30               25 of 30 (27 of 30)
+Mutants caught by the design's testbench         29 of 30               27 of 30
 ===============================================  =====================  =====================
 
 The repeaters are those of the ``scan_en``, ``test_mode`` and reset bypass
@@ -72,6 +100,6 @@ under the 0.6 ns target.
 3. Not checked
 ==============
 
-The release bars leave out the kit's extra rule decks above 10,000 cells;
-run on their own, they finished on neither revision before this release
+The release bars leave out the kit's extra rule decks above 10,000 cells.
+Run on their own beside this release run, they had not finished when it
 was landed (``2026-12-22-extra-decks.rst``). Density was not checked.

@@ -44,6 +44,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 25   2026-12-22-release.rst            93edf17  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 26   2026-12-22-signoff.rst            ef142b3  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
 27   2026-12-22-signoff.rst            ef142b3  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
+28   2026-12-22-release.rst            5b90407  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
+29   2026-12-22-release.rst            5b90407  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -94,7 +96,10 @@ The release candidate ``93edf17`` rebuilt both revisions from a clean
 checkout with the same figures, and its runs 24 and 25 failed at the
 release bars on mutants alone (``2026-12-22-release.rst``). Runs 26 and 27
 gave SIGNOFF PASS on the same build with the testbench that holds the owner
-row cases (``2026-12-22-testbench.rst``). ``make
+row cases (``2026-12-22-testbench.rst``). Release 1.1 is commit
+``5b90407``, whose release runs 28 and 29 rebuilt both revisions from a
+clean checkout with the same figures and gave SIGNOFF PASS with the release
+bars. ``make
 equiv-final`` and ``make eco-equiv`` prove the routed netlists of both
 revisions equal to the frozen RTL with scan enable low, and both passed
 among the own checks of that run. An RTL change after freeze needs a reason

@@ -34,18 +34,21 @@ netlist at 52% utilization. The block has 62,103 logic cells against 92,388,
 a die of 4.70 mm2 against 6.13 mm2, and draws 61.8 mW against 98.3 mW in the
 workload window (`runs/2026-12-22-recovery.rst`).
 
-Both revisions give SIGNOFF PASS in a whole sign-off run of the frozen
-build (run 22, base, and run 23, eco), and every own check passes. The
-candidate commit `93edf17` failed the release bars on mutants alone (runs 24
-and 25, `runs/2026-12-22-release.rst`): at a release sign-off counts only
-the mutants that the design's own testbench catches, and that testbench,
-then locked, caught 25 of 30 where the bar is 26, while the two cases that
-catch the other two sat in a separate bench. Those cases, with the rest of
-the owner row cases, are now the testbench's twelfth run, `owner_row`, and
-the design's testbench alone catches 27 of 30 mutants and 20 of 20 in
-control logic (`runs/2026-12-22-testbench.rst`). The release run of the
-commit that carries this change, from a clean checkout, is the next step,
-and its result will be given here.
+Release 1.1 is commit `5b90407`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS on
+each with the release bars (run 28, base, and run 29, eco), with the
+figures recorded in `runs/signoff.csv` (record check 20 of 20) and every
+own check passing (`runs/2026-12-22-release.rst`).
+
+The first candidate, commit `93edf17`, failed the release bars on mutants
+alone (runs 24 and 25). At a release sign-off counts only the mutants that
+the design's own testbench catches, and that testbench caught 25 of 30
+where the bar is 26, while the two cases that catch the other two sat in a
+separate bench. Those cases, with the rest of the owner row cases, are now
+the testbench's twelfth run, `owner_row`, and the design's testbench alone
+catches 27 of 30 mutants and 20 of 20 in control logic
+(`runs/2026-12-22-testbench.rst`). The RTL, constraints, flow and layouts
+are those of the candidate.
 
 The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
 `2bc3e2b`; neither changed after. The routed netlists of both revisions are proved equal to the
@@ -62,15 +65,16 @@ SIGNOFF_FLAGS=--release` there; its README gives its figures.
 
 ## Targets
 
-The table below compares the targets with the measured results of the whole
-sign-off runs of the frozen build, run 22 (base) and run 23 (eco) at commit
-`3edd5e7` (layouts of `2bc3e2b`), and of the own checks of the same build.
+The table below compares the targets with the measured results of the
+release runs 28 (base) and 29 (eco) at commit `5b90407` (layouts of
+`2bc3e2b`), and of the own checks of the same build. Their figures equal
+those of the whole runs 22 to 27 on the frozen build.
 Every run is recorded in `runs/`.
 
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22) | SIGNOFF PASS (23) |
-| Sign-off with the release bars | SIGNOFF PASS | candidate `93edf17`: SIGNOFF FAIL on mutants only, 25 of 30 (24); release run to follow | candidate: SIGNOFF FAIL on mutants only (25); release run to follow |
+| Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22, 26) | SIGNOFF PASS (23, 27) |
+| Sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS (28) | SIGNOFF PASS (29) |
 | Setup, routed, both modes, every corner | slack >= 0 | +0.288 ns (func, slow) | +0.288 ns (func, slow) |
 | Hold, routed, both modes, every corner | slack >= 0 | +0.055 ns (fast) | +0.055 ns (fast) |
 | Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit1_ready` +1.994 ns | met; worst output `hit1_ready` +1.244 ns; SDC at 50% on all 272 lane ports (own check) |
@@ -95,7 +99,7 @@ Every run is recorded in `runs/`.
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
 | `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.710 ns, hold +0.222 ns | setup +17.700 ns, hold +0.222 ns |
 | Line and branch coverage | >= 90% | 99.6%, 97.4% | 99.6%, 97.4% |
-| Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20), function checks at `fb1ba8c` | same RTL and testbench |
+| Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) |
 | Hand-off views and pin order files | built and checked | built, checked | built, checked |
 
 ## What is closed and open
@@ -105,6 +109,7 @@ Closed:
 - Specification, interface, design review and integration notes for both
   revisions (`doc/`), with the team's pin order file of each revision
   (`doc/pins/`).
+- Release 1.1 at the release bars, both revisions (runs 28 and 29).
 - Reference model (`model/`) and the self-checking testbench (`tb/`), twelve
   runs passing in Verilator and in the simulator, from a zero start and from
   an all-ones start with the lane's assertions on, and at gate level. The
@@ -127,8 +132,6 @@ Closed:
 
 Open:
 
-- Release 1.1 at the release bars: the release run from a clean checkout
-  has not yet run on the testbench with the `owner_row` run.
 - The eco's 50% port budgets are not judged by sign-off's `sdc` check (a
   fault of the command, listed in `signoff/pending`; tried again with
   sign-off 1.6d); the own check `make check-eco-budgets` stands in, and
