@@ -37,8 +37,8 @@ resets, as the other runs do (``1b7864c``).
 
 Every run below used the testbench of ``1b7864c`` in the project's build
 folder (``build/``), beside the two extra-deck runs
-(``2026-12-22-extra-decks.rst``).
-Sign-off does not take ``--only`` together with ``--release``:
+(``2026-12-22-extra-decks.rst``); the simulator's run of all twelve was
+made later, at ``4816820``, on the same testbench. Sign-off does not take ``--only`` together with ``--release``:
 
 .. code-block:: text
 
@@ -53,6 +53,7 @@ Run                                                     Result                  
 ======================================================  ==========================================  =======
 ``make bench`` (Verilator), twelve runs                 all pass, 15.1 s of runs together           3.5 min
 ``make bench-sim BENCH_RUNS=owner_row`` (simulator)     pass, same lines as Verilator               2 s
+``make bench-sim`` (simulator), twelve runs              all pass at ``4816820``, same figures       12 s
 ``make bench-assertions``, zeros and all ones           24 of 24 pass                               10 min
 ``make owner-row``, each case alone                     13 of 13 pass
 ``make test-owner-row``                                 fault refused (``ring_back_to_back``)
