@@ -536,6 +536,13 @@ the north edge. The links to ``hist_xbar`` run through the south band. The
 macros and pins are placed by queries on the instance and port names, not by
 fixed coordinates.
 
+This is the plan. The lanes' logic has no fence, and in release 1.1's
+layout the placer did not keep it in these columns: lane 1's cluster table
+and close select stand in lane 0's column and most of lane 0 in lane 1's,
+lane 2's cluster table in lane 3's column and lane 3's close select in lane
+2's (``make placement-spread``, ``runs/2026-12-22-recovery.rst`` section
+4.1). Timing is met; the cost in wire and power was not measured.
+
 6.2 Pins
 --------
 

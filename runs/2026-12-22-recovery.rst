@@ -191,7 +191,43 @@ not committed, found that it runs from the close select's registers at x about 3
 in the south band under banks 1 and 2, at x about 1,940 um, and back. That
 logic has only lane 3's close select registers in its fan-in and fan-out,
 so it stands 1.6 mm from its lane. It meets timing, and is listed here as a
-weakness of the placement.
+weakness of the placement. ``make placement-spread`` (below) gives lane 3's
+close select 5 logic cells more than 1 mm in x from the centroid of its
+registers, at x 1,500 to 2,000 um, which agrees with that probe.
+
+4.1 Where the units stand
+-------------------------
+
+``make placement-spread`` (``scripts/placement_spread.py``) reads the
+routed base's DEF. Registers keep their unit's name after flat synthesis;
+every other cell takes the unit of the nearest registers over nets of at
+most 16 pins, which reached all 64,724 of them. The report gives each
+unit's centroid and the column of the specification's floorplan (section
+6.1) in which its logic stands. It was run on the frozen base, rebuilt from
+``4816820`` with the same figures. The lanes' largest units stand as below
+(x and y of the logic's centroid in um):
+
+=================  ==================  ==================  ==================  ==================
+Unit               Lane 0              Lane 1              Lane 2              Lane 3
+=================  ==================  ==================  ==================  ==================
+hit_input          888, 270 model01    1030, 95 lane1      3064, 172 lane2     3695, 288 lane3
+cluster_table      746, 813 model01    308, 347 lane0      3826, 213 lane3     3782, 663 lane3
+close_select       1167, 724 lane1     602, 344 lane0      3366, 199 model23   3278, 625 lane2
+model_lookup       1037, 622 lane1     971, 412 lane1      3048, 668 lane2     3408, 884 model23
+event_queue        1398, 931 lane1     1200, 291 lane1     2945, 988 lane2     3855, 1007 lane3
+=================  ==================  ==================  ==================  ==================
+
+The placer had no fence, and it did not keep the lanes in the columns of
+the plan. Lane 1's cluster table and close select stand in lane 0's column,
+west of the model pair, and lane 0's table over the model SRAMs with the
+rest of lane 0 in lane 1's column; lane 0's event queue stands at x 1,398
+um, 1 mm east of its pins at x 356 um (40 of its logic cells stand by the
+pins). Lane 2's cluster table stands in lane 3's column, south of lane 3's,
+and lane 3's close select in lane 2's column. Lane 3's settings registers
+stand at x 2,480 um, with 68 of their gates by lane 3 at x 3,400 to 3,800
+um. The block meets timing with this placement (+0.288 ns at sign-off), so
+the cost is wire and its power, which were not measured apart. Release 1.1's
+layout stays as it is; fences for the lanes are left for a later release.
 
 5. Sign-off of the frozen base
 ==============================

@@ -152,6 +152,12 @@ Open:
   a stall only on table overflow (design review, O6 and P2).
 - The cluster tables' registers draw 13.3 mW, of which 5.8 mW is clock pin
   power of registers that load the value they hold (`runs/2026-12-22-recovery.rst`).
+- The lanes' logic has no fence, and the placer did not keep it in the
+  floorplan's columns: lanes 0 and 1 stand largely in each other's
+  columns, lane 2's cluster table in lane 3's, and 5 gates of lane 3's
+  close select 1.6 mm from their lane (`make placement-spread`,
+  `runs/2026-12-22-recovery.rst`, section 4.1). Timing is met; the cost in
+  wire and power was not measured, and release 1.1's layout keeps it.
 - The views were not read by a chip flow, and the shift mode has no timing
   model (`doc/integration.rst`, section 9).
 - The sign-off limits plan 64,000 cells where the requirements estimate
@@ -192,6 +198,7 @@ Other targets:
 | `make own-checks` | every own check and its test on a bad input |
 | `make whatif` | placed timing against the eco revision's 50% port budgets |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make placement-spread` | where each unit's cells stand in the routed base, against the floorplan's columns |
 | `make check-clocks` | skew and insertion delay of the routed trees |
 | `make check-test-pins` | `scan_en` and `test_mode` at the tester clock on the routed block |
 | `make scan-sim`, `make xcheck` | scan shift and four-state simulations |
