@@ -103,3 +103,21 @@ under the 0.6 ns target.
 The release bars leave out the kit's extra rule decks above 10,000 cells.
 Run on their own beside this release run, they had not finished when it
 was landed (``2026-12-22-extra-decks.rst``). Density was not checked.
+
+4. The eco's port budget check, tried again
+===========================================
+
+The pending row ``eco_port_budgets`` (a fault of sign-off's ``sdc`` check,
+which binds the locked 40% port entries ahead of the eco's 50% ones) was
+tried again with sign-off 1.6d on release 1.1's eco layout, rebuilt from
+``4816820`` with the same figures. The eco's SDC read at 40%, which the
+eco's budget must refuse, passed again:
+
+.. code-block:: text
+
+   signoff run signoff/anise_evc.toml -D variant=eco -D port_budget_pct=40 --only sdc -j 2 --out DIR
+   PASS  sdc          23 of 23 items passed, 712 s
+
+Each corner's timing script of that run sets ``PORT_BUDGET_PCT`` to 40, so
+the SDC was read at 40%. The row stays, and ``make check-eco-budgets``
+stands in for it as before.

@@ -134,7 +134,8 @@ Open:
 
 - The eco's 50% port budgets are not judged by sign-off's `sdc` check (a
   fault of the command, listed in `signoff/pending`; tried again with
-  sign-off 1.6d); the own check `make check-eco-budgets` stands in, and
+  sign-off 1.6d on release 1.1, where the eco's SDC read at 40% still
+  passed, `runs/2026-12-22-release.rst`, section 4); the own check `make check-eco-budgets` stands in, and
   sign-off's `slack` check times every lane port at 50%.
 - The kit's extra rule decks (`-D decks=extra --only drc`) finished on
   neither revision in release 1.1's first attempt: the base's reached
