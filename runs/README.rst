@@ -74,7 +74,12 @@ measured on each unit alone and on the block's synthesis, with no layout
 (``2026-12-22-crossbar-config.rst``). The overflow of the frozen base's
 global route is placed, and its nets judged on the routed layout, by
 ``make congestion``, which rebuilds nothing (``2026-12-22-recovery.rst``,
-section 4).
+section 4), and where each unit's cells stand by ``make
+placement-spread`` (same record, section 4.1). The kit's extra rule decks
+ran on their own, outside the numbered runs
+(``2026-12-22-extra-decks.rst``), and the pending fault of the eco's port
+budgets was tried again with sign-off's ``sdc`` check alone
+(``2026-12-22-release.rst``, section 4).
 
 Two records of release 1.1 built layouts outside the numbered runs:
 ``2026-12-22-test-pins.rst`` (the bound of the test pins from the tester
