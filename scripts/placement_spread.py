@@ -1,23 +1,15 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # placement_spread.py
-# Where each unit's cells stand in a placed or routed DEF
+# Where each unit's cells stand in a DEF
 # ----------------------------------------------------------------------
 #
-# Registers keep their hierarchical names after flat synthesis, other
-# cells do not. Each register is given its unit from its name. Every
-# other cell takes the unit of the nearest registers in the netlist: a
-# breadth-first search from all registers at once over nets of at most
-# MAX_PINS pins (clock, reset, scan enable and other wide nets left out),
-# where a cell reached from several units in the same step takes the one
-# most of its neighbours belong to. The report gives, for each unit, its
-# register and logic counts, the centroid of its registers and of its
-# logic, and the logic cells that stand farther than FAR_UM in x from
-# the centroid of the unit's registers, grouped in columns of 100 um.
-# COLUMNS, as NAME:X0:X1 words in um, names the floorplan column in which
-# each centroid stands.
+# Only registers keep their hierarchical names after flat synthesis, so
+# every other cell takes the unit of the nearest registers, searched over
+# nets of at most MAX_PINS pins so that clocks, resets and enables carry
+# no unit. A tie goes to the unit most of the cell's neighbours hold.
 #
-# usage: placement_spread.py DEF REPORT MAX_PINS FAR_UM [COLUMNS...]
+# usage: placement_spread.py DEF REPORT MAX_PINS FAR_UM [NAME:X0:X1...]
 
 import re
 import sys
