@@ -25,14 +25,14 @@ ID   Severity  Failing case                                  Fix, or reason for 
 R1   serious   A row end in stage C shifts the spans while   Stage B also forms the current-row tests.     rows (join, non-join, bridge,
                the next row's first pixel is compared in     When the older word ended the row, stage C    first pixel after a marker), and
                stage B against the old ones. (6,10) after a  uses them as the previous-row tests and       the model comparison of every run
-               row-5 marker joins the row-4 cluster that     masks the entries that word closed. With
-               the marker closes, and (6,29) after (5,30)    owner arrays this is correction 4 of the
-               misses its cluster.                           specification, section 4.1.
+               row-5 marker joins the row-4 cluster that     masks the entries that word closed. This was
+               the marker closes, and (6,29) after (5,30)    correction 4 of release 1.0's specification,
+               misses its cluster.                           section 4.1, with owner arrays.
 R2   serious   Pixels (r,10), (r,11), (r,12) back to back    The older word's target entry, matched or     rows (horizontal and diagonal runs
                with no cluster near. (r,11) is compared      new, is combined from its members and its     at full rate)
                while (r,10) still takes its free entry,      own column, and a new entry is taken from
                misses it and opens a second cluster.         the free set as the older word leaves it.
-                                                             With owner arrays this is correction 3.
+                                                             In release 1.0's arrays, correction 3.
 R3   serious   Eight isolated pixels fill the table in row   Early close once a pixel passes an entry's    overflow (TABLE_DEPTH + 1 open
                50. The first pixel of row 51 finds no free   last column in the previous row. On a true    clusters), and a watchdog in every
                entry, and entries free only at a row end     overflow the lane stalls one cycle, evicts    run
@@ -121,9 +121,9 @@ and opens a second cluster. The first cluster has its last previous-row pixel
 at 14, which is not below 11, so it stays open until row 3's end. That is the
 expected two clusters. When row 2's last word is still in stage C as the pixel
 at 12 is in stage B, the current-row reads at 11 to 13 are taken as the
-previous-row reads (correction 4) and the older word's own write at 14 lies
-outside them, with the same result. R2's run of three pixels works through
-correction 3, because (r,11) sees (r,10)'s write at offset k - 1. A merge
+previous-row reads (correction 4 of release 1.0's specification) and the
+older word's own write at 14 lies outside them, with the same result. R2's
+run of three pixels works through that release's correction 3, because (r,11) sees (r,10)'s write at offset k - 1. A merge
 renames the merged-away entry in both arrays, so an entry freed by the merge
 and reused by the next word is not matched through stale elements. This review
 found the area change of C3.

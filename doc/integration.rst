@@ -253,7 +253,7 @@ Static drop, ``VSS``  0.074%           0.074%
 ====================  ===============  ===============
 
 Release 1.0 drew 98.3 mW, with 0.112% drop on ``VDD`` and 0.072% on ``VSS``
-(sign-off run 12, on its larger outline). The ECO revision adds 56 cells to
+(its release run 16, on its larger outline). The ECO revision adds 56 cells to
 the base's 87,825 and keeps its grid.
 
 7. Hand-off views

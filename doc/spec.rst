@@ -120,8 +120,8 @@ multiplexers where a clock gate serves (crossbar outputs, lookup, bank
 pipeline, skid buffer), 96 incrementers where a lane writes one queue entry a
 cycle, and record fields that no port reads (a cluster's extent, of which the
 band rule reads only whether it reaches the band's outer columns, and a pixel
-count above 31). With the same behaviour at every port, the flat synthesis
-falls from 92,388 to 62,103 logic cells, which the changes give as below.
+count above 31). With the same behaviour at every port, apart from the
+discard of a pixel out of raster order, the flat synthesis falls from 92,388 to 62,103 logic cells, which the changes give as below.
 
 =====================================================================  ===========
 Change, flat synthesis in order                                        Logic cells
@@ -672,8 +672,9 @@ from 0, then valid and ready, alternate between Metal3 and Metal5 at 4.2 um,
 and a Metal5 pin keeps 0.6 um from the supply stripes. Each pin's port buffer
 follows it to the east edge of the core, so the chip sees the base's drive
 and load at every pin. The event queues of lanes 2 and 3 stay at the north
-edge, from a few hundred um to over 1 mm from the new pins, and each
-lengthened wire gets one repeater. On the release 1.1 base the eco adds 56
+edge, from a few hundred um to over 1 mm from the new pins, and the
+lengthened wires get repeaters where they are over 1,000 um long (56
+repeaters on the 68 wires). On the release 1.1 base the eco adds 56
 cells and moves 68, 0.141% of the base's 87,825 instances without fillers,
 and meets the 50% budgets with 1.2 ns or more on every lane output (sign-off
 run 23).

@@ -20,35 +20,35 @@ folder emptied first and 8 layout threads. Every sign-off run is
 ``signoff run signoff/anise_evc.toml -j 12`` in that clone, with the
 lock compared, and ran alone on the machine (15 cores, 47 GB).
 
-===  =======  ==========================================================
-Run  Commit   What
-===  =======  ==========================================================
-7    6a96d7c  Whole run on the layout of ``1e86df7`` (the commit changes
-              only the sign-off configuration: the kit's extra DRC rule
-              decks left out). Flow builds and partial sign-off runs of
-              the experiments below ran beside it; the kernel's
-              out-of-memory killer ended it after 49 min 58 s, with no
-              verdict. DRC, LVS and routing had not reported.
-A, B          Experiments on a scratch build: a global capacitance margin
-              of 15% (A), and slew and capacitance margins of 15% (B),
-              in the tree stage's repair. Not committed.
-C             Experiment: both corners loaded from the tree on, hold
-              repaired at each, and a 55 fF limit on the SRAM outputs.
-              Committed as ``6c672a1``.
-D             Experiment: C with the new post-route ECO stage, checked
-              with ``signoff run --only slack,electrical`` in its own
-              folder. Committed as ``d1ec1c9``.
-8    8538957  Whole run. The machine was shut down 40 minutes into it,
-              before DRC, LVS, routing and IR reported; no verdict.
-9    8538957  Whole run on a new build of the same commit
-              (``make gds`` took 5 min 29 s, the run 41 min). Verdict
-              SIGNOFF FAIL: every check passed but ``size`` (open, on
-              the pending list) and ``record`` (no recorded figures
-              yet).
-10   8538957  Whole run with ``--record`` on the same build, which
-              writes ``runs/signoff.csv`` (41 min). Verdict SIGNOFF OPEN
-              (section 6).
-===  =======  ==========================================================
+====  =======  ==========================================================
+Run   Commit   What
+====  =======  ==========================================================
+7     6a96d7c  Whole run on the layout of ``1e86df7`` (the commit changes
+               only the sign-off configuration: the kit's extra DRC rule
+               decks left out). Flow builds and partial sign-off runs of
+               the experiments below ran beside it; the kernel's
+               out-of-memory killer ended it after 49 min 58 s, with no
+               verdict. DRC, LVS and routing had not reported.
+A, B           Experiments on a scratch build: a global capacitance margin
+               of 15% (A), and slew and capacitance margins of 15% (B),
+               in the tree stage's repair. Not committed.
+C              Experiment: both corners loaded from the tree on, hold
+               repaired at each, and a 55 fF limit on the SRAM outputs.
+               Committed as ``6c672a1``.
+D              Experiment: C with the new post-route ECO stage, checked
+               with ``signoff run --only slack,electrical`` in its own
+               folder. Committed as ``d1ec1c9``.
+8     8538957  Whole run. The machine was shut down 40 minutes into it,
+               before DRC, LVS, routing and IR reported; no verdict.
+9     8538957  Whole run on a new build of the same commit
+               (``make gds`` took 5 min 29 s, the run 41 min). Verdict
+               SIGNOFF FAIL: every check passed but ``size`` (open, on
+               the pending list) and ``record`` (no recorded figures
+               yet).
+10    8538957  Whole run with ``--record`` on the same build, which
+               writes ``runs/signoff.csv`` (41 min). Verdict SIGNOFF OPEN
+               (section 6).
+====  =======  ==========================================================
 
 Runs 8, 9 and 10 read the same layout: the build of run 9 was kept for
 run 10, and the stage figures of both builds of ``8538957`` are equal

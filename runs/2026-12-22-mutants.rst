@@ -70,7 +70,7 @@ bin that far.
 ==============
 
 Two cases were added to the owner row bench (``tests/owner_row_tb.sv``),
-which sign-off runs as an extra bench with ``+case=all``. Both load their
+which sign-off then ran as an extra bench with ``+case=all``. Both load their
 own model windows on every lane and restore the varied windows after.
 Under these windows the single window starts at 600 for size code 0 and
 at 850 or more for every other code, so a one-pixel cluster of 600 to 849
@@ -206,3 +206,13 @@ reaches every line and branch that the new cases reach.
   own lane.
 * ``count_bit_ten`` reaches bit 10 of one bin of bank 5 only. Which
   higher count bits of which banks the two benches reach was not checked.
+
+8. Since this record
+====================
+
+The owner row cases, these two among them, were later moved into the
+design's testbench as its ``owner_row`` run, and ``tests/owner_row_tb.sv``
+and the extra bench entry were removed (``2026-12-22-testbench.rst``). The
+design's testbench alone then caught 27 of 30, and release 1.1's release
+runs 28 and 29 passed the mutant bar (``2026-12-22-release.rst``), so the
+first item of section 7 is closed. The others stand.

@@ -9,8 +9,8 @@ Release 1.1 holds each lane's ownership in one owner row and discards
 pixels that break raster order. The locked testbench predates that change,
 so the cases that the review of the owner row names (design review,
 section 4, faults O1 to O10) were written as an extra bench of the same
-top, ``tests/owner_row_tb.sv``, which sign-off runs beside the locked one
-for coverage and mutants. Each case also had to be seen to catch the fault
+top, ``tests/owner_row_tb.sv``, which sign-off then ran beside the locked
+one for coverage and mutants. Each case also had to be seen to catch the fault
 that it stands for.
 
 2. What was run
@@ -263,3 +263,13 @@ were not taken over:
 * The hand faults of section 6 were run once each, in copies of the RTL
   that are not kept, and the simulator of ``make bench-sim`` was not run
   on this bench.
+
+9. Since this record
+====================
+
+The mutant check later ran with this bench (``2026-12-22-mutants.rst``),
+and its cases were moved into the design's testbench as the ``owner_row``
+run, which replaced this bench (``2026-12-22-testbench.rst``). There, the
+design's testbench alone catches 27 of 30 mutants, and all twelve runs,
+``owner_row`` among them, pass in the simulator. The other items of
+section 8 stand.

@@ -85,8 +85,8 @@ adjusted capacity, by 78 tracks in all, where release 1.0 had none. Every
 one of them is vertical, and all lie in the histogram cluster, in the
 channels that the banks' pin edges face, from the macros' south ends at
 y 378 um northwards. ``make congestion FLOW_THREADS=4`` (commit ``df31037``,
-11 s) read the frozen base's build of ``2bc3e2b``, whose layouts runs 20 to
-25 signed off, and rebuilt no stage. It places each edge by the macros on
+11 s) read the frozen base's build of ``2bc3e2b``, the layouts of runs 20 to
+25, and rebuilt no stage. It places each edge by the macros on
 either side, as given below.
 
 =======================================  =====  ======  ===================  ===============  ====

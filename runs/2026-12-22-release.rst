@@ -30,7 +30,7 @@ testbench, with the owner row cases as its ``owner_row`` run
 control logic on each revision. The record check passed 20 of 20 against
 ``runs/signoff.csv`` as runs 26 and 27 wrote it, so the rebuilt layouts have
 the figures of runs 22 to 27. Every own check and its test on a bad input
-passed, 43 targets, among them ``owner-row``, ``test-owner-row``,
+passed, 40 targets, among them ``owner-row``, ``test-owner-row``,
 ``test-size-code-slots`` and ``test-count-bit-ten`` on the design's
 testbench. The base's run is run 28 and the eco's run 29. The GDS files
 differ from those of the frozen build only in the library dates of their
@@ -40,7 +40,7 @@ headers.
 -----------------
 
 The first candidate, commit ``93edf17``, ran the same command at twelve
-cores in 56 minutes (03:00 to 03:57) and failed the release bars on mutants
+cores in 57 minutes (03:00 to 03:57) and failed the release bars on mutants
 alone:
 
 .. code-block:: text

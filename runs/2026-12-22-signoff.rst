@@ -33,9 +33,10 @@ renewed them.
 The five surviving mutants are covered in ``2026-12-22-mutants.rst``. Two
 new cases of the owner row bench, an extra bench of the same top, catch
 survivors 8 and 18, and the other three are argued to show at no port. With
-them the check passes at 27 of 30. Sign-off counts an extra bench except at
-a release, where the design's own bench binds, and that bench, which is
-locked for this release, still catches 25 of 30.
+them the check passed at 27 of 30. Sign-off counts an extra bench except at
+a release, where the design's own bench binds, and that bench, then locked,
+caught 25 of 30. The cases later moved into the design's testbench, which
+alone catches 27 of 30 (section 5 and ``2026-12-22-testbench.rst``).
 
 3. Runs 22 and 23
 =================

@@ -90,11 +90,12 @@ Survivors 8 and 18 are now caught by the ``owner_row`` run. The three
 survivors left (3, 10 and 19) are those argued in ``2026-12-22-mutants.rst``.
 Sign-off's gate-level check ran every run, ``owner_row`` among them, on the
 synthesized and the final netlist of the base, from three random starts and
-from all ones (24 of 24). The eco's netlists were run by the release run.
+from all ones (24 of 24). Runs 26 and 27 ran the netlists of both revisions
+again, and the release run did once more.
 
 3. Not checked
 ==============
 
-The simulator ran only the ``owner_row`` run of the new testbench, since
-the other eleven did not change. The latency of uncontended clusters is
+The simulator first ran only the ``owner_row`` run of the new testbench;
+all twelve ran there later, at ``4816820`` (table above). The latency of uncontended clusters is
 not checked in the ``owner_row`` run, as it was not in the owner row bench.

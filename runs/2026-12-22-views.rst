@@ -169,8 +169,9 @@ the reset pins behind the bypass, and passes:
 6. Not run
 ==========
 
-No sign-off check ran on the release 1.1 layouts, so their DRC, LVS, power,
-IR drop and sign-off slack are not known, and the integration notes say so.
+When these views were written, no sign-off check had run on the release 1.1
+layouts. Runs 22 and 23 later gave their DRC, LVS, power, IR drop and
+sign-off slack, which the integration notes now give.
 The gap between the flow's extraction and sign-off's was not measured. No
 view was read by a chip flow or by any tool but the layout tool. The GDS
 was not checked after its copy. The shift mode still has no timing model.

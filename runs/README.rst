@@ -81,10 +81,13 @@ ran on their own, outside the numbered runs
 budgets was tried again with sign-off's ``sdc`` check alone
 (``2026-12-22-release.rst``, section 4).
 
-Two records of release 1.1 built layouts outside the numbered runs:
+Some records of release 1.1 built layouts outside the numbered runs:
 ``2026-12-22-test-pins.rst`` (the bound of the test pins from the tester
-clock) and ``2026-12-22-power.rst`` (power by group of release 1.0 and the
-clock gating of the lane units).
+clock), ``2026-12-22-power.rst`` (power by group of release 1.0 and the
+clock gating of the lane units), ``2026-12-22-views.rst`` (the hand-off
+views, from ``make gds eco``), and the rebuild at ``4816820`` on which the
+extra decks, the eco's budget fault and the placement spread ran, with the
+same figures as the release runs.
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
@@ -122,3 +125,47 @@ revisions of release 1.0 were proved equal to it with scan enable low
 
 The kit's extra rule decks of release 1.1, run on their own on each
 revision, are recorded in ``2026-12-22-extra-decks.rst``; neither finished.
+
+Some records of release 1.1, and a few of release 1.0, name commits that
+were rewritten before they landed, when their branches were put in line on
+main. The table maps each to the landed commit that carries the same
+change, found from the commit messages, the changed files and the figures.
+A landed commit holds the same change, but where the order of the branches
+changed, its tree is not the one that was run (the tree of ``968ee47``, for
+example, already holds the owner row RTL). ``a916bf3`` (run 11) was
+reworked into ``42c6b81`` and has no landed equal, as its record says.
+
+===========  ===========  ============================  ==============================================
+Cited        Landed       Record                        How the commit was found
+===========  ===========  ============================  ==============================================
+``fc4472c``  ``9f668b1``  views, integration notes      last change to the views before the record
+``c1e199e``  ``534ac39``  views                         same change and message
+``df31037``  ``aa6ee9a``  recovery                      the congestion counts that the record uses
+``647d07e``  ``ed9471e``  mutants                       same change
+``9cfaddf``  ``45261a0``  mutants                       same change
+``ec48c74``  ``6570616``  owner row                     first commit with the bench and its rules
+``ce85c37``  ``47d7b9e``  cell budget                   adds make sizes, parent of the record
+``65bfa5c``  ``968ee47``  crossbar and configuration    last commit before the crossbar changes
+``a0db439``  ``d6b724d``  crossbar and configuration    same change and figures
+``36891f2``  ``b463958``  crossbar and configuration    adds the lockstep test, parent of the record
+``3e75d78``  ``5ed8500``  crossbar and configuration    same change and figures
+``2a0cff9``  ``fd697c4``  crossbar and configuration    same change and figures
+``08400e7``  ``35cd78a``  crossbar and configuration    same change and figures
+``311f049``  ``c5aed30``  crossbar and configuration    same change and figures
+``4066186``  ``311a059``  crossbar and configuration    same change and figures
+``bce795d``  ``b0221f2``  crossbar and configuration    same change and figures
+``ecaf3de``  ``db80f7c``  crossbar and configuration    same change and figures
+``5df950a``  ``ec24696``  crossbar and configuration    same change and figures
+``4c0f728``  ``90309d8``  crossbar and configuration    same change and figures
+``15461f4``  ``79ad33e``  power                         last of the four clock gating changes
+``1097d57``  ``2286c51``  power                         same change
+``66da041``  ``3a3cd33``  power, test pins              same change, now after the clock gating
+``09a7360``  ``f491a46``  assertions                    adds the make rules
+``f0e7335``  ``2fd2043``  assertions                    the RTL change
+``3155cc0``  ``95b39a2``  eco comparison                last change to the comparison script
+``a2e4d39``  ``55b11dd``  eco comparison                adds make check-eco
+``c606d08``  none         eco comparison                a merge that the rewrite flattened
+``54ff695``  ``8f10f91``  equivalence                   parent of the record
+``9230e1b``  ``0edca16``  bench                         the tests for survivors 16 and 25
+===========  ===========  ============================  ==============================================
+

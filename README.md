@@ -25,8 +25,9 @@ and 56 repeaters.
 
 ## Release 1.1
 
-Release 1.1 recovers area and power with the same behaviour at every port.
-Each lane's cluster table holds its ownership in one owner row in place of
+Release 1.1 recovers area and power with the same behaviour at every port
+but one: a pixel at or left of its row's last pixel, which breaks raster
+order, is now discarded and counted as an error. Each lane's cluster table holds its ownership in one owner row in place of
 two owner arrays, logic that served no function is gone from the other
 units, hold multiplexers became clock gates, the flow bounds the test pins
 from the tester clock, and the outline is derived again from the frozen
@@ -53,8 +54,10 @@ are those of the candidate.
 The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
 `2bc3e2b`; neither changed after. The routed netlists of both revisions are proved equal to the
 frozen RTL with scan enable low (`make equiv-final`, `make eco-equiv`).
-The changed plan of the cluster table was reviewed twice before its RTL was
-written (`doc/design_review.rst`, sections 4 and 5).
+The changed plan of the cluster table was reviewed twice
+(`doc/design_review.rst`, sections 4 and 5). The first review's record
+landed with the plan ahead of the RTL, and the second's, with its fixes to
+the plan, in the commit after the RTL's first.
 
 ## Release 1.0
 
@@ -93,14 +96,14 @@ Every run is recorded in `runs/`.
 | Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
 | Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | running again with six hours' patience; not finished in release 1.1's first attempt (180-minute time-out) | running again; first attempt stopped after 2 h 23 min |
+| DRC, the kit's extra rule decks (run alone) | clean | not run to completion: 180-minute time-out (first attempt), over 4 h 35 min when its session ended (second); third attempt running | not run to completion: stopped after 2 h 23 min (first), over 4 h 35 min (second); third attempt running |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
 | `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.710 ns, hold +0.222 ns | setup +17.700 ns, hold +0.222 ns |
 | Line and branch coverage | >= 90% | 99.6%, 97.4% | 99.6%, 97.4% |
 | Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) |
-| Hand-off views and pin order files | built and checked | built, checked | built, checked |
+| Hand-off views and pin order files | built and checked | built; pin order against the LEF and timing models against flat timing checked; not read by a chip flow | same |
 
 ## What is closed and open
 
@@ -127,8 +130,11 @@ Closed:
   with and without supply pins, and the SDC of each mode, with the margin
   that the chip adds where the models' clock-to-output arcs carry no derate
   (`doc/integration.rst`, section 9).
-- The project's own checks (`scripts/`, `tests/`, `make own-checks`), each
-  seen to refuse a bad input.
+- The project's own checks (`scripts/`, `tests/`, `make own-checks`). Each
+  check script was seen to refuse a bad input. The eco's scan shift,
+  four-state, clock and test pin checks and its proof run the base's
+  scripts, whose tests ran on the base, and `make whatif` is a report with
+  no bad input.
 
 Open:
 
@@ -137,16 +143,19 @@ Open:
   sign-off 1.6d on release 1.1, where the eco's SDC read at 40% still
   passed, `runs/2026-12-22-release.rst`, section 4); the own check `make check-eco-budgets` stands in, and
   sign-off's `slack` check times every lane port at 50%.
-- The kit's extra rule decks (`-D decks=extra --only drc`) finished on
-  neither revision in release 1.1's first attempt: the base's reached
-  sign-off's time-out of 180 minutes, and the eco's was stopped after
-  2 hours 23 minutes (`runs/2026-12-22-extra-decks.rst`). Both run again
-  with a patience of 6 (six hours), alone but for one sign-off run at four
-  threads. Metal density was not checked (the block has no fill).
+- The kit's extra rule decks (`-D decks=extra --only drc`) have not run to
+  completion on either revision (`runs/2026-12-22-extra-decks.rst`). In the
+  first attempt the base's reached sign-off's time-out of 180 minutes and
+  the eco's was stopped after 2 hours 23 minutes. In the second, with a
+  patience of 6 (six hours), both had run over 4 hours 35 minutes beside
+  the release run when their session ended. A third attempt, both side by
+  side from a session's first minutes with only light jobs beside them, is
+  running. The kit's main deck is clean on both revisions. Metal density
+  was not checked (the block has no fill).
 - Survivors 3, 10 and 19 are argued to show at no port
   (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
-  owner row's `lag` and `last_owner` registers, which no read can see; the
-  logic stays, since the project does not change the design to remove a
+  owner row's `lag` register, whose renamed value is never stored or read;
+  the logic stays, since the project does not change the design to remove a
   mutant.
 - A frame end that carries a pixel, an applied row end and a new frame each
   cost the lane one cycle, as in release 1.0, where the requirements allow
