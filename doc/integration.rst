@@ -21,7 +21,9 @@ frame builder's new floorplan and tightens the port budgets to 50% (section
 
 These notes describe release 1.1, whose outline is smaller than release
 1.0's. The figures come from the views that ``make views`` built at commit
-``fc4472c``. The base's views were written from its routed database, whose
+``9f668b1``, and again at ``30017bb`` from a rebuild of the same layouts,
+which gave the same port slacks and clock arrivals and matched both pin
+order files. The base's views were written from its routed database, whose
 layout inputs are those of commit ``2bc3e2b``, and the ECO's from the
 database that ``make eco`` built on it with the ECO script of the same
 commit. The run record of the release 1.1 hand-off views in ``runs/`` lists

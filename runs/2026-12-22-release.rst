@@ -121,3 +121,31 @@ eco's budget must refuse, passed again:
 Each corner's timing script of that run sets ``PORT_BUDGET_PCT`` to 40, so
 the SDC was read at 40%. The row stays, and ``make check-eco-budgets``
 stands in for it as before.
+
+5. Figures of the own checks
+============================
+
+The release run's own checks print their figures but were not kept with
+it. ``make check-eco check-clocks eco-check-clocks`` ran again, in 21 s,
+on a rebuild of the same layouts at ``4816820``, and gave the figures that
+the README gives for the eco's clock cells and for both revisions' trees:
+
+.. code-block:: text
+
+   clock cells                            4,288     4,288
+   clock differences                          0
+   added or moved                           124  0.141% of the base, limit 3%
+   eco comparison: PASS
+
+   corner clock        sinks  srams    min ns    max ns   mean ns   skew ns  verdict
+   slow   clk_core     15103     16     1.945     2.367     2.208     0.422  pass    (both)
+   fast   clk_core     15103     16     0.904     1.088     1.016     0.184  pass    (both)
+   slow   clk_evt        223      0     1.138     1.154     1.146     0.016  pass    (base)
+   fast   clk_evt        223      0     0.545     0.563     0.555     0.018  pass    (base)
+   slow   clk_evt        223      0     1.138     1.159     1.149     0.021  pass    (eco)
+   fast   clk_evt        223      0     0.545     0.566     0.556     0.022  pass    (eco)
+
+``make views`` on the same rebuild gave the port slacks and clock arrivals
+of the integration notes, and ``make check-pin-order`` matched both pin
+order files.
+

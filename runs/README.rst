@@ -54,7 +54,7 @@ Runs that built no layout of their own are recorded as well:
 netlists against the RTL, and of the size change) and
 ``2026-12-21-assertions.rst`` (the bench from an all-ones start with the
 lane's assertions on), ``2026-12-22-owner-row.rst`` (the owner row bench on
-the RTL of release 1.1), ``2026-12-22-mutants.rst`` (tests and arguments
+the first owner row RTL, ``be99244``), ``2026-12-22-mutants.rst`` (tests and arguments
 for the mutant survivors of the release 1.1 RTL) and
 ``2026-12-22-testbench.rst`` (the owner row cases folded into the design's
 testbench as its ``owner_row`` run, with the function checks and the
