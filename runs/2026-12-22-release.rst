@@ -128,7 +128,8 @@ stands in for it as before.
 The release run's own checks print their figures but were not kept with
 it. ``make check-eco check-clocks eco-check-clocks`` ran again, in 21 s,
 on a rebuild of the same layouts at ``4816820``, and gave the figures that
-the README gives for the eco's clock cells and for both revisions' trees:
+the README gives for the eco's clock cells and for both revisions' trees
+(the revision is added at the end of each line of the trees):
 
 .. code-block:: text
 
