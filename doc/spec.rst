@@ -377,7 +377,8 @@ of an entry that closes at a row end lie above ``last_k``.
 
 Each entry keeps the largest column of its pixels in the previous and the
 current row (``prev_hi``, ``curr_hi``) for early close, together with the sum,
-count, peak, extent, hot and pile-up flags. In raster order every pixel comes
+count, peak, the two outer-column flags (section 4.2), and the hot and pile-up
+flags. In raster order every pixel comes
 after the last pixel of every open entry, so the entry that takes a pixel
 holds the latest last pixel. The order of last pixels is therefore kept as an
 order of use, one bit for each pair of entries, and the position of the last
