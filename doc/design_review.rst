@@ -244,6 +244,10 @@ O10  minor     Stage B's behaviour during a stage C hold     Stage B reads again
                (r - 1,30) joins the evicting word's entry.
 ===  ========  ============================================  ============================================  ==================================
 
+For O6 and O9, and P1 below, ``frame_end_pixel`` checks the events and
+their order against the reference model. The extra cycle itself is not
+measured, and O9's one batch is seen only as the close order.
+
 The cases worked without a fault were: the ring case with a free cycle after
 each row end, a bridge in the previous row, a bridge of the previous row and
 the current row's last pixel (also back to back), a merge in the same word as
