@@ -27,19 +27,23 @@ and 56 repeaters.
 
 Release 1.1 recovers area and power with the same behaviour at every port
 but one: a pixel at or left of its row's last pixel, which breaks raster
-order, is now discarded and counted as an error. Each lane's cluster table holds its ownership in one owner row in place of
-two owner arrays, logic that served no function is gone from the other
-units, hold multiplexers became clock gates, the flow bounds the test pins
-from the tester clock, and the outline is derived again from the frozen
-netlist at 52% utilization. The block has 62,103 logic cells against 92,388,
-a die of 4.70 mm2 against 6.13 mm2, and draws 61.8 mW against 98.3 mW in the
-workload window (`runs/2026-12-22-recovery.rst`).
+order, is now discarded and counted as an error. Each lane's cluster table
+holds its ownership in one owner row in place of two owner arrays, logic
+that served no function is gone from the other units, hold multiplexers
+became clock gates, the flow bounds the test pins from the tester clock, and
+the outline is derived again from the frozen netlist at 52% utilization. The
+block has 62,103 logic cells against 92,388, a die of 4.70 mm2 against 6.13
+mm2, and draws 61.8 mW against 98.3 mW in the workload window
+(`runs/2026-12-22-recovery.rst`).
 
 Release 1.1 is commit `5b90407`. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS on
 each with the release bars (run 28, base, and run 29, eco), with the
 figures recorded in `runs/signoff.csv` (record check 20 of 20) and every
-own check passing (`runs/2026-12-22-release.rst`).
+own check passing (`runs/2026-12-22-release.rst`). The commits after it
+add run records, a placement report (`make placement-spread`) and
+corrections to the documents; the RTL, testbench, constraints, flow and
+layouts are those of `5b90407`.
 
 The first candidate, commit `93edf17`, failed the release bars on mutants
 alone (runs 24 and 25). At a release sign-off counts only the mutants that
@@ -52,9 +56,9 @@ catches 27 of 30 mutants and 20 of 20 in control logic
 are those of the candidate.
 
 The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
-`2bc3e2b`; neither changed after. The routed netlists of both revisions are proved equal to the
-frozen RTL with scan enable low (`make equiv-final`, `make eco-equiv`).
-The changed plan of the cluster table was reviewed twice
+`2bc3e2b`; neither changed after. The routed netlists of both revisions are
+proved equal to the frozen RTL with scan enable low (`make equiv-final`,
+`make eco-equiv`). The changed plan of the cluster table was reviewed twice
 (`doc/design_review.rst`, sections 4 and 5). The first review's record
 landed with the plan ahead of the RTL, and the second's, with its fixes to
 the plan, in the commit after the RTL's first.
