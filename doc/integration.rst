@@ -413,8 +413,8 @@ The items below were not checked, or were checked only as stated.
   abstracts and timing models, in the timing model check.
 * The GDS was not checked again after the copy. Sign-off's main DRC deck
   and LVS are clean on both revisions of release 1.1 (runs 22 and 23), but
-  the kit's extra rule decks finished on neither, and metal density was not
-  checked.
+  the kit's extra rule decks ended on neither in 6 hours, and metal
+  density was not checked.
 * Each SPEF comes from the flow's extraction, not sign-off's, and its gap to
   sign-off's extraction was not measured on release 1.1 (section 7).
 * The chip's share of the IR drop and the chip's clock balancing to the

@@ -70,7 +70,44 @@ no result, and its logs were not kept.
 4. Third attempt
 ================
 
-THIRD_ATTEMPT_HERE
+The third attempt started this session on a machine whose build folders
+were empty, so ``make gds eco`` first rebuilt both revisions from the
+committed files in 3 minutes 41 seconds, with the figures of the release
+runs (``2026-12-22-release.rst``, section 5). Both runs started at 15:15,
+five minutes into the session, side by side, with the same commands and
+``patience = 6``, each in a clone of its own with a copy of that build.
+Beside them ran only light jobs: sign-off's ``sdc`` check alone twice at
+two threads (12 minutes each), the simulator's twelve testbench runs, CI
+twice (9 and 10 minutes), ``make views`` (2 minutes) and a few own checks.
+Memory in use, read every five minutes, stayed between 23 and 27 GB of
+47 GB after the first half hour, in which the main decks and an ``sdc``
+run reached 34 GB.
+
+The main deck ran on one thread beside the extra deck and found no marker
+on either revision:
+
+================  ==================  ==================  ==================
+Revision          Wells               Front               Back
+================  ==================  ==================  ==================
+Base              0 markers, 9 min    0 markers, 9 min    0 markers, 8 min
+Eco               0 markers, 9 min    0 markers, 9 min    0 markers, 8 min
+================  ==================  ==================  ==================
+
+The extra deck started at 15:20 on both revisions. Sign-off gives it
+``log=/dev/null``, so the rule it has reached cannot be read. Each held 8.0
+GB from about 16:00 to 19:05, then 8.9 GB (base) and 8.7 GB (eco). Two
+backtraces of the base's deck, at about 16:00 and at 18:14, found it both
+times in KLayout's compound region operations, which the deck's universal
+DRC rules use on the flat layout.
+
+The extra deck did not end on either revision. At 21:27 both had run 6
+hours 7 minutes, past the six hours that the patience of 6 was meant to
+allow, with no verdict from sign-off and no marker written, and both runs
+were stopped by hand so that the work could be landed before the end of
+the session. The extra rules are therefore not run to completion on
+either revision. A run of the deck that ends needs more than six hours a
+revision, beyond what a session allows, or a deck that sign-off runs in
+tiles or on several cores.
 
 5. Not checked
 ==============

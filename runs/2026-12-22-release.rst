@@ -101,8 +101,9 @@ under the 0.6 ns target.
 ==============
 
 The release bars leave out the kit's extra rule decks above 10,000 cells.
-Run on their own beside this release run, they had not finished when it
-was landed (``2026-12-22-extra-decks.rst``). Density was not checked.
+Run on their own beside this release run, they had not finished when that
+session ended, and a third attempt did not end in 6 hours 7 minutes
+(``2026-12-22-extra-decks.rst``). Density was not checked.
 
 4. The eco's port budget check, tried again
 ===========================================

@@ -124,7 +124,8 @@ revisions of release 1.0 were proved equal to it with scan enable low
 (``2026-12-21-equivalence.rst``).
 
 The kit's extra rule decks of release 1.1, run on their own on each
-revision, are recorded in ``2026-12-22-extra-decks.rst``; neither finished.
+revision, are recorded in ``2026-12-22-extra-decks.rst``. In three
+attempts, the longest 6 hours 7 minutes, neither ended.
 
 Some records of release 1.1, and a few of release 1.0, name commits that
 were rewritten before they landed, when their branches were put in line on

@@ -100,7 +100,7 @@ Every run is recorded in `runs/`.
 | Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
 | Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | not run to completion: 180-minute time-out (first attempt), over 4 h 35 min when its session ended (second); third attempt running | not run to completion: stopped after 2 h 23 min (first), over 4 h 35 min (second); third attempt running |
+| DRC, the kit's extra rule decks (run alone) | clean | not run to completion: no end after 180 min, over 4 h 35 min and 6 h 7 min in three attempts | not run to completion: no end after 2 h 23 min, over 4 h 35 min and 6 h 7 min |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
@@ -152,9 +152,12 @@ Open:
   first attempt the base's reached sign-off's time-out of 180 minutes and
   the eco's was stopped after 2 hours 23 minutes. In the second, with a
   patience of 6 (six hours), both had run over 4 hours 35 minutes beside
-  the release run when their session ended. A third attempt, both side by
-  side from a session's first minutes with only light jobs beside them, is
-  running. The kit's main deck is clean on both revisions. Metal density
+  the release run when their session ended. In the third, both side by
+  side from a session's first minutes with only light jobs beside them,
+  neither had ended after 6 hours 7 minutes, when both were stopped by
+  hand to land the work, and no marker was written. A run that ends needs
+  more than a session allows. The kit's main deck is clean on both
+  revisions. Metal density
   was not checked (the block has no fill).
 - Survivors 3, 10 and 19 are argued to show at no port
   (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
