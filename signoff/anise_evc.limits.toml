@@ -5,6 +5,8 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
+
+# Logic cells: a ceiling of twice the estimate of about 32,000
 cells = 64000
 
 [limits]

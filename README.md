@@ -92,7 +92,7 @@ Every run is recorded in `runs/`.
 | Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 3.988 |
 | Throughput, single-bin workload | 4 hits per cycle | 4.000 | 4.000 |
 | Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 8 |
-| Logic cells, synthesis (sign-off's count) | about 32,000; 64,000 planned | 62,103 at `TABLE_DEPTH` 8 | 62,103 |
+| Logic cells, synthesis (sign-off's count) | about 32,000; ceiling 64,000 | 62,103 at `TABLE_DEPTH` 8 | 62,103 |
 | Power in the workload window (sign-off) | as low as the function allows | 61.78 mW (98.34 in release 1.0) | 61.85 mW (98.42 in release 1.0) |
 | Utilization (cells and macros over the core) | 52% at floorplan | 52.4% placed, 54.4% routed | 54.4% routed |
 | Outline | 4:1, die <= 4,705,000 um2 | die 4,306.56 x 1,092.42 um (4,704,572 um2), core 4.01:1 | same outline |
@@ -123,7 +123,7 @@ Closed:
   twelfth run, `owner_row`, holds the thirteen directed cases of the owner
   row, among them the two that catch mutant survivors 8 and 18.
 - The frozen RTL of release 1.1 (`rtl/`) at `TABLE_DEPTH` 8, at 62,103
-  logic cells, under the 64,000 that the sign-off limits plan.
+  logic cells, under the sign-off limits' ceiling of 64,000.
 - Constraints by mode (`constraints/`), the sign-off configuration of both
   revisions (`signoff/`) and the chip's feed points for the IR analysis.
 - The flow from synthesis through scan stitching, clock trees, routing, a
@@ -177,8 +177,12 @@ Open:
   wire and power was not measured, and release 1.1's layout keeps it.
 - The views were not read by a chip flow, and the shift mode has no timing
   model (`doc/integration.rst`, section 9).
-- The sign-off limits plan 64,000 cells where the requirements estimate
-  about 32,000; the block has 62,103.
+- The block has 62,103 logic cells against the requirements' estimate of
+  about 32,000. Most of the difference is the cluster tables' owner rows
+  and the crossbar's merging queues (`doc/spec.rst`, section 1), and
+  `TABLE_DEPTH` 6, which would save cells, misses the throughput goal
+  (3.926 hits per cycle, `runs/2026-12-21-table-depth.rst`). The count
+  stands under the sign-off limits' ceiling of 64,000, twice the estimate.
 
 ## Use
 
