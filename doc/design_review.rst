@@ -223,10 +223,10 @@ O4   serious   The plan did not say what a core reset        A core reset clears
 O5   moderate  A new frame cleared the elements but not      A new frame, a close-all and a frame end      ``owner_row`` new_frame_mid_row;
                ``last_k``. (5,20), then (2,21) reads         also clear ``last_valid``, so ``lag`` and     row_errors
                ``last_owner`` and joins a closed entry.      ``last_owner`` are not read.
-O6   moderate  A frame end that carries a pixel stalls the   None in release 1.1. The extra cycle is the   ``owner_row`` frame_end_pixel;
-               lane one cycle with one cluster open, which   behaviour of release 1.0 at the ports         burst
-               the requirements allow only on overflow.      (interface, section 9), which the testbench
-                                                             holds. It stays listed as open.
+O6   moderate  A frame end that carries a pixel stalls the   Release 1.1 kept the extra cycle. Release     ``owner_row`` frame_end_pixel;
+               lane one cycle with one cluster open, which   1.2 takes the word in one cycle and sends     burst; the stall check of every
+               the requirements allow only on overflow.      the pixel's frame-end record to a frame-end   run
+                                                             slot (section 6).
 O7   minor     "The lane's last pixel in the same row" also  The rule counts from the last row end, frame  ``owner_row`` raster_order
                matches a row of the same number in the next  start or reset (interface, section 5.1).
                frame, and would drop (3,20) of frame 2.
@@ -245,8 +245,9 @@ O10  minor     Stage B's behaviour during a stage C hold     Stage B reads again
 ===  ========  ============================================  ============================================  ==================================
 
 For O6 and O9, and P1 below, ``frame_end_pixel`` checks the events and
-their order against the reference model. The extra cycle itself is not
-measured, and O9's one batch is seen only as the close order.
+their order against the reference model, and from release 1.2 the stall
+check of section 6 measures the cycle. O9's one batch is seen only as the
+close order.
 
 The cases worked without a fault were: the ring case with a free cycle after
 each row end, a bridge in the previous row, a bridge of the previous row and
@@ -272,12 +273,12 @@ O5, O8 and O10 answered, and reported the rows below.
 ===  ========  ============================================  ============================================  ==================================
 ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
 ===  ========  ============================================  ============================================  ==================================
-P1   moderate  O6 again: (R,40,RE) with ``last_row`` R       None in release 1.1, as O6. It stays listed   ``owner_row`` frame_end_pixel
-               stalls the lane one cycle.                    as open.
-P2   moderate  An applied row end (d = 1) and a new frame    None in release 1.1. Both are counted row     row_errors; ``owner_row``
-               cost one cycle each, where interface section  errors, and the extra cycle is the            new_frame_mid_row
-               5 has no stall and the requirements allow     behaviour of release 1.0 at the ports
-               one only on overflow.                         (interface, section 9). It stays listed.
+P1   moderate  O6 again: (R,40,RE) with ``last_row`` R       As O6, fixed in release 1.2 (section 6).      ``owner_row`` frame_end_pixel;
+               stalls the lane one cycle.                                                                  the stall check
+P2   moderate  An applied row end (d = 1) and a new frame    Release 1.1 kept the extra cycle. Release     row_errors; ``owner_row``
+               cost one cycle each, where interface section  1.2 sends the repair with the word, and       new_frame_mid_row; the stall
+               5 has no stall and the requirements allow     stage C applies it ahead of the word in the   check
+               one only on overflow.                         same cycle (section 6).
 P3   minor     The order bits of eviction were not named in  Correction 4 names them: stage C reads them   ``owner_row`` evict_back_to_back;
                correction 4. Read in stage B, (2,70) right   as registered. The entry that an evicting     overflow
                after an evicting (2,60) would evict the      word takes becomes the newest when the word
@@ -297,7 +298,69 @@ P7   minor     Whether a core reset clears the frame state   It does, so the fir
                would count an error.
 ===  ========  ============================================  ============================================  ==================================
 
-6. Coverage in the flow
+6. Review of the one-cycle repair and frame end
+===============================================
+
+Release 1.2 takes a word that needs an applied row end or a new frame, and
+a frame-end word that carries a pixel, in one cycle (specification,
+section 4.1, and interface specification, section 9). The changed plan went
+to a reviewer who had no part in it and was given only the requirements and
+the plan. The reviewer worked the cases listed after the table and reported
+the faults below. Q3 to Q7 were faults of the text, and the RTL was written
+from the corrected text. Q1 and Q2 remain. The fix that the reviewer gave
+for them, a pool of ``TABLE_DEPTH`` + 2 close slots that any close may
+take, was not made in this release, and interface section 9 lists their
+stall as a cause of its own.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
+===  ========  ============================================  ============================================  ==================================
+Q1   moderate  Two frame ends within the service of an       None in release 1.2. The stall is the third   Not covered by a run; listed in
+               eight-cluster frame-end burst fill both       cause of interface section 9, and the README  the README
+               frame-end slots. With ``last_row`` 1, a       lists it as open.
+               third frame ending 6 cycles after the burst
+               stalls its lane 3 cycles, with no lookup
+               held and no overflow.
+Q2   moderate  After a burst of 8 closes, (0,0), (0,50,RE),  None in release 1.2, as Q1. A pool of         Not covered by a run; listed in
+               a row marker, (2,0,RE) and a row marker       close slots that any close may take would     the README
+               close entry 0 twice before close selection    leave only overflow and the event side.
+               reaches its first record: a 4-cycle stall
+               with at most two clusters open, which the
+               requirements do not allow.
+Q3   moderate  The corrected reads kept the older word's     Section 4.1 now says that a frame end         ``owner_row`` frame_end_pixel;
+               pixel after a frame end, so (R,40,RE) then    empties every element, its own pixel's        rows; the stall check
+               (0,40) would join a closed entry, and a       included, and that with ``last_valid`` clear
+               repair kept elements with ``last_valid``      a repair keeps no read.
+               clear, so (r,10,RE) then (r+2,10) would
+               join the entry that the repair closes.
+Q4   moderate  A word whose pixel is discarded and that has  ``hit_input`` sends the repair alone to the   row_errors; the stall check
+               no row end, such as (11,300) on lane 1 with   table, and counts both errors in one cycle.
+               d = 1, carried its repair nowhere.
+Q5   moderate  The commit record had no repair, so after     The commit record carries the repair, and     ``owner_row`` new_frame_mid_row;
+               (6,0) with d = 1, the word (6,10) tested an   after an older word's applied row end the     row_errors
+               entry against its stale ``prev_hi`` of 20     entries are tested against ``curr_hi``.
+               and missed an early close.
+Q6   minor     What the eviction cycle writes under a        The eviction cycle writes the eviction        ``owner_row`` evict_back_to_back;
+               repair was not stated. Writing the repair     alone, as a batch of its own, and the word    overflow
+               there would close seven entries that the      commits whole in the next cycle.
+               model keeps open.
+Q7   minor     One word can now close nine clusters at the   Section 2.4 now gives nine, and says that     burst
+               nominal depth, so section 2.4's claim that    the ninth can wait for a queue slot, which
+               the event queue takes a full table's burst    counts as contention.
+               without holding the lookup no longer held.
+===  ========  ============================================  ============================================  ==================================
+
+The cases worked without a fault were: a frame-end pixel followed by row 0
+of the next frame, frames of one row with one to three clusters ended back
+to back, a frame end with eight entries open (with its eviction, and behind
+an eviction under way), a frame end while close slots are full, an applied
+row end and a new frame with eight entries open (with and without a pixel,
+with and without the word's own row end, and an applied row end of
+``last_row``), each reset in the cycle after a frame end, an applied row end
+right after a word that took a pixel, and a word that breaks the row order
+and the band with its row end set.
+
+7. Coverage in the flow
 =======================
 
 Every testbench run named above lands with the trial netlist, and runs on the

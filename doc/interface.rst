@@ -563,12 +563,34 @@ waiting since the reset began is therefore taken at the 9th or 10th
 Each lane takes one hit word per cycle, so the block takes four hits per cycle
 while clusters average three or more pixels, each lane's open clusters fit its
 table and every ``evtN_ready`` is 1. The workload run must measure at least
-3.96 hits per ``clk_core`` cycle. A lane stalls for one cycle for each
-eviction, and while a closing cluster finds its close slot still full, which
-happens only when its lookup path is held. It also takes one extra cycle for a
-word that needs an applied row end or a new frame first (section 5.1), and for
-a frame-end word that carries a pixel. Hit lane 0 stalls while a packet waits
-for the one ahead of it (section 6). The stated limit is traffic that
+3.96 hits per ``clk_core`` cycle. A lane takes every word in one cycle,
+including a word that needs an applied row end or a new frame first (section
+5.1) and a frame-end word that carries a pixel. Outside a reset and the
+histogram sweep that follows a core reset, a lane holds ``hitN_ready`` low
+only for the causes in the table below.
+
+==================================================  ==================================
+Cause                                               Cycles
+==================================================  ==================================
+An eviction (section 5.2, step 3)                   Exactly one for each eviction
+A full event queue, a lane without credit, a reply  While it lasts, and until the
+that holds event queue 0, or a held lookup          records that it held up are served
+A cluster that closes while an earlier record of    Until close selection serves the
+its entry, or two earlier frame-end records of its  earlier record
+lane, still wait for close selection
+A packet on hit lane 0 that waits for the one       While it waits
+ahead of it (section 6)
+==================================================  ==================================
+
+Close selection serves one closed cluster per cycle, so a record waits only
+behind other records of its lane. The third cause follows either a held
+lookup path or a model write, or a burst of closes after which an entry is
+taken and closed again, or a third frame ends, before the earlier record
+comes up. With no lookup held it needs a burst of several closes and a
+cluster that closes within a few cycles of its first pixel. This is the one
+stall left that neither an overflow nor the event side explains.
+
+The stated limit is traffic that
 sends more than one update per cycle, to different bins, into one bank. A bank
 retires one update per cycle, so the lanes then slow to about three hits per
 cycle, and no count is lost. Updates to one bin merge and cost no throughput,

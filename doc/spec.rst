@@ -50,7 +50,7 @@ Total                                                                           
 The requirements estimate about 32,000 cells, and the table above plans
 about 37,200. The flat synthesis of release 1.1 has 62,103 logic cells,
 15,310 of them flip-flops and 391 clock gates, against 92,388 in release 1.0
-(run 12) and the 64,000 that the sign-off limits plan. The owner row of
+(run 12) and the sign-off limits' ceiling of 64,000, twice the estimate. The owner row of
 section 4.1, which the plan's table predates, and the merging queues of
 ``hist_xbar`` make most of the difference to the plan. ``TABLE_DEPTH`` 6
 misses the throughput goal, so the depth stays at 8.
@@ -200,11 +200,12 @@ and the output register, so it is presented three to five ``clk_evt`` edges
 later and taken at the next edge. A slot freed by that read crosses three
 ``clk_core`` stages back. The writer therefore sees its first freed slot
 between about 60 and 90 ns after its first write, or 8 to 12 ``clk_core``
-cycles. A frame end can close every entry of a lane at once, and the closed
-clusters are written one per cycle, so a depth of 8 takes the burst of a full
-table at the nominal depth without help from the reader. At depth 12 the last
-clusters of such a burst can wait a few cycles for slots, which counts as
-contention. In steady traffic a
+cycles. A frame end that carries a pixel can close every entry of a lane and
+the pixel's new cluster in one word, nine clusters at the nominal depth, and
+the closed clusters are written one per cycle. A depth of 8 takes the first
+eight of them without help from the reader, and the ninth can wait a few
+cycles for a slot, as the last clusters of a burst at depth 12 can. That wait
+counts as contention. In steady traffic a
 lane writes at most one event per three cycles (44 million a second), far below
 the read rate of 100 million, so the queue never limits throughput.
 
@@ -320,7 +321,14 @@ built repeaters that the tester never needed.
 -----------------
 
 The table takes one word per cycle per lane. A word carries a pixel (row r,
-column c, energy), a row end, or both, or closes every entry as a new frame.
+column c, energy), a row end, or both, and either can follow a row repair in
+the same word. The repair is the applied row end or the new frame of
+interface specification section 5.1, which ``hit_input`` sends with the word
+that needs it, so that the word costs no extra cycle. A word whose pixel is
+discarded and that has no row end still carries its repair to the table, and
+``hit_input`` counts both errors of a word that breaks the row order and the
+band in the same cycle. A repair that ends the frame (an applied row end of
+``last_row``) acts on the table as a new frame.
 Columns are taken as the offset k = c - ``outer_lo``, 0 to 143. Matching
 follows section 5.2 of the interface specification exactly.
 
@@ -362,8 +370,9 @@ The row and its registers are written as follows.
 * A row end clears every element above ``last_k`` (every element when
   ``last_valid`` is clear) and clears ``last_valid``. The row then holds row r
   alone and becomes the previous row of row r + 1.
-* A new frame, a close-all and a frame end clear every element and
-  ``last_valid``.
+* A new frame and a frame end clear every element and ``last_valid``.
+* An applied row end clears every element above ``last_k`` and
+  ``last_valid``, as a row end does, ahead of the word's pixel and row end.
 * A merge renames every element, ``lag`` and ``last_owner`` that name the
   merged-away entry to the target. An eviction renames those that name the
   evicted entry to empty. A freed entry can therefore be taken again at once.
@@ -392,35 +401,58 @@ threshold. The read takes the 18 elements 16j - 1 to 16j + 16, with j the upper
 four bits of k, and then three of them by the lower four bits. While stage C
 holds a word, stage B reads again in every cycle. Stage C first corrects stage
 B's reads for the word that committed in the previous cycle, from a commit
-record (its entry, merged-away or evicted entry, row end, close-all, its
-pixel's offset and the ``last_k`` it started from):
+record (its entry, merged-away or evicted entry, row end, repair, the
+elements that it cleared and its pixel):
 
 1. Elements naming an entry that the older word merged away read as its
    target, and elements naming an entry that it evicted read as empty.
-2. When the older word ended the row, only the elements up to the ``last_k``
-   it started from keep their reads. The element of its own pixel reads as
-   its entry, and every other element reads as empty, which includes those
-   that the older word cleared between its starting ``last_k`` and its pixel.
-   For early close the older word's own entry is tested against its pixel's
-   column, the other entries against their ``curr_hi``.
-3. When the older word closed every entry or ended the frame, every element
-   reads as empty.
-4. ``lag``, ``last_owner``, the open bits, the bits of entries with a pixel
+2. The element of the older word's pixel reads as its entry, unless the
+   older word ended the frame. Every element that the older word cleared
+   reads as empty, which after a frame end or a new frame is every element
+   but that of a pixel taken after the new frame. For the three elements
+   read, that is worked out in the older word's cycle from its steps
+   (repair, the elements its pixel passed, row end or frame end) and
+   registered with the commit record. When the older word ended the row,
+   by its own row end or by an applied row end, for early close its own
+   entry is tested against its pixel's column and the other entries
+   against their ``curr_hi``.
+3. ``lag``, ``last_owner``, the open bits, the bits of entries with a pixel
    in the current row and the order bits of eviction are read as registered,
    since they already hold the older word's effect. Early close is taken only for entries that are open
    and have no pixel in the current row, so an entry that the older word
    joined, took or closed is never closed early by the newer word.
 
+The word's own repair comes next. A new frame closes every open entry, and
+every read is empty. An applied row end closes every open entry with no
+pixel in the current row, and only the elements up to ``last_k`` keep their
+reads, since ``last_k`` as registered already holds every older word. When
+``last_valid`` is clear no read is kept. The
+row as it stood becomes the previous row, so ``lag`` and ``last_owner`` are
+not read, and for early close every entry is tested against its ``curr_hi``
+(the older word's own entry against its pixel's column, when the older word
+took a pixel in the previous cycle).
+
 Stage C then closes early, matches, merges into the lowest entry, takes the
-lowest free entry (counting those that its own early closes freed) or evicts,
-updates the entry, applies the row end, and writes the entries, the row and the
-close slots. A word held in stage C (eviction, a full close slot, or the second
-pass of a frame end that carries a pixel) keeps its corrected reads and
-corrects them again for each commit. The second pass of a frame end that
-carries a pixel closes every open entry in one batch, in entry order, which is
-the order that section 5.2, step 5, of the interface specification gives. With
-these corrections the table equals the one-word-at-a-time model of the
-interface specification section 5.
+lowest free entry (counting those that the repair and its own early closes
+freed) or evicts, updates the entry, applies the row end or frame end, and
+writes the entries, the row and the close slots, all in one cycle. A word
+held in stage C (an eviction or a full close slot) keeps its corrected reads
+and corrects them again for each commit. An eviction happens only when
+neither the repair nor an early close frees an entry. Its cycle writes the
+eviction alone, as a batch of its own, and the whole word, repair included,
+commits in the next cycle.
+
+A frame end closes every open entry in one batch, in entry order, which is
+the order that section 5.2, step 5, of the interface specification gives.
+When the word carries a pixel, the entry that the pixel takes can have
+written a record to its own slot in that cycle (closed by the repair or
+early) or in the cycle before (evicted), and closes again at the frame end.
+The frame-end record of the pixel's entry, with the pixel's update,
+therefore goes to one of two frame-end slots in place of the entry's own
+slot, and keeps the entry's place in the batch. The two slots are used in
+turn, so that a frame-end word with a pixel finds one free unless close
+selection is two such records behind. With these corrections the table equals the
+one-word-at-a-time model of the interface specification section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
@@ -430,17 +462,23 @@ The clear of the passed elements and the row end's clear of the elements above
 
 A closing entry's record moves into that entry's own close slot in the same
 cycle, so the entry is free on the next cycle, and close selection serves the
-slots in close order (section 4.2). Apart from the rare cases that cost one
-cycle each (an eviction, an applied row end or new frame, and a frame end that
-carries a pixel), a lane stalls only when an entry closes while its slot is
-still full.
+slots in close order (section 4.2). A slot that close selection serves in a
+cycle takes a new record in the same cycle. An eviction costs one cycle.
+Otherwise a lane stalls only when an entry closes while its slot still holds
+a record that close selection has not reached, which needs a held lookup path
+or a burst of closes ahead of that record (interface specification, section
+9).
 
 4.2 Close selection, lookup and classification
 ----------------------------------------------
 
-``close_select`` serves one slot per cycle, the oldest batch first and the
-lowest entry first within a batch, where a batch is the records written in one
-cycle. This keeps the lane's close order. It applies the hot and band filter,
+``close_select`` holds a slot for each entry and the two frame-end slots. It
+serves one slot per cycle, the oldest batch first, where a batch is the records
+written in one cycle. Within a batch the closes of the repair go first, then
+the early closes, then the row-end and frame-end closes, and within each step
+the lowest entry goes first. A frame-end slot sorts by the entry number of its
+record. This keeps the lane's close order (interface specification, section
+5.2). It applies the hot and band filter,
 and a dropped record uses its cycle but no lookup. The band rule reads of a
 cluster's extent only whether it reaches ``outer_lo`` or ``outer_hi``, so the
 entries and slots keep two flags for that in place of ``col_min`` and
