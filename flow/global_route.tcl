@@ -27,6 +27,20 @@ set_dont_use $::env(CTS_DONT_USE)
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set diodes 0
+set tied   0
+
+# A pin held by a tie cell needs no diode, because the tie cell's own
+# diffusion stands beside the pin. A diode there only added a load, and
+# repair then gave that load a tie cell of its own.
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] &&
+        [string match $::env(TIE_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc add_diode {net x y} {
   global block diode diodes
@@ -47,6 +61,10 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      if {[tied_net $net]} {
+        incr tied
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
       add_diode $net $x $y
     } elseif {[$iterm isOutputSignal]} {
@@ -59,7 +77,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "SRAM antenna cells: $diodes"
+puts "SRAM antenna cells: $diodes, tied SRAM pins left without: $tied"
 
 global_connect
 detailed_placement
@@ -73,7 +91,12 @@ set_global_routing_layer_adjustment Metal2 $::env(GROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GROUTE_ADJUST_UPPER)
 
-global_route -congestion_report_file $build/groute/congestion.rpt
+# The router writes its congestion report only when edges overflow, so
+# the report of an earlier run or call is removed before each call, and
+# an empty report stands for none.
+set congestion $build/groute/congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion
 
 # ------------------------------ repair --------------------------------
 
@@ -83,7 +106,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute/congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+if {![file exists $congestion]} {
+  close [open $congestion w]
+}
 
 check_placement -verbose
 check_macros
@@ -95,7 +122,7 @@ source flow/reports.tcl
 report_stage groute
 report_clock_spread $build/groute/clocks.rpt
 report_groups $build/groute/groups.rpt
-report_congestion $build/groute/congestion.rpt $build/groute/overflow.rpt
+report_congestion $congestion $build/groute/overflow.rpt
 check_antennas -report_file $build/groute/antenna.rpt
 
 save_stage groute

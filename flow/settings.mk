@@ -161,6 +161,7 @@ export CTS_DONT_USE = sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp \
 # ------------------------------ global route --------------------------
 
 export ANTENNA_CELL         = sg13g2_antennanp
+export TIE_CELLS            = sg13g2_tie*
 export GROUTE_ADJUST_METAL2 = 0.65
 export GROUTE_ADJUST_METAL3 = 0.5
 export GROUTE_ADJUST_UPPER  = 0.15
