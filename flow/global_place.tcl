@@ -13,6 +13,17 @@ check_supplies
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 
+# ------------------------------ tie cells -----------------------------
+
+# Synthesis leaves one tie cell of each kind for all tied pins, the SRAM
+# pins and the resets of flops without one. Split before placement, the
+# tie cells are placed with their loads, and the placer counts the area of
+# those at the SRAM pins beside the bank pipelines in the channels, where
+# repair would otherwise add them after placement.
+foreach tie_pin $::env(TIE_PINS) {
+  repair_tie_fanout $tie_pin
+}
+
 # ------------------------------ placement -----------------------------
 
 global_placement -timing_driven \

@@ -116,6 +116,11 @@ export FEED_PITCH = 150
 
 # ------------------------------ placement -----------------------------
 
+# Every tied pin gets a tie cell of its own before global placement.
+# Repair later shares those of gate inputs by place, and keeps one for
+# each SRAM pin.
+export TIE_PINS            = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+
 export PLACE_DENSITY       = 0.62
 export PLACE_PAD_GLOBAL    = 1
 export PLACE_PAD_DETAIL    = 0
