@@ -121,16 +121,6 @@ export FEED_PITCH = 150
 # each SRAM pin.
 export TIE_PINS            = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 
-# In global placement the lanes' cells are fenced into their columns,
-# the spans between the macros wider than LANE_COLUMN_MIN um, west to
-# east. Nets of more pins than LANE_REGION_MAX_PINS carry no lane to the
-# cells they reach, and the two lanes beside the histogram cluster leave
-# a strip of LANE_XBAR_STRIP um of their south band to the crossbar.
-export LANE_REGIONS         ?= 1
-export LANE_COLUMN_MIN      = 200
-export LANE_REGION_MAX_PINS = 16
-export LANE_XBAR_STRIP      = 270
-
 export PLACE_DENSITY       = 0.62
 export PLACE_PAD_GLOBAL    = 1
 export PLACE_PAD_DETAIL    = 0
