@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
 # placement_spread.mk
-# Where each unit's cells stand in the routed base
+# Where each unit's cells stand in a placed or routed base
 # ----------------------------------------------------------------------
 
 .PHONY: placement-spread
 
+# SPREAD_DEF=$(BUILD)/place/$(TOP).def judges a placement before routing.
 SPREAD_DIR  = $(BUILD)/spread
-SPREAD_DEF  = $(BUILD)/post_route/$(TOP).def
+SPREAD_DEF ?= $(BUILD)/post_route/$(TOP).def
 
 # Nets of more pins than this (clocks, resets, enables) do not carry a
 # unit to the cells they reach.
@@ -22,9 +23,9 @@ SPREAD_COLUMNS = lane0:10.08:702.08 model01:702.08:950.08 lane1:950.08:1642.08 \
                  hist:1642.08:2664.08 lane2:2664.08:3356.08 model23:3356.08:3604.08 \
                  lane3:3604.08:4296.08
 
-# The report reads the routed DEF as it stands and never rebuilds it.
+# The report reads the DEF as it stands and never rebuilds it.
 placement-spread:
-	@test -f $(SPREAD_DEF) || { echo "$(SPREAD_DEF) is missing: run make post_route first"; exit 1; }
+	@test -f $(SPREAD_DEF) || { echo "$(SPREAD_DEF) is missing: run the stage that writes it first"; exit 1; }
 	@mkdir -p $(SPREAD_DIR)
 	python3 scripts/placement_spread.py $(SPREAD_DEF) $(SPREAD_DIR)/placement_spread.rpt \
 	  $(SPREAD_MAX_PINS) $(SPREAD_FAR_UM) $(SPREAD_COLUMNS)
