@@ -317,10 +317,11 @@ ID   Severity  Failing case                                  Fix, or reason for 
 ===  ========  ============================================  ============================================  ==================================
 Q1   moderate  Two frame ends within the service of an       None in release 1.2. The stall is the third   Not covered by a run; listed in
                eight-cluster frame-end burst fill both       cause of interface section 9, and the README  the README
-               frame-end slots. With ``last_row`` 1, a       lists it as open.
-               third frame ending 6 cycles after the burst
-               stalls its lane 3 cycles, with no lookup
-               held and no overflow.
+               frame-end slots. With ``last_row`` 1, a       lists it as open. Release 1.2 keeps one
+               third frame ending 6 cycles after the burst   frame-end slot, which serves frames of one
+               stalls its lane 3 cycles, with no lookup      row ended back to back (specification,
+               held and no overflow.                         section 4.1), so a frame that ends within
+                                                             the service of a burst waits as well.
 Q2   moderate  After a burst of 8 closes, (0,0), (0,50,RE),  None in release 1.2, as Q1. A pool of         Not covered by a run; listed in
                a row marker, (2,0,RE) and a row marker       close slots that any close may take would     the README
                close entry 0 twice before close selection    leave only overflow and the event side.

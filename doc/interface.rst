@@ -576,8 +576,8 @@ An eviction (section 5.2, step 3)                   Exactly one for each evictio
 A full event queue, a lane without credit, a reply  While it lasts, and until the
 that holds event queue 0, or a held lookup          records that it held up are served
 A cluster that closes while an earlier record of    Until close selection serves the
-its entry, or two earlier frame-end records of its  earlier record
-lane, still wait for close selection
+its entry, or an earlier frame-end record of its    earlier record
+lane, still waits for close selection
 A packet on hit lane 0 that waits for the one       While it waits
 ahead of it (section 6)
 ==================================================  ==================================
@@ -585,7 +585,7 @@ ahead of it (section 6)
 Close selection serves one closed cluster per cycle, so a record waits only
 behind other records of its lane. The third cause follows either a held
 lookup path or a model write, or a burst of closes after which an entry is
-taken and closed again, or a third frame ends, before the earlier record
+taken and closed again, or another frame ends, before the earlier record
 comes up. With no lookup held it needs a burst of several closes and a
 cluster that closes within a few cycles of its first pixel. This is the one
 stall left that neither an overflow nor the event side explains.

@@ -336,9 +336,11 @@ Ownership is held in one owner row, ``frontier``, of 144 elements. An element
 holds a valid bit and the number of the entry that owns a pixel in that column.
 Because the pixels of a lane arrive in raster order, the row holds the current
 row r in the columns up to the last pixel taken in it, at offset ``last_k``,
-and the previous row r - 1 in the columns beyond. ``last_valid`` is cleared
-while row r has no pixel yet, so an empty ``last_k`` is a flag and not an
-offset. Two registers complete the row. ``last_owner`` holds the owner of the
+and the previous row r - 1 in the columns beyond, up to ``prev_limit``.
+``last_valid`` is cleared while row r has no pixel yet, so an empty
+``last_k`` is a flag and not an offset, and ``prev_valid`` is cleared while
+the previous row has none. Columns beyond ``prev_limit`` are stale and read
+as empty. Two registers complete the row. ``last_owner`` holds the owner of the
 pixel at ``last_k``, and ``lag`` holds the previous-row owner at ``last_k``
 that the write of that pixel replaced. A pixel at offset k reads its four
 neighbours as the table below gives. Elements -1 and 144 read as empty.
@@ -348,8 +350,8 @@ Neighbour           Read from
 ==================  ==============================================================
 (r, c - 1)          ``last_owner`` when ``last_valid`` and ``last_k`` = k - 1, else empty
 (r - 1, c - 1)      ``lag`` when ``last_valid`` and ``last_k`` = k - 1, else element k - 1
-(r - 1, c)          element k
-(r - 1, c + 1)      element k + 1
+(r - 1, c)          element k, when k <= ``prev_limit``
+(r - 1, c + 1)      element k + 1, when k + 1 <= ``prev_limit``
 ==================  ==============================================================
 
 In raster order k lies above ``last_k``, so elements k and k + 1 still hold the
@@ -367,12 +369,13 @@ The row and its registers are written as follows.
   the previous-row owner of element k into ``lag`` and its own entry into
   ``last_owner``, and sets ``last_k`` to k. The cleared elements are
   previous-row columns that the pixel passed and that hold no pixel of row r.
-* A row end clears every element above ``last_k`` (every element when
-  ``last_valid`` is clear) and clears ``last_valid``. The row then holds row r
-  alone and becomes the previous row of row r + 1.
-* A new frame and a frame end clear every element and ``last_valid``.
-* An applied row end clears every element above ``last_k`` and
-  ``last_valid``, as a row end does, ahead of the word's pixel and row end.
+* A row end moves ``last_k`` and ``last_valid`` into ``prev_limit`` and
+  ``prev_valid`` and clears ``last_valid``. The row up to ``prev_limit`` then
+  holds row r alone and becomes the previous row of row r + 1. No element is
+  written, so a row end does not clock the row.
+* A new frame and a frame end clear ``last_valid`` and ``prev_valid``.
+* An applied row end acts as a row end, ahead of the word's pixel and row
+  end, so the pixel clears every element below k.
 * A merge renames every element, ``lag`` and ``last_owner`` that name the
   merged-away entry to the target. An eviction renames those that name the
   evicted entry to empty. A freed entry can therefore be taken again at once.
@@ -380,9 +383,11 @@ The row and its registers are written as follows.
   slots, both stage registers, the commit record below and the frame state of
   ``hit_input``, so the first word after it opens a frame.
 
-A valid element therefore always names an open entry: the elements of an entry
-that closes early lie below k - 1 and are cleared by the same pixel, and those
-of an entry that closes at a row end lie above ``last_k``.
+A valid element up to ``last_k`` or ``prev_limit`` therefore always names an
+open entry: the elements of an entry that closes early lie below k - 1 and
+are cleared by the same pixel, and those of an entry that closes at a row
+end lie above the new ``prev_limit``. An element beyond it may name any
+entry, since it is not read before a pixel clears or writes it.
 
 Each entry keeps the largest column of its pixels in the previous and the
 current row (``prev_hi``, ``curr_hi``) for early close, together with the sum,
@@ -422,8 +427,11 @@ elements that it cleared and its pixel):
    and have no pixel in the current row, so an entry that the older word
    joined, took or closed is never closed early by the newer word.
 
-The word's own repair comes next. A new frame closes every open entry, and
-every read is empty. An applied row end closes every open entry with no
+The word's own repair comes next. The open bits, the bits of entries with a
+pixel in the current row and the last column of the previous row, as the
+word sees them after its repair, are formed in the cycle before, when the
+word moves into stage C, so that the repair adds no logic to the grow loop.
+A new frame closes every open entry, and every read is empty. An applied row end closes every open entry with no
 pixel in the current row, and only the elements up to ``last_k`` keep their
 reads, since ``last_k`` as registered already holds every older word. When
 ``last_valid`` is clear no read is kept. The
@@ -448,17 +456,18 @@ When the word carries a pixel, the entry that the pixel takes can have
 written a record to its own slot in that cycle (closed by the repair or
 early) or in the cycle before (evicted), and closes again at the frame end.
 The frame-end record of the pixel's entry, with the pixel's update,
-therefore goes to one of two frame-end slots in place of the entry's own
-slot, and keeps the entry's place in the batch. The two slots are used in
-turn, so that a frame-end word with a pixel finds one free unless close
-selection is two such records behind. With these corrections the table equals the
-one-word-at-a-time model of the interface specification section 5.
+therefore goes to the frame-end slot in place of the entry's own slot, and
+keeps the entry's place in the batch. In frames of one row the record of a
+frame with n clusters is served n cycles after its word, when the next
+frame's word comes at the earliest, so one frame-end slot serves them. With
+these corrections the table equals the one-word-at-a-time model of the
+interface specification section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
 row holds half the elements, renames half as many, and needs no row-end copy.
-The clear of the passed elements and the row end's clear of the elements above
-``last_k`` use two range decodes of 144 bits, shared by every element.
+The clear of the passed elements uses two range decodes of 144 bits, shared
+by every element, and row ends, frame ends and repairs write no element.
 
 A closing entry's record moves into that entry's own close slot in the same
 cycle, so the entry is free on the next cycle, and close selection serves the
@@ -472,7 +481,7 @@ or a burst of closes ahead of that record (interface specification, section
 4.2 Close selection, lookup and classification
 ----------------------------------------------
 
-``close_select`` holds a slot for each entry and the two frame-end slots. It
+``close_select`` holds a slot for each entry and the frame-end slot. It
 serves one slot per cycle, the oldest batch first, where a batch is the records
 written in one cycle. Within a batch the closes of the repair go first, then
 the early closes, then the row-end and frame-end closes, and within each step
