@@ -6,10 +6,11 @@
 ASSERT_DIR       = $(BUILD)/assertions
 ASSERT_BINARY    = $(ASSERT_DIR)/verilator/$(BENCH_TOP)
 ASSERT_STARTS    = zeros ones
-ASSERT_CASE      = tests/cases/close_all_pixel.sed
-ASSERT_CASE_DIR  = $(BUILD)/tests/close_all_pixel
-ASSERT_CASE_RUN  = row_errors
-ASSERT_CASE_TEXT = close_all_alone: close_all_before operation carries a pixel or a row end
+ASSERT_CASE      = tests/cases/step_tie.sed
+ASSERT_CASE_FILE = rtl/cluster_table.sv
+ASSERT_CASE_DIR  = $(BUILD)/tests/step_tie
+ASSERT_CASE_RUN  = workload
+ASSERT_CASE_TEXT = more than one close slot heads the close order
 
 .PHONY: bench-assertions test-bench-assertions
 
@@ -52,22 +53,22 @@ bench-assertions: $(ASSERT_BINARY)
 
 # ------------------------------ own case ------------------------------
 
-# The close-all assertion must stop a run whose hit input puts a pixel
-# into the close-all operation of a row jump.
+# The close order assertion must stop a run whose cluster table gives an
+# early close in a frame-end word the frame end's step.
 test-bench-assertions: $(BENCH_SOURCES) $(ASSERT_CASE)
 	@rm -rf $(ASSERT_CASE_DIR) && mkdir -p $(ASSERT_CASE_DIR)/rtl
 	@cp $(RTL_FILES) $(ASSERT_CASE_DIR)/rtl/
-	@sed -f $(ASSERT_CASE) rtl/hit_input.sv > $(ASSERT_CASE_DIR)/rtl/hit_input.sv
-	@if cmp -s rtl/hit_input.sv $(ASSERT_CASE_DIR)/rtl/hit_input.sv; then \
-	  echo "$(ASSERT_CASE) no longer changes rtl/hit_input.sv"; exit 1; \
+	@sed -f $(ASSERT_CASE) $(ASSERT_CASE_FILE) > $(ASSERT_CASE_DIR)/$(ASSERT_CASE_FILE)
+	@if cmp -s $(ASSERT_CASE_FILE) $(ASSERT_CASE_DIR)/$(ASSERT_CASE_FILE); then \
+	  echo "$(ASSERT_CASE) no longer changes $(ASSERT_CASE_FILE)"; exit 1; \
 	fi
 	@$(call assert_build,$(patsubst rtl/%,$(ASSERT_CASE_DIR)/rtl/%,$(BENCH_SOURCES)),$(ASSERT_CASE_DIR))
 	@log=$(ASSERT_CASE_DIR)/$(ASSERT_CASE_RUN).log; \
 	if $(call assert_run,$(ASSERT_CASE_DIR)/verilator/$(BENCH_TOP),$(ASSERT_CASE_RUN),$$log,ones); then \
-	  echo "the bench passed a close-all operation with a pixel"; exit 1; \
+	  echo "the bench passed a tie in the close order"; exit 1; \
 	elif grep -q 'Assertion failed' $$log && grep 'Assertion failed' $$log | head -n 1 | grep -qF '$(ASSERT_CASE_TEXT)'; then \
 	  grep -m 1 'Assertion failed' $$log; \
-	  echo "the close-all assertion stopped the run, as it must"; \
+	  echo "the close order assertion stopped the run, as it must"; \
 	else \
 	  echo "the run failed for another reason"; tail -n 20 $$log; exit 1; \
 	fi

@@ -122,6 +122,7 @@ module anise_evc
   logic               cfg_ready;
 
   logic [LANES-1:0]   err_pulse;
+  logic [LANES-1:0]   err_double;
   logic [LANES-1:0]   evict_pulse;
   logic [LANES-1:0]   band_drop_pulse;
 
@@ -146,6 +147,7 @@ module anise_evc
   config_unit u_config_unit (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_en         (scan_en),
     .cfg_valid       (cfg_valid[0]),
     .cfg_word        (cfg_word[0]),
     .cfg_first       (cfg_first[0]),
@@ -158,6 +160,7 @@ module anise_evc
     .bin_shift       (bin_shift),
     .energy_shift    (energy_shift),
     .err_pulse       (err_pulse),
+    .err_double      (err_double),
     .evict_pulse     (evict_pulse),
     .band_drop_pulse (band_drop_pulse),
     .mw_valid        (mw_valid),
@@ -217,6 +220,7 @@ module anise_evc
       .cfg_first       (cfg_first[lane]),
       .cfg_ready       ((lane == 0) ? cfg_ready : 1'b0),
       .err_pulse       (err_pulse[lane]),
+      .err_double      (err_double[lane]),
       .evict_pulse     (evict_pulse[lane]),
       .band_drop_pulse (band_drop_pulse[lane]),
       .mw_valid        (mw_valid[lane]),

@@ -15,8 +15,12 @@ module close_select
   input  lane_cfg_t        lane_cfg,
   input  logic [DEPTH-1:0] close_valid,
   input  cluster_rec_t     close_rec [DEPTH],
-  input  logic [DEPTH-1:0] close_late,
-  output logic [DEPTH-1:0] slot_full,
+  input  logic [1:0]       close_step [DEPTH],
+  output logic [DEPTH-1:0] slot_busy,
+  input  logic             frame_valid,
+  input  cluster_rec_t     frame_rec,
+  input  logic [$clog2(DEPTH)-1:0] frame_entry,
+  output logic             frame_free,
   output logic             lk_valid,
   output cluster_rec_t     lk_rec,
   output logic [7:0]       lk_addr,
@@ -26,17 +30,47 @@ module close_select
 
   // ------------------------------ slots -------------------------------
 
-  cluster_rec_t     slot_rec [DEPTH];
-  logic [DEPTH-1:0] ahead    [DEPTH];
-  logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] take;
+  // One slot per entry, then the frame-end slot. A slot's place in its
+  // batch is its step and the entry number of its record.
+  localparam int ID_W  = $clog2(DEPTH);
+  localparam int SLOTS = DEPTH + 1;
+  localparam int FRAME = DEPTH;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : slot
+  cluster_rec_t     slot_rec  [SLOTS];
+  cluster_rec_t     write_rec [SLOTS];
+  logic [SLOTS-1:0] write;
+  logic [1:0]       write_step  [SLOTS];
+  logic [ID_W-1:0]  write_entry [SLOTS];
+  logic [SLOTS-1:0] slot_full;
+  logic [SLOTS-1:0] ahead    [SLOTS];
+  logic [SLOTS-1:0] head;
+  logic [SLOTS-1:0] take;
+  logic [SLOTS-1:0] busy;
+
+  // A slot that is served in this cycle takes a new record at once.
+  assign busy       = slot_full & ~take;
+  assign slot_busy  = busy[DEPTH-1:0];
+  assign frame_free = !busy[FRAME];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write[i]       = close_valid[i];
+      write_rec[i]   = close_rec[i];
+      write_step[i]  = close_step[i];
+      write_entry[i] = ID_W'(i);
+    end
+    write[FRAME]       = frame_valid;
+    write_rec[FRAME]   = frame_rec;
+    write_step[FRAME]  = 2'd2;
+    write_entry[FRAME] = frame_entry;
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : slot
     logic slot_clock;
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (close_valid[i]),
+      .enable  (write[i]),
       .test_en (test_en),
       .gclk    (slot_clock)
     );
@@ -56,15 +90,15 @@ module close_select
         rec_q.hot                             <= 1'b0;
         rec_q.pileup                          <= 1'b0;
       end else begin
-        rec_q.sum                             <= close_rec[i].sum;
-        rec_q.count                           <= close_rec[i].count;
-        rec_q.peak_energy[ENERGY_W-1:ENERGY_W-4] <= close_rec[i].peak_energy[ENERGY_W-1:ENERGY_W-4];
-        rec_q.peak_row                        <= close_rec[i].peak_row;
-        rec_q.peak_col                        <= close_rec[i].peak_col;
-        rec_q.at_outer_lo                     <= close_rec[i].at_outer_lo;
-        rec_q.at_outer_hi                     <= close_rec[i].at_outer_hi;
-        rec_q.hot                             <= close_rec[i].hot;
-        rec_q.pileup                          <= close_rec[i].pileup;
+        rec_q.sum                             <= write_rec[i].sum;
+        rec_q.count                           <= write_rec[i].count;
+        rec_q.peak_energy[ENERGY_W-1:ENERGY_W-4] <= write_rec[i].peak_energy[ENERGY_W-1:ENERGY_W-4];
+        rec_q.peak_row                        <= write_rec[i].peak_row;
+        rec_q.peak_col                        <= write_rec[i].peak_col;
+        rec_q.at_outer_lo                     <= write_rec[i].at_outer_lo;
+        rec_q.at_outer_hi                     <= write_rec[i].at_outer_hi;
+        rec_q.hot                             <= write_rec[i].hot;
+        rec_q.pileup                          <= write_rec[i].pileup;
       end
     end
 
@@ -78,42 +112,42 @@ module close_select
     if (!rst_n) begin
       slot_full <= '0;
     end else begin
-      slot_full <= (slot_full & ~take) | close_valid;
+      slot_full <= busy | write;
     end
   end
 
   // ------------------------------ order -------------------------------
 
   // ahead[i][j] marks slot j as served before slot i. Records of one cycle
-  // go after every record already held. Inside that cycle, records of the
-  // row-end step follow the early closes, and the lower entry goes first.
-  // The matrix changes only in a cycle with a close, so it is clocked only
-  // then.
+  // go after every record already held. Inside that cycle the repair's
+  // closes go first, then the early closes, then the row-end step, and the
+  // lower entry goes first within a step. The matrix changes only in a
+  // cycle with a close, so it is clocked only then.
   logic order_clk;
 
   clock_gate u_order_gate (
     .clk     (clk),
-    .enable  (|close_valid),
+    .enable  (|write),
     .test_en (test_en),
     .gclk    (order_clk)
   );
 
   always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         ahead[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        for (int j = 0; j < DEPTH; j++) begin
-          if (close_valid[i]) begin
-            if (close_valid[j]) begin
-              ahead[i][j] <= (close_late[j] < close_late[i])
-                          || (close_late[j] == close_late[i] && j < i);
+      for (int i = 0; i < SLOTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          if (write[i]) begin
+            if (write[j]) begin
+              ahead[i][j] <= (write_step[j] < write_step[i])
+                          || (write_step[j] == write_step[i] && write_entry[j] < write_entry[i]);
             end else begin
-              ahead[i][j] <= slot_full[j] && !take[j];
+              ahead[i][j] <= busy[j];
             end
-          end else if (close_valid[j]) begin
+          end else if (write[j]) begin
             ahead[i][j] <= 1'b0;
           end
         end
@@ -122,7 +156,7 @@ module close_select
   end
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       head[i] = slot_full[i] && !(|(ahead[i] & slot_full));
     end
   end
@@ -139,7 +173,7 @@ module close_select
 
   always_comb begin
     head_rec = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (head[i]) begin
         head_rec = head_rec | slot_rec[i];
       end
@@ -154,7 +188,7 @@ module close_select
                  || (head_rec.at_outer_hi && !lane_cfg.edge_flags[1]);
   assign lk_free  = !lk_valid || lk_ready;
   assign send     = any_head && !cold && !outside && lk_free;
-  assign take     = head & {DEPTH{send || (any_head && (cold || outside))}};
+  assign take     = head & {SLOTS{send || (any_head && (cold || outside))}};
 
   assign size_code = (head_rec.count >= COUNT_W'(16)) ? 4'd15 : 4'(head_rec.count - 1'b1);
 
@@ -213,14 +247,18 @@ module close_select
 
   // Off while either core reset is low
 
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    $onehot0(head));
+  one_head: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    $onehot0(head))
+    else $error("more than one close slot heads the close order");
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     |slot_full |-> |head);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    (close_valid & slot_full) == '0);
+    (write & busy) == '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    frame_valid |-> frame_free);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     lk_valid && !lk_ready |=> lk_valid && $stable(lk_rec));

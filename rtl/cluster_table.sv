@@ -20,8 +20,12 @@ module cluster_table
   output logic                op_ready,
   output logic [DEPTH-1:0]    close_valid,
   output cluster_rec_t        close_rec [DEPTH],
-  output logic [DEPTH-1:0]    close_late,
-  input  logic [DEPTH-1:0]    slot_full,
+  output logic [1:0]          close_step [DEPTH],
+  input  logic [DEPTH-1:0]    slot_busy,
+  output logic                frame_valid,
+  output cluster_rec_t        frame_rec,
+  output logic [$clog2(DEPTH)-1:0] frame_entry,
+  input  logic                frame_free,
   output logic                evict_pulse
 );
 
@@ -80,12 +84,16 @@ module cluster_table
   owner_t                 frontier   [BAND_W];
   logic                   last_valid;
   logic [K_W-1:0]         last_k;
+  logic                   prev_valid;
+  logic [K_W-1:0]         prev_limit;
   owner_t                 lag;
   owner_t                 last_owner;
 
   entry_t                 entries    [DEPTH];
   logic [DEPTH-1:0]       open;
   logic [DEPTH-1:0]       has_curr;
+  logic [DEPTH-1:0]       open_in;
+  logic [DEPTH-1:0]       has_curr_in;
   logic [COL_W-1:0]       prev_hi    [DEPTH];
   logic [DEPTH-1:0]       before_q   [DEPTH];
 
@@ -95,22 +103,24 @@ module cluster_table
   logic                   c_hot;
   logic                   c_at_outer_lo;
   logic                   c_at_outer_hi;
-  logic                   c_split_done;
   owner_t                 c_read     [3];
   logic [DEPTH-1:0]       c_past_prev;
   logic [DEPTH-1:0]       c_past_curr;
   logic                   c_past_pixel;
 
   logic [2:0]             cm_pixel_at;
-  logic [2:0]             cm_kept;
+  logic [2:0]             cm_cleared;
   logic                   cm_left_is_last;
+  logic                   last_valid_in;
+  logic                   limit_valid_in;
+  logic [K_W-1:0]         limit_in;
   logic [ID_W-1:0]        cm_target;
   logic [DEPTH-1:0]       cm_target_mask;
+  logic                   cm_pixel;
   logic                   cm_victim_valid;
   logic [ID_W-1:0]        cm_victim;
   logic                   cm_victim_evicted;
   logic                   cm_shift;
-  logic                   cm_clear;
 
   // ------------------------------ stage B -----------------------------
 
@@ -171,21 +181,18 @@ module cluster_table
   // ------------------------- stage C correction ------------------------
 
   // The reads were taken one cycle ago. Replay the operation that committed
-  // since then on them, so that they equal the row as written now. After
-  // a row end the row keeps only the columns up to the old last_k and the
-  // ending word's own pixel.
+  // since then on them, so that they equal the row as written now: its
+  // renames, the elements it cleared and its own pixel.
   owner_t renamed_read [3];
   owner_t fixed_read   [3];
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       renamed_read[w] = renamed(c_read[w], cm_victim_valid, cm_victim, cm_victim_evicted, cm_target);
-      if (cm_clear) begin
-        fixed_read[w] = '0;
-      end else if (cm_shift && cm_pixel_at[w]) begin
+      if (cm_pixel_at[w]) begin
         fixed_read[w].valid = 1'b1;
         fixed_read[w].id    = cm_target;
-      end else if (cm_shift && !cm_kept[w]) begin
+      end else if (cm_cleared[w]) begin
         fixed_read[w] = '0;
       end else begin
         fixed_read[w] = renamed_read[w];
@@ -193,47 +200,88 @@ module cluster_table
     end
   end
 
+  // previous row
+  // Row ends and frame ends clear no column. The previous row is the part
+  // of the owner row up to prev_limit, and a column beyond it reads as
+  // empty. An applied row end makes the row up to last_k the previous row,
+  // and a new frame leaves none.
+  logic             repair_clear;
+  logic             repair_end;
+  logic             repair;
+  logic signed [K_W+1:0] to_limit;
+  logic [2:0]       in_previous;
+  owner_t           own_read [3];
+
+  assign repair_clear = c_valid && c_op.close_all_before;
+  assign repair_end   = c_valid && c_op.row_end_before;
+  assign repair       = repair_clear || repair_end;
+
+  // limit_in is the last column of the previous row as the word in stage C
+  // sees it after its own repair, formed a cycle ahead. Element k - 1 + w
+  // lies in the previous row when k + w <= limit_in + 1.
+  assign to_limit = $signed({2'b00, limit_in}) - $signed({2'b00, c_k});
+
+  always_comb begin
+    in_previous[0] = limit_valid_in && (to_limit >= -1);
+    in_previous[1] = limit_valid_in && (to_limit >= 0);
+    in_previous[2] = limit_valid_in && (to_limit >= 1);
+    for (int w = 0; w < 3; w++) begin
+      own_read[w] = in_previous[w] ? fixed_read[w] : '0;
+    end
+  end
+
   // In the same row the left neighbours come from the registers that the
   // last pixel wrote, when that pixel sits just left of this one.
+  logic   left_is_last;
   owner_t prev_left;
   owner_t prev_mid;
   owner_t prev_right;
   owner_t curr_left;
 
-  assign prev_left  = cm_left_is_last ? lag : fixed_read[0];
-  assign prev_mid   = fixed_read[1];
-  assign prev_right = fixed_read[2];
-  assign curr_left  = cm_left_is_last ? last_owner : '0;
+  assign left_is_last = cm_left_is_last;
+  assign prev_left    = left_is_last ? lag : own_read[0];
+  assign prev_mid     = own_read[1];
+  assign prev_right   = own_read[2];
+  assign curr_left    = left_is_last ? last_owner : '0;
 
   // ---------------------------- stage C op ----------------------------
 
-  // A frame end that carries a pixel runs in two passes (pixel, then row
-  // end), because an entry closed early by the pixel may be taken again by
-  // it and must not close twice in one cycle.
-  logic split_pending;
   logic eff_pixel;
   logic eff_row_end;
   logic eff_frame_end;
-  logic close_all;
+  logic frame_pixel;
 
-  assign split_pending = c_op.pixel && c_op.frame_end && !c_split_done;
-  assign eff_pixel     = c_valid && c_op.pixel && !c_split_done;
-  assign eff_row_end   = c_valid && c_op.row_end && !split_pending;
-  assign eff_frame_end = c_valid && c_op.frame_end && !split_pending;
-  assign close_all     = c_valid && c_op.close_all_before;
+  assign eff_pixel     = c_valid && c_op.pixel;
+  assign eff_row_end   = c_valid && c_op.row_end;
+  assign eff_frame_end = c_valid && c_op.frame_end;
+  assign frame_pixel   = eff_pixel && eff_frame_end;
+
+  // repair closes
+  // open_in and has_curr_in hold the table as the word in stage C sees it
+  // after its own repair. They are formed a cycle ahead, to keep the
+  // repair off the grow loop.
+  logic [DEPTH-1:0] repair_closes;
+  logic [DEPTH-1:0] open_repaired;
+  logic [DEPTH-1:0] has_curr_repaired;
+
+  assign repair_closes     = open & ~open_in;
+  assign open_repaired     = open_in;
+  assign has_curr_repaired = has_curr_in;
 
   // early close
+  // After a row end, the older word's or this word's own, the previous
+  // row's extent is curr_hi as stage B read it, or the older word's pixel.
   logic [DEPTH-1:0] past_span;
   logic [DEPTH-1:0] early;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (cm_shift) begin
-        past_span[e] = cm_target_mask[e] ? c_past_pixel : c_past_curr[e];
+      if (cm_shift || repair_end) begin
+        past_span[e] = (cm_pixel && cm_target_mask[e]) ? c_past_pixel : c_past_curr[e];
       end else begin
         past_span[e] = c_past_prev[e];
       end
-      early[e] = eff_pixel && open[e] && !has_curr[e] && past_span[e];
+      early[e] = eff_pixel && open_repaired[e] && !has_curr_repaired[e] && past_span[e];
     end
   end
 
@@ -284,7 +332,7 @@ module cluster_table
   logic [DEPTH-1:0] target_mask;
   logic [DEPTH-1:0] victim_mask;
 
-  assign free_mask  = ~open | early;
+  assign free_mask  = ~open_repaired | early;
   assign free_low   = lowest_set(free_mask);
   assign alloc      = eff_pixel && !any_member;
   assign need_evict = alloc && !(|free_mask);
@@ -329,13 +377,16 @@ module cluster_table
   assign oldest = lowest_set(oldest_mask);
 
   // closes
+  // At a frame end the pixel's own entry may already close in this cycle,
+  // by the repair, early or by the eviction before it, so its frame-end
+  // record goes to a frame-end slot and not to the entry's own slot.
   logic [DEPTH-1:0] open_after;
   logic [DEPTH-1:0] has_curr_after;
   logic [DEPTH-1:0] late_close;
   logic [DEPTH-1:0] closes;
 
-  assign open_after     = (open & ~early & ~victim_mask) | target_mask;
-  assign has_curr_after = has_curr | target_mask;
+  assign open_after     = (open_repaired & ~early & ~victim_mask) | target_mask;
+  assign has_curr_after = has_curr_repaired | target_mask;
 
   always_comb begin
     late_close = '0;
@@ -344,25 +395,32 @@ module cluster_table
     end else if (eff_row_end) begin
       late_close = open_after & ~has_curr_after;
     end
-    closes = close_all ? open : (early | late_close);
+    closes = repair_closes | early | (late_close & ~(frame_pixel ? target_mask : '0));
   end
 
   // commit
   logic do_commit;
   logic do_evict;
-  logic c_done;
 
-  assign do_commit = c_valid && !need_evict && !(|(closes & slot_full));
-  assign do_evict  = c_valid && need_evict && !slot_full[oldest];
-  assign c_done    = do_commit && !split_pending;
-  assign op_ready  = !c_valid || c_done;
+  assign do_commit = c_valid && !need_evict && !(|(closes & slot_busy)) && !(frame_pixel && !frame_free);
+  assign do_evict  = c_valid && need_evict && !slot_busy[oldest];
+  assign op_ready  = !c_valid || do_commit;
 
   assign close_valid = do_commit ? closes : (do_evict ? oldest_mask : '0);
-  assign close_late  = do_commit ? late_close : '0;
+  assign frame_valid = do_commit && frame_pixel;
+  assign frame_rec   = new_entry.rec;
+  assign frame_entry = target;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       close_rec[e] = entries[e].rec;
+      if (repair_closes[e]) begin
+        close_step[e] = 2'd0;
+      end else if (early[e] || do_evict) begin
+        close_step[e] = 2'd1;
+      end else begin
+        close_step[e] = 2'd2;
+      end
     end
   end
 
@@ -376,8 +434,8 @@ module cluster_table
   assign pixel_commit = do_commit && eff_pixel;
   assign victim_valid = (do_commit && two_members) || do_evict;
   assign victim       = need_evict ? oldest : member_high;
-  assign shift        = do_commit && eff_row_end && !eff_frame_end;
-  assign clear        = do_commit && (close_all || eff_frame_end);
+  assign shift        = do_commit && ((eff_row_end && !eff_frame_end) || repair_end);
+  assign clear        = do_commit && (repair_clear || eff_frame_end);
 
   // The row loads only through its clock gates, whose enables carry the
   // commit. Its data inputs assume the commit, which keeps the slot and
@@ -386,13 +444,15 @@ module cluster_table
   // so that synthesis builds them once instead of into each column.
   (* keep *) logic d_victim_valid;
   (* keep *) logic d_pixel;
-  (* keep *) logic d_shift;
-  (* keep *) logic d_clear;
 
   assign d_victim_valid = two_members || need_evict;
-  assign d_pixel        = eff_pixel && !need_evict;
-  assign d_shift        = eff_row_end && !eff_frame_end && !need_evict;
-  assign d_clear        = (close_all || eff_frame_end) && !need_evict;
+  assign d_pixel        = eff_pixel && !eff_frame_end && !need_evict;
+
+  // A repair ends the row ahead of the pixel, so the pixel clears every
+  // column below it.
+  logic last_valid_kept;
+
+  assign last_valid_kept = last_valid_in;
 
   // Columns above last_k still hold the previous row. A pixel clears those
   // it passed, and a row end those beyond the row's last pixel. Each column
@@ -411,7 +471,7 @@ module cluster_table
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_above_last[g]  = d_clear || !last_valid || (g > int'(last_k[K_W-1:LOW_W]));
+      group_above_last[g]  = !last_valid_kept || (g > int'(last_k[K_W-1:LOW_W]));
       group_at_last[g]     = g == int'(last_k[K_W-1:LOW_W]);
       group_below_pixel[g] = d_pixel && (g < int'(c_k[K_W-1:LOW_W]));
       group_at_pixel[g]    = d_pixel && (g == int'(c_k[K_W-1:LOW_W]));
@@ -423,11 +483,7 @@ module cluster_table
     end
   end
 
-  // A column is cleared when it lies above last_k and below the pixel, or
-  // anywhere above last_k on a row end; a clear sets both tests.
-  logic end_or_clear;
-
-  assign end_or_clear = d_shift || d_clear;
+  // A column is cleared when it lies above last_k and below the pixel.
 
   // --------------------------- merged record --------------------------
 
@@ -500,7 +556,7 @@ module cluster_table
 
   clock_gate u_row_end_gate (
     .clk     (clk),
-    .enable  (do_commit && eff_row_end),
+    .enable  (do_commit && (eff_row_end || repair_end)),
     .test_en (test_en),
     .gclk    (row_end_clock)
   );
@@ -543,8 +599,53 @@ module cluster_table
     end else if (do_evict) begin
       open     <= open & ~oldest_mask;
     end else if (do_commit) begin
-      open     <= close_all ? '0 : (open_after & ~late_close);
-      has_curr <= (close_all || eff_row_end) ? '0 : has_curr_after;
+      open     <= open_after & ~late_close;
+      has_curr <= eff_row_end ? '0 : has_curr_after;
+    end
+  end
+
+  // The view of the word that stage C holds next: the next word after a
+  // commit or from an empty stage C, else the word that stays.
+  function automatic logic [2*DEPTH-1:0] repaired_view(
+    input logic             clear,
+    input logic             row_end,
+    input logic [DEPTH-1:0] open_next,
+    input logic [DEPTH-1:0] has_curr_next
+  );
+    if (clear) begin
+      return '0;
+    end
+    if (row_end) begin
+      return {open_next & has_curr_next, {DEPTH{1'b0}}};
+    end
+    return {open_next, has_curr_next};
+  endfunction
+
+  logic new_clear;
+  logic new_end;
+  logic [2*DEPTH-1:0] view_commit;
+  logic [2*DEPTH-1:0] view_evict;
+  logic [2*DEPTH-1:0] view_hold;
+
+  assign new_clear   = op_valid && op.close_all_before;
+  assign new_end     = op_valid && op.row_end_before;
+  assign view_commit = repaired_view(new_clear, new_end, open_after & ~late_close,
+                                     eff_row_end ? '0 : has_curr_after);
+  assign view_evict  = repaired_view(c_op.close_all_before, c_op.row_end_before,
+                                     open & ~oldest_mask, has_curr);
+  assign view_hold   = c_valid ? repaired_view(c_op.close_all_before, c_op.row_end_before, open, has_curr)
+                               : repaired_view(new_clear, new_end, open, has_curr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_in     <= '0;
+      has_curr_in <= '0;
+    end else if (do_commit) begin
+      {open_in, has_curr_in} <= view_commit;
+    end else if (do_evict) begin
+      {open_in, has_curr_in} <= view_evict;
+    end else begin
+      {open_in, has_curr_in} <= view_hold;
     end
   end
 
@@ -587,9 +688,9 @@ module cluster_table
     logic group_clock;
     logic group_touched;
 
-    assign group_touched = d_victim_valid || d_clear
+    assign group_touched = d_victim_valid
                         || ((group_above_last[g] || group_at_last[g])
-                            && (d_shift || group_below_pixel[g] || group_at_pixel[g]));
+                            && (group_below_pixel[g] || group_at_pixel[g]));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -608,10 +709,10 @@ module cluster_table
       logic   hit;
       owner_t owner_next;
 
-      assign above = group_above_last[g] || (group_at_last[g] && low_above_last[LOW]);
-      assign below = end_or_clear || group_below_pixel[g] || (group_at_pixel[g] && low_below_pixel[LOW]);
-      assign write = group_at_pixel[g] && low_at_pixel[LOW];
-      assign hit   = owner_q.valid && d_victim_valid && (owner_q.id == victim);
+      assign above    = group_above_last[g] || (group_at_last[g] && low_above_last[LOW]);
+      assign below    = group_below_pixel[g] || (group_at_pixel[g] && low_below_pixel[LOW]);
+      assign write    = group_at_pixel[g] && low_at_pixel[LOW];
+      assign hit      = owner_q.valid && d_victim_valid && (owner_q.id == victim);
 
       // The entry number of an empty column is never read, so a clear
       // leaves it.
@@ -637,115 +738,190 @@ module cluster_table
   assign lag_renamed        = renamed(lag, victim_valid, victim, do_evict, member_low);
   assign last_owner_renamed = renamed(last_owner, victim_valid, victim, do_evict, member_low);
 
+  // A repair ends the row ahead of the pixel, and the word's own row end
+  // or frame end after it. Each row end makes the row up to last_k the
+  // previous row.
+  logic           last_valid_next;
+  logic [K_W-1:0] last_k_next;
+  logic           prev_valid_next;
+  logic [K_W-1:0] prev_limit_next;
+
+  // The row after a commit is formed from stage C's word alone, so that
+  // only the final choice waits for the commit.
+  logic           last_valid_done;
+  logic [K_W-1:0] last_k_done;
+  logic           prev_valid_done;
+  logic [K_W-1:0] prev_limit_done;
+
+  always_comb begin
+    last_valid_done = last_valid;
+    last_k_done     = last_k;
+    prev_valid_done = prev_valid;
+    prev_limit_done = prev_limit;
+    if (repair_clear) begin
+      prev_valid_done = 1'b0;
+    end
+    if (repair_end) begin
+      prev_valid_done = last_valid;
+      prev_limit_done = last_k;
+    end
+    if (repair) begin
+      last_valid_done = 1'b0;
+    end
+    if (eff_pixel && !eff_frame_end) begin
+      last_valid_done = 1'b1;
+      last_k_done     = c_k;
+    end
+    if (eff_row_end) begin
+      prev_valid_done = last_valid_done && !eff_frame_end;
+      prev_limit_done = last_k_done;
+      last_valid_done = 1'b0;
+    end
+  end
+
+  assign last_valid_next = do_commit ? last_valid_done : last_valid;
+  assign last_k_next     = do_commit ? last_k_done     : last_k;
+  assign prev_valid_next = do_commit ? prev_valid_done : prev_valid;
+  assign prev_limit_next = do_commit ? prev_limit_done : prev_limit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       last_k     <= '0;
+      prev_valid <= 1'b0;
+      prev_limit <= '0;
       lag        <= '0;
       last_owner <= '0;
     end else begin
+      last_valid <= last_valid_next;
+      last_k     <= last_k_next;
+      prev_valid <= prev_valid_next;
+      prev_limit <= prev_limit_next;
       lag        <= lag_renamed;
       last_owner <= last_owner_renamed;
-      if (pixel_commit) begin
-        last_valid       <= 1'b1;
-        last_k           <= c_k;
+      if (do_commit && d_pixel) begin
         lag.valid        <= prev_mid.valid;
         lag.id           <= target;
         last_owner.valid <= 1'b1;
         last_owner.id    <= target;
-      end
-      if (shift || clear) begin
-        last_valid <= 1'b0;
       end
     end
   end
 
   // ----------------------------- pipeline -----------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The word's own fields load only with a new word.
+  logic op_clock;
+
+  clock_gate u_op_gate (
+    .clk     (clk),
+    .enable  (op_ready && op_valid),
+    .test_en (test_en),
+    .gclk    (op_clock)
+  );
+
+  always_ff @(posedge op_clock or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid       <= 1'b0;
       c_op          <= '0;
       c_k           <= '0;
       c_hot         <= 1'b0;
       c_at_outer_lo <= 1'b0;
       c_at_outer_hi <= 1'b0;
-      c_split_done  <= 1'b0;
-      c_past_prev   <= '0;
-      c_past_curr   <= '0;
       c_past_pixel  <= 1'b0;
-      for (int w = 0; w < 3; w++) begin
-        c_read[w]     <= '0;
-      end
-    end else if (op_ready) begin
-      c_valid       <= op_valid;
+    end else begin
       c_op          <= op;
       c_k           <= b_k;
       c_hot         <= op.energy > high_threshold;
       c_at_outer_lo <= op.col == outer_lo;
       c_at_outer_hi <= op.col == outer_hi;
-      c_split_done  <= 1'b0;
-      c_read        <= window;
-      c_past_prev   <= b_past_prev;
-      c_past_curr   <= b_past_curr;
       c_past_pixel  <= b_past_pixel;
-    end else begin
-      // held: keep the corrected reads, the next commit is replayed on them
-      c_read        <= fixed_read;
-      c_past_prev   <= past_span;
-      if (do_commit) begin
-        c_split_done  <= 1'b1;
-      end
-    end
-  end
-
-  // The column tests are formed here, against the op that stage C holds
-  // next cycle, to keep them off the stage C path. kept marks the columns
-  // up to last_k as it stands before this commit.
-  logic [K_W-1:0] next_k;
-  logic [2:0]     pixel_at_next;
-  logic [2:0]     kept_next;
-  logic           left_is_last_next;
-
-  assign next_k = op_ready ? b_k : c_k;
-
-  always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      pixel_at_next[w] = pixel_commit && ({1'b0, c_k} + 9'd1 == {1'b0, next_k} + 9'(w));
-      kept_next[w]     = last_valid && ({1'b0, last_k} + 9'd1 >= {1'b0, next_k} + 9'(w));
-    end
-    if (shift || clear) begin
-      left_is_last_next = 1'b0;
-    end else if (pixel_commit) begin
-      left_is_last_next = {1'b0, c_k} + 9'd1 == {1'b0, next_k};
-    end else begin
-      left_is_last_next = last_valid && ({1'b0, last_k} + 9'd1 == {1'b0, next_k});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      c_valid       <= 1'b0;
+      c_past_prev   <= '0;
+      c_past_curr   <= '0;
+      for (int w = 0; w < 3; w++) begin
+        c_read[w]     <= '0;
+      end
+    end else if (op_ready) begin
+      c_valid       <= op_valid;
+      c_read        <= window;
+      c_past_prev   <= b_past_prev;
+      c_past_curr   <= b_past_curr;
+    end else begin
+      // held: keep the corrected reads, the next commit is replayed on them
+      c_read        <= fixed_read;
+      c_past_prev   <= past_span;
+      c_past_curr   <= past_span;
+    end
+  end
+
+  // The column tests are formed here, against the op that stage C holds
+  // next cycle, to keep them off the stage C path. Each of the three
+  // columns read is tested as the owner row's columns are: above last_k as
+  // it stands before this commit, below or at the pixel.
+  logic [K_W-1:0] next_k;
+  logic [2:0]     pixel_at_next;
+  logic [2:0]     cleared_next;
+  logic           left_is_last_next;
+
+  assign next_k = op_ready ? b_k : c_k;
+
+  // repair of the word that stage C holds next
+  logic next_clear;
+  logic next_end;
+  logic next_repair;
+
+  assign next_clear  = op_ready ? new_clear : c_op.close_all_before;
+  assign next_end    = op_ready ? new_end : c_op.row_end_before;
+  assign next_repair = next_clear || next_end;
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      logic read_above;
+      logic read_below;
+      read_above       = !last_valid_kept || ({1'b0, next_k} + 9'(w) > {1'b0, last_k} + 9'd1);
+      read_below       = d_pixel && ({1'b0, next_k} + 9'(w) <= {1'b0, c_k});
+      pixel_at_next[w] = do_commit && d_pixel && ({1'b0, c_k} + 9'd1 == {1'b0, next_k} + 9'(w));
+      cleared_next[w]  = do_commit && read_above && read_below;
+    end
+    left_is_last_next = last_valid_next && ({1'b0, last_k_next} + 9'd1 == {1'b0, next_k});
+  end
+
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cm_pixel_at       <= '0;
-      cm_kept           <= '0;
+      cm_cleared        <= '0;
       cm_left_is_last   <= 1'b0;
+      last_valid_in     <= 1'b0;
+      limit_valid_in    <= 1'b0;
+      limit_in          <= '0;
       cm_target         <= '0;
       cm_target_mask    <= '0;
+      cm_pixel          <= 1'b0;
       cm_victim_valid   <= 1'b0;
       cm_victim         <= '0;
       cm_victim_evicted <= 1'b0;
       cm_shift          <= 1'b0;
-      cm_clear          <= 1'b0;
     end else begin
       cm_pixel_at       <= pixel_at_next;
-      cm_kept           <= kept_next;
-      cm_left_is_last   <= left_is_last_next;
+      cm_cleared        <= cleared_next;
+      cm_left_is_last   <= left_is_last_next && !next_repair;
+      last_valid_in     <= last_valid_next && !next_repair;
+      limit_valid_in    <= next_end ? last_valid_next : (prev_valid_next && !next_clear);
+      limit_in          <= next_end ? last_k_next : prev_limit_next;
       cm_target         <= target;
       cm_target_mask    <= target_mask;
+      cm_pixel          <= pixel_commit;
       cm_victim_valid   <= victim_valid;
       cm_victim         <= victim;
       cm_victim_evicted <= do_evict;
       cm_shift          <= shift;
-      cm_clear          <= clear;
     end
   end
 
@@ -753,9 +929,12 @@ module cluster_table
 
   // Off while either core reset is low
 
+  // Columns beyond the previous row are not read and may name any entry.
   for (genvar j = 0; j < BAND_W; j++) begin : owner_check
     assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-      frontier[j].valid |-> open[frontier[j].id]);
+      frontier[j].valid
+      && ((last_valid && K_W'(j) <= last_k) || (prev_valid && K_W'(j) <= prev_limit))
+      |-> open[frontier[j].id]);
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
@@ -767,7 +946,7 @@ module cluster_table
 
   // raster order within a row, which hit_input enforces
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    eff_pixel && last_valid |-> c_k > last_k);
+    eff_pixel && last_valid && !repair |-> c_k > last_k);
 
   // window shape that the match relies on
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
@@ -780,13 +959,13 @@ module cluster_table
     eff_pixel && prev_left.valid && curr_left.valid |-> prev_left.id == curr_left.id);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    near_left.valid |-> open[near_left.id] && !early[near_left.id]);
+    near_left.valid |-> open_repaired[near_left.id] && !early[near_left.id]);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    near_right.valid |-> open[near_right.id] && !early[near_right.id]);
+    near_right.valid |-> open_repaired[near_right.id] && !early[near_right.id]);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    (close_valid & slot_full) == '0);
+    (close_valid & slot_busy) == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     !(do_commit && do_evict));
@@ -794,9 +973,20 @@ module cluster_table
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     do_commit && alloc |-> free_mask[target]);
 
-  close_all_alone: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    c_valid && c_op.close_all_before |-> !c_op.pixel && !c_op.row_end)
-    else $error("close_all_before operation carries a pixel or a row end");
+  // The view formed a cycle ahead equals the repair of the word in stage C.
+  repaired_view_check: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    c_valid |->
+      open_in == (c_op.close_all_before ? '0 : (c_op.row_end_before ? open & has_curr : open))
+      && has_curr_in == ((c_op.close_all_before || c_op.row_end_before) ? '0 : has_curr))
+    else $error("the table view of stage C's word differs from its repair");
+
+  repaired_row_check: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    c_valid |->
+      last_valid_in == (last_valid && !repair)
+      && limit_valid_in == (repair_end ? last_valid : (prev_valid && !repair_clear))
+      && (!limit_valid_in || limit_in == (repair_end ? last_k : prev_limit))
+      && (!cm_left_is_last || !repair))
+    else $error("the row as stage C's word sees it differs from its repair");
 
   // An eviction frees the entry that the held pixel takes next cycle.
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)

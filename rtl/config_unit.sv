@@ -22,7 +22,9 @@ module config_unit
   output logic [3:0]           bin_shift,
   output logic [3:0]           energy_shift,
 
+  input  logic                test_en,
   input  logic [LANES-1:0]     err_pulse,
+  input  logic [LANES-1:0]     err_double,
   input  logic [LANES-1:0]     evict_pulse,
   input  logic [LANES-1:0]     band_drop_pulse,
 
@@ -100,28 +102,54 @@ module config_unit
   assign header_taken  = (state == S_HEADER) & cfg_valid & cfg_first;
   assign payload_taken = (state == S_PAYLOAD) & cfg_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clock;
+  logic payload_clock;
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_taken),
+    .test_en (test_en),
+    .gclk    (header_clock)
+  );
+
+  clock_gate u_payload_gate (
+    .clk     (clk),
+    .enable  (payload_taken),
+    .test_en (test_en),
+    .gclk    (payload_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
     if (!rst_n) begin
       opcode          <= '0;
       lane            <= '0;
       address         <= '0;
       count_minus_one <= '0;
-      payload_left    <= '0;
-      payload_upper   <= '0;
-      payload_lower   <= '0;
     end else begin
-      if (header_taken) begin
-        opcode          <= cfg_word[30:27];
-        lane            <= cfg_word[26:25];
-        address         <= cfg_word[24:16];
-        count_minus_one <= cfg_word[15:12];
-        payload_left    <= cfg_payload_words(cfg_word[30:27]);
-      end
-      if (payload_taken) begin
-        payload_left  <= payload_left - 2'd1;
-        payload_upper <= payload_lower;
-        payload_lower <= cfg_word[23:0];
-      end
+      opcode          <= cfg_word[30:27];
+      lane            <= cfg_word[26:25];
+      address         <= cfg_word[24:16];
+      count_minus_one <= cfg_word[15:12];
+    end
+  end
+
+  always_ff @(posedge payload_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_upper <= '0;
+      payload_lower <= '0;
+    end else begin
+      payload_upper <= payload_lower;
+      payload_lower <= cfg_word[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_left <= '0;
+    end else if (header_taken) begin
+      payload_left <= cfg_payload_words(cfg_word[30:27]);
+    end else if (payload_taken) begin
+      payload_left <= payload_left - 2'd1;
     end
   end
 
@@ -182,21 +210,55 @@ module config_unit
     assign lane_cfg_write[l] = reg_write && (lane == 2'(l)) && (address[7:3] == 5'd0);
 
     // Event counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic error_clock;
+    logic evict_clock;
+    logic band_drop_clock;
+
+    clock_gate u_error_gate (
+      .clk     (clk),
+      .enable  (err_pulse[l] && error_count[l] != '1),
+      .test_en (test_en),
+      .gclk    (error_clock)
+    );
+
+    clock_gate u_evict_gate (
+      .clk     (clk),
+      .enable  (evict_pulse[l] && evict_count[l] != '1),
+      .test_en (test_en),
+      .gclk    (evict_clock)
+    );
+
+    clock_gate u_band_drop_gate (
+      .clk     (clk),
+      .enable  (band_drop_pulse[l] && band_drop_count[l] != '1),
+      .test_en (test_en),
+      .gclk    (band_drop_clock)
+    );
+
+    // A word that breaks two rules adds two, saturating.
+    always_ff @(posedge error_clock or negedge rst_n) begin
       if (!rst_n) begin
-        error_count[l]     <= '0;
-        evict_count[l]     <= '0;
+        error_count[l] <= '0;
+      end else if (err_double[l] && (&error_count[l][COUNTER_W-1:1])) begin
+        error_count[l] <= '1;
+      end else begin
+        error_count[l] <= error_count[l] + (err_double[l] ? 2'd2 : 2'd1);
+      end
+    end
+
+    always_ff @(posedge evict_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        evict_count[l] <= '0;
+      end else begin
+        evict_count[l] <= evict_count[l] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge band_drop_clock or negedge rst_n) begin
+      if (!rst_n) begin
         band_drop_count[l] <= '0;
       end else begin
-        if (err_pulse[l] && error_count[l] != '1) begin
-          error_count[l] <= error_count[l] + 1'b1;
-        end
-        if (evict_pulse[l] && evict_count[l] != '1) begin
-          evict_count[l] <= evict_count[l] + 1'b1;
-        end
-        if (band_drop_pulse[l] && band_drop_count[l] != '1) begin
-          band_drop_count[l] <= band_drop_count[l] + 1'b1;
-        end
+        band_drop_count[l] <= band_drop_count[l] + 1'b1;
       end
     end
   end

@@ -41,6 +41,7 @@ module evc_lane
   input  logic               cfg_ready,
 
   output logic               err_pulse,
+  output logic               err_double,
   output logic               evict_pulse,
   output logic               band_drop_pulse,
 
@@ -197,13 +198,18 @@ module evc_lane
     .cfg_word  (cfg_word),
     .cfg_first (cfg_first),
     .cfg_ready (cfg_ready),
-    .err_pulse (err_pulse)
+    .err_pulse  (err_pulse),
+    .err_double (err_double)
   );
 
   logic [TABLE_DEPTH-1:0]    close_valid;
-  cluster_rec_t              close_rec [TABLE_DEPTH];
-  logic [TABLE_DEPTH-1:0]    close_late;
-  logic [TABLE_DEPTH-1:0]    slot_full;
+  cluster_rec_t              close_rec  [TABLE_DEPTH];
+  logic [1:0]                close_step [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0]    slot_busy;
+  logic                      frame_valid;
+  cluster_rec_t              frame_rec;
+  logic [$clog2(TABLE_DEPTH)-1:0] frame_entry;
+  logic                      frame_free;
 
   cluster_table #(
     .DEPTH (TABLE_DEPTH)
@@ -220,8 +226,12 @@ module evc_lane
     .op_ready       (op_ready),
     .close_valid    (close_valid),
     .close_rec      (close_rec),
-    .close_late     (close_late),
-    .slot_full      (slot_full),
+    .close_step     (close_step),
+    .slot_busy      (slot_busy),
+    .frame_valid    (frame_valid),
+    .frame_rec      (frame_rec),
+    .frame_entry    (frame_entry),
+    .frame_free     (frame_free),
     .evict_pulse    (evict_pulse)
   );
 
@@ -240,8 +250,12 @@ module evc_lane
     .lane_cfg        (cfg_q),
     .close_valid     (close_valid),
     .close_rec       (close_rec),
-    .close_late      (close_late),
-    .slot_full       (slot_full),
+    .close_step      (close_step),
+    .slot_busy       (slot_busy),
+    .frame_valid     (frame_valid),
+    .frame_rec       (frame_rec),
+    .frame_entry     (frame_entry),
+    .frame_free      (frame_free),
     .band_drop_pulse (band_drop_pulse),
     .lk_valid        (lk_valid),
     .lk_rec          (lk_rec),
@@ -365,14 +379,18 @@ module evc_lane
   // Assertion helpers, with no load in the design
   cluster_rec_t closing_record;
 
+  logic lone_close;
+
   always_comb begin
-    closing_record = '0;
+    closing_record = frame_valid ? frame_rec : '0;
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
       if (close_valid[entry]) begin
         closing_record = close_rec[entry];
       end
     end
   end
+
+  assign lone_close = $onehot({close_valid, frame_valid});
 
   function automatic logic kept_record(input cluster_rec_t record, input lane_cfg_t cfg);
     return record.hot
@@ -383,7 +401,7 @@ module evc_lane
   endfunction
 
   // A pixel word taken while the table keeps up is offered as its own
-  // operation, unless a row repair goes first, it is packet payload, or it
+  // operation, with any row repair, unless it is packet payload or it
   // breaks raster order and is discarded.
   port_to_table: assert property (@(posedge clk_core)
     disable iff (!core_rst_n || !rst_core_pin_n)
@@ -394,7 +412,7 @@ module evc_lane
       && !$past(u_hit_input.out_of_order, 1))
     |-> cfg_valid
         || op_valid
-        && (op.close_all_before || !op.pixel
+        && (!op.pixel
             || (op.col == $past(hit_data[20:12], PORT_TO_TABLE)
                 && op.row == $past(hit_data[30:21], PORT_TO_TABLE))));
 
@@ -402,8 +420,8 @@ module evc_lane
   // hold on the way, is written into the event queue exactly on time.
   close_to_queue: assert property (@(posedge clk_core)
     disable iff (!core_rst_n || !rst_core_pin_n)
-    ($past($onehot(close_valid) && kept_record(closing_record, cfg_q)
-            && slot_full == '0 && !lk_valid && !ev_valid, CLOSE_TO_QUEUE)
+    ($past(lone_close && kept_record(closing_record, cfg_q)
+            && u_close_select.slot_full == '0 && !lk_valid && !ev_valid, CLOSE_TO_QUEUE)
       && $past(!mw_valid, 1) && $past(!mw_valid, 2) && $past(!mw_valid, 3) && $past(!mw_valid, 4)
       && $past(ev_ready, 1) && ev_ready)
     |-> ev_valid

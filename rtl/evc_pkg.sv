@@ -30,6 +30,7 @@ package evc_pkg;
 
   typedef struct packed {
     logic                close_all_before;
+    logic                row_end_before;
     logic                row_end;
     logic                frame_end;
     logic                pixel;

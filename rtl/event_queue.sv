@@ -187,10 +187,19 @@ module event_queue (
 
   // The word is read from core-clocked flops. It was written at least
   // three event cycles before its pointer shows here, so it is stable.
-  always_ff @(posedge clk_evt or negedge rst_evt_n) begin
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (clk_evt),
+    .enable  (load),
+    .test_en (test_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge rst_evt_n) begin
     if (!rst_evt_n) begin
       evt_data_q <= '0;
-    end else if (load) begin
+    end else begin
       evt_data_q <= words[read_bin_q[INDEX_W-1:0]];
     end
   end

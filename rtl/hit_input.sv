@@ -25,7 +25,8 @@ module hit_input
   output logic [31:0]      cfg_word,
   output logic             cfg_first,
   input  logic             cfg_ready,
-  output logic             err_pulse
+  output logic             err_pulse,
+  output logic             err_double
 );
 
   // --------------------------- skid buffer ----------------------------
@@ -54,16 +55,31 @@ module hit_input
     end
   end
 
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (hit_ready),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= hit_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      port_data  <= '0;
       skid_valid <= 1'b0;
       hit_ready  <= 1'b0;
     end else begin
       if (hit_ready) begin
         port_valid <= hit_valid;
-        port_data  <= hit_data;
       end else if (!skid_valid && consume) begin
         port_valid <= 1'b0;
       end
@@ -99,7 +115,6 @@ module hit_input
   logic [1:0]       payload_left;
   logic             frame_open;
   logic [ROW_W:0]   expect_row;
-  logic             prefix_done;
   logic             row_same;
   logic             row_step;
   logic             row_jump;
@@ -110,8 +125,9 @@ module hit_input
   logic [COL_W-1:0] seen_col;
   logic             out_of_order;
   logic             word_error;
-  logic             needs_prefix;
-  table_op_t        prefix_op;
+  logic             row_error;
+  logic             repair_end;
+  logic             repair_clear;
   table_op_t        main_op;
 
   assign is_control      = (word.energy == '0) && !word.row_end;
@@ -127,29 +143,24 @@ module hit_input
                     && (word.col <= lane_cfg.outer_hi)
                     && (band_offset < COL_W'(BAND_W));
   // A pixel must lie right of the row's last pixel, which the cluster
-  // table's owner row depends on.
-  assign out_of_order = col_seen && (word.col <= seen_col);
+  // table's owner row depends on. A repair starts a new row first.
+  assign out_of_order = col_seen && !row_error && (word.col <= seen_col);
   assign pixel        = (word.energy != '0) && in_band && !out_of_order;
 
   assign word_error   = dropped_control
                      || (!to_config && !is_control && word.energy != '0 && (!in_band || out_of_order));
-  assign needs_prefix = !prefix_done && (row_step || row_jump);
+
+  // Row repair, sent with the word. An applied row end of the last row
+  // ends the frame, which the table takes as a new frame.
+  assign row_error    = row_step || row_jump;
+  assign repair_end   = row_step && (expect_row != {1'b0, last_row});
+  assign repair_clear = row_jump || (row_step && (expect_row == {1'b0, last_row}));
 
   always_comb begin
-    prefix_op = '0;
-    if (row_step) begin
-      prefix_op.row_end   = 1'b1;
-      prefix_op.frame_end = (expect_row == {1'b0, last_row});
-      prefix_op.row       = expect_row[ROW_W-1:0];
-    end else begin
-      prefix_op.close_all_before = 1'b1;
-      prefix_op.row              = word.row;
-    end
-  end
-
-  always_comb begin
-    main_op           = '0;
-    main_op.row_end   = word.row_end;
+    main_op                  = '0;
+    main_op.close_all_before = repair_clear;
+    main_op.row_end_before   = repair_end;
+    main_op.row_end          = word.row_end;
     main_op.frame_end = word.row_end && (word.row == last_row);
     main_op.pixel     = pixel;
     main_op.row       = word.row;
@@ -161,7 +172,6 @@ module hit_input
 
   logic op_free;
   logic cfg_free;
-  logic load_prefix;
   logic load_main;
   logic load_cfg;
 
@@ -169,7 +179,6 @@ module hit_input
   assign cfg_free = !cfg_valid || cfg_ready;
 
   always_comb begin
-    load_prefix = 1'b0;
     load_main   = 1'b0;
     load_cfg    = 1'b0;
     consume     = 1'b0;
@@ -179,9 +188,7 @@ module hit_input
         consume  = cfg_free;
       end else if (dropped_control) begin
         consume = 1'b1;
-      end else if (needs_prefix) begin
-        load_prefix = op_free;
-      end else if (main_op.pixel || main_op.row_end) begin
+      end else if (main_op.pixel || main_op.row_end || row_error) begin
         load_main = op_free;
         consume   = op_free;
       end else begin
@@ -195,7 +202,7 @@ module hit_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-    end else if (load_prefix || load_main) begin
+    end else if (load_main) begin
       op_valid <= 1'b1;
     end else if (op_ready) begin
       op_valid <= 1'b0;
@@ -204,7 +211,7 @@ module hit_input
 
   clock_gate u_op_gate (
     .clk     (clk),
-    .enable  (load_prefix | load_main),
+    .enable  (load_main),
     .test_en (test_en),
     .gclk    (op_clk)
   );
@@ -212,8 +219,6 @@ module hit_input
   always_ff @(posedge op_clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= '0;
-    end else if (load_prefix) begin
-      op <= prefix_op;
     end else begin
       op <= main_op;
     end
@@ -225,21 +230,14 @@ module hit_input
     if (!rst_n) begin
       frame_open  <= 1'b0;
       expect_row  <= '0;
-      prefix_done <= 1'b0;
       err_pulse   <= 1'b0;
+      err_double  <= 1'b0;
       col_seen    <= 1'b0;
       seen_col    <= '0;
     end else begin
-      // A row error pulses with its prefix op and a band error with the
-      // word itself, so a word that has both is counted twice.
-      err_pulse <= load_prefix || (consume && word_error);
-      if (load_prefix) begin
-        prefix_done <= 1'b1;
-        col_seen    <= 1'b0;
-      end
-      if (consume) begin
-        prefix_done <= 1'b0;
-      end
+      // A word that breaks the row order and the band counts twice.
+      err_pulse  <= consume && (word_error || (row_error && !to_config && !is_control));
+      err_double <= consume && word_error && row_error && !to_config && !is_control;
       if (consume && !to_config && !is_control) begin
         frame_open <= !main_op.frame_end;
         expect_row <= word.row_end ? {1'b0, word.row} + 1'b1 : {1'b0, word.row};
@@ -248,6 +246,8 @@ module hit_input
         end else if (pixel) begin
           col_seen <= 1'b1;
           seen_col <= word.col;
+        end else if (row_error) begin
+          col_seen <= 1'b0;
         end
       end
     end

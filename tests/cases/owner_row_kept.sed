@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # owner_row_kept.sed
-# Cluster table that keeps stale reads after a row end
+# Cluster table that keeps stale reads after a pixel
 # ----------------------------------------------------------------------
 
-# Every element that stage B read is kept after the older word's row end,
-# instead of only those up to the last_k that word started from.
-s/^\( *kept_next\[w\] *= \)last_valid && .*;$/\11'b1;/
+# Every element that stage B read is kept after the older word's commit,
+# instead of emptying those that the older word's pixel passed.
+s/^\( *cleared_next\[w\] *= \)do_commit && /\11'b0 \&\& /
