@@ -4,10 +4,6 @@
 # ----------------------------------------------------------------------
 
 include flow/settings.mk
-include tools/tools.mk
-include tools/bench.mk
-include tools/scan.mk
-include tools/equiv.mk
 
 export BUILD ?= build
 
@@ -21,6 +17,12 @@ else
 RTL_FILES ?= rtl/evc_pkg.sv $(filter-out rtl/evc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 export RTL_FILES
+
+# The tool includes name the sources in their rules, so they come after.
+include tools/tools.mk
+include tools/bench.mk
+include tools/scan.mk
+include tools/equiv.mk
 
 # ------------------------------ stamps --------------------------------
 
