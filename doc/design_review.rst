@@ -361,6 +361,49 @@ with and without the word's own row end, and an applied row end of
 right after a word that took a pixel, and a word that breaks the row order
 and the band with its row end set.
 
+The text was then changed once more before the RTL was frozen: row ends no
+longer clear the owner row, whose previous row is bounded by ``prev_limit``,
+one frame-end slot replaces two, and the table as a word sees it after its
+repair is formed a cycle ahead. That change went to a second reviewer on the
+same terms, with the first review's findings, who reported the rows below.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
+===  ========  ============================================  ============================================  ==================================
+R1   serious   The neighbour table tested only elements k    Every previous-row read, k - 1 included, is   owner_row ring_back_to_back and
+               and k + 1 against prev_limit and none         tested against prev_valid and prev_limit,     row_end_back_to_back; rows; the
+               against prev_valid. After (0,50,RE),          and lag takes the tested read. The RTL was    stall check
+               (1,10,RE) and (2,0), the pixel (2,51) read    written that way; the table now says so.
+               stale element 50 as the entry taken again by
+               (2,0), and after a row marker, a new frame
+               or a frame end a pixel read elements of a
+               closed entry.
+R2   moderate  The text kept the older word's row end and    Stage C tests the reads against the           owner_row row_end_back_to_back;
+               repair as clears of elements, and stage B     prev_valid and prev_limit that the older      rows; row_errors
+               cannot test against a prev_limit that the     word leaves, formed in the older word's
+               older word has not yet written. A row marker  cycle from its next state. Correction item 2
+               followed by (r+1,21) would join a closed      is rewritten.
+               entry.
+R3   moderate  The view formed a cycle ahead was not said    The cycle of an eviction forms the view       overflow; owner_row
+               to follow an eviction that holds the word,    again from the eviction's next state.         evict_back_to_back; the assertion
+               so a repair word held for an eviction would   Section 4.1 says where the view comes from    on the view
+               see eight entries open again and evict        and gives the loop's slack at placement.
+               again.
+R4   minor     With one frame-end slot, a frame of one row   None in release 1.2 beyond the text, which    Not covered by a run; listed in
+               that ends while an earlier frame-end record   now says which frames stall. Writing the      the README with Q1 and Q2
+               waits behind other records stalls, for        record to the entry's own slot when it is
+               example a 3-cluster frame and then a          free would remove these stalls, but costs a
+               1-cluster frame with last_row 0, and the      record multiplexer on every slot, which the
+               text said one slot serves frames of one row.  cell ceiling does not leave room for. It is
+                                                             the third cause of interface section 9.
+===  ========  ============================================  ============================================  ==================================
+
+The second reviewer found no fault in reads at the ``prev_limit`` boundary,
+in an applied row end after an empty row, in a row end followed at once by
+an applied row end, in renames of stale elements, in a word held for a full
+slot, in a frame end followed by a new frame, in back-to-back frames of one
+row of equal size, or in a core reset in the middle of traffic.
+
 7. Coverage in the flow
 =======================
 

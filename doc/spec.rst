@@ -350,8 +350,9 @@ Neighbour           Read from
 ==================  ==============================================================
 (r, c - 1)          ``last_owner`` when ``last_valid`` and ``last_k`` = k - 1, else empty
 (r - 1, c - 1)      ``lag`` when ``last_valid`` and ``last_k`` = k - 1, else element k - 1
-(r - 1, c)          element k, when k <= ``prev_limit``
-(r - 1, c + 1)      element k + 1, when k + 1 <= ``prev_limit``
+                    when ``prev_valid`` and k - 1 <= ``prev_limit``
+(r - 1, c)          element k, when ``prev_valid`` and k <= ``prev_limit``
+(r - 1, c + 1)      element k + 1, when ``prev_valid`` and k + 1 <= ``prev_limit``
 ==================  ==============================================================
 
 In raster order k lies above ``last_k``, so elements k and k + 1 still hold the
@@ -379,15 +380,18 @@ The row and its registers are written as follows.
 * A merge renames every element, ``lag`` and ``last_owner`` that name the
   merged-away entry to the target. An eviction renames those that name the
   evicted entry to empty. A freed entry can therefore be taken again at once.
-* A core reset clears every element, ``last_valid``, the entries, the close
+* A core reset clears every element, ``last_valid``, ``prev_valid``, the entries, the close
   slots, both stage registers, the commit record below and the frame state of
   ``hit_input``, so the first word after it opens a frame.
 
 A valid element up to ``last_k`` or ``prev_limit`` therefore always names an
 open entry: the elements of an entry that closes early lie below k - 1 and
 are cleared by the same pixel, and those of an entry that closes at a row
-end lie above the new ``prev_limit``. An element beyond it may name any
-entry, since it is not read before a pixel clears or writes it.
+end lie above the new ``prev_limit``. An element beyond it, or any element
+while ``prev_valid`` and ``last_valid`` are clear, may name a closed entry or
+one taken again, so every previous-row read is tested against
+``prev_valid`` and ``prev_limit`` as the table above gives, and ``lag`` takes
+the tested read of element k.
 
 Each entry keeps the largest column of its pixels in the previous and the
 current row (``prev_hi``, ``curr_hi``) for early close, together with the sum,
@@ -412,12 +416,13 @@ elements that it cleared and its pixel):
 1. Elements naming an entry that the older word merged away read as its
    target, and elements naming an entry that it evicted read as empty.
 2. The element of the older word's pixel reads as its entry, unless the
-   older word ended the frame. Every element that the older word cleared
-   reads as empty, which after a frame end or a new frame is every element
-   but that of a pixel taken after the new frame. For the three elements
-   read, that is worked out in the older word's cycle from its steps
-   (repair, the elements its pixel passed, row end or frame end) and
-   registered with the commit record. When the older word ended the row,
+   older word ended the frame, and every element that its pixel passed reads
+   as empty. For the three elements read, that is worked out in the older
+   word's cycle and registered with the commit record. Row ends, frame ends
+   and repairs write no element. Their effect reaches the reads through the
+   test against ``prev_valid`` and ``prev_limit``, which stage C makes with
+   the values that the older word leaves, formed in the older word's cycle
+   from its next state. When the older word ended the row,
    by its own row end or by an applied row end, for early close its own
    entry is tested against its pixel's column and the other entries
    against their ``curr_hi``.
@@ -429,8 +434,13 @@ elements that it cleared and its pixel):
 
 The word's own repair comes next. The open bits, the bits of entries with a
 pixel in the current row and the last column of the previous row, as the
-word sees them after its repair, are formed in the cycle before, when the
-word moves into stage C, so that the repair adds no logic to the grow loop.
+word sees them after its repair, are formed in the cycle before from the
+older word's next state, when the word moves into stage C, and again from
+the eviction's next state in the cycle of an eviction that holds the word.
+The repair therefore adds no logic between stage C's registers and the
+grow loop's decisions, only a selection at the end of the previous pass. At
+placement the worst path of the loop has 0.577 ns of slack at the slow
+corner (section 2.2).
 A new frame closes every open entry, and every read is empty. An applied row end closes every open entry with no
 pixel in the current row, and only the elements up to ``last_k`` keep their
 reads, since ``last_k`` as registered already holds every older word. When
@@ -457,17 +467,23 @@ written a record to its own slot in that cycle (closed by the repair or
 early) or in the cycle before (evicted), and closes again at the frame end.
 The frame-end record of the pixel's entry, with the pixel's update,
 therefore goes to the frame-end slot in place of the entry's own slot, and
-keeps the entry's place in the batch. In frames of one row the record of a
-frame with n clusters is served n cycles after its word, when the next
-frame's word comes at the earliest, so one frame-end slot serves them. With
-these corrections the table equals the one-word-at-a-time model of the
-interface specification section 5.
+keeps the entry's place in the batch. The slot is free again once close
+selection reaches its record. Frames of one row of equal size, ended back to
+back, find it free, but a frame that ends while the record of an earlier
+frame end still waits behind other records stalls its lane until that
+record is served (interface specification, section 9). With these
+corrections the table equals the one-word-at-a-time model of the interface
+specification section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
 row holds half the elements, renames half as many, and needs no row-end copy.
 The clear of the passed elements uses two range decodes of 144 bits, shared
-by every element, and row ends, frame ends and repairs write no element.
+by every element, and row ends, frame ends and repairs write no element. The
+row is clocked in groups of 16 elements. A group opens for a merge or an
+eviction, for the pixel's own group, and for a group that the pixel passes
+only when that group holds a valid element. The order bits of eviction load
+only on a pixel's commit.
 
 A closing entry's record moves into that entry's own close slot in the same
 cycle, so the entry is free on the next cycle, and close selection serves the
