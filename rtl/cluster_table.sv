@@ -649,16 +649,25 @@ module cluster_table
     end
   end
 
+  logic order_clock;
+
+  clock_gate u_order_gate (
+    .clk     (clk),
+    .enable  (pixel_commit),
+    .test_en (test_en),
+    .gclk    (order_clock)
+  );
+
   // Only the upper triangle is kept: before_q[i][j], i < j, is set when
   // entry i holds the earlier last pixel.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge order_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         for (int j = i + 1; j < DEPTH; j++) begin
           before_q[i][j] <= 1'b0;
         end
       end
-    end else if (pixel_commit) begin
+    end else begin
       for (int i = 0; i < DEPTH; i++) begin
         for (int j = i + 1; j < DEPTH; j++) begin
           if (target_mask[i]) begin
@@ -686,11 +695,23 @@ module cluster_table
     localparam int LAST  = (FIRST + GROUP_W < BAND_W) ? FIRST + GROUP_W : BAND_W;
 
     logic group_clock;
+    logic group_empty;
     logic group_touched;
+
+    // A group that a pixel passes changes only when it holds a valid
+    // element, so an empty one keeps its clock off.
+    always_comb begin
+      group_empty = 1'b1;
+      for (int j = FIRST; j < LAST; j++) begin
+        if (frontier[j].valid) begin
+          group_empty = 1'b0;
+        end
+      end
+    end
 
     assign group_touched = d_victim_valid
                         || ((group_above_last[g] || group_at_last[g])
-                            && (group_below_pixel[g] || group_at_pixel[g]));
+                            && (group_at_pixel[g] || (group_below_pixel[g] && !group_empty)));
 
     clock_gate u_gate (
       .clk     (clk),

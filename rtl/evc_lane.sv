@@ -379,7 +379,8 @@ module evc_lane
   // Assertion helpers, with no load in the design
   cluster_rec_t closing_record;
 
-  logic lone_close;
+  logic                     lone_close;
+  logic [TABLE_DEPTH:0]     closing;
 
   always_comb begin
     closing_record = frame_valid ? frame_rec : '0;
@@ -390,7 +391,8 @@ module evc_lane
     end
   end
 
-  assign lone_close = $onehot({close_valid, frame_valid});
+  assign closing    = {close_valid, frame_valid};
+  assign lone_close = (closing != '0) && ((closing & (closing - 1'b1)) == '0);
 
   function automatic logic kept_record(input cluster_rec_t record, input lane_cfg_t cfg);
     return record.hot

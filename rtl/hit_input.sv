@@ -226,26 +226,59 @@ module hit_input
 
   // --------------------------- frame state ----------------------------
 
+  // The row and the last column load only with a word for the table.
+  logic table_word;
+  logic row_clk;
+  logic col_clk;
+
+  assign table_word = consume && !to_config && !is_control;
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (table_word),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  clock_gate u_col_gate (
+    .clk     (clk),
+    .enable  (table_word && !word.row_end && pixel),
+    .test_en (test_en),
+    .gclk    (col_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_row <= '0;
+    end else begin
+      expect_row <= word.row_end ? {1'b0, word.row} + 1'b1 : {1'b0, word.row};
+    end
+  end
+
+  always_ff @(posedge col_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_col <= '0;
+    end else begin
+      seen_col <= word.col;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open  <= 1'b0;
-      expect_row  <= '0;
       err_pulse   <= 1'b0;
       err_double  <= 1'b0;
       col_seen    <= 1'b0;
-      seen_col    <= '0;
     end else begin
       // A word that breaks the row order and the band counts twice.
       err_pulse  <= consume && (word_error || (row_error && !to_config && !is_control));
       err_double <= consume && word_error && row_error && !to_config && !is_control;
-      if (consume && !to_config && !is_control) begin
+      if (table_word) begin
         frame_open <= !main_op.frame_end;
-        expect_row <= word.row_end ? {1'b0, word.row} + 1'b1 : {1'b0, word.row};
         if (word.row_end) begin
           col_seen <= 1'b0;
         end else if (pixel) begin
           col_seen <= 1'b1;
-          seen_col <= word.col;
         end else if (row_error) begin
           col_seen <= 1'b0;
         end
