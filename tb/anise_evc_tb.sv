@@ -114,12 +114,13 @@ module anise_evc_tb;
 
   // ---------------------------- bench state -----------------------------
 
-  evc_model model;
-  prng      ready_random;
-  string    test_name;
-  int       seed;
-  int       error_total;
-  bit       monitor_on;
+  evc_model   model;
+  stall_check stalls;
+  prng        ready_random;
+  string      test_name;
+  int         seed;
+  int         error_total;
+  bit         monitor_on;
 
   logic [31:0] hit_queue [LANES][$];
   longint      accepted  [LANES];
@@ -199,6 +200,9 @@ module anise_evc_tb;
   endfunction
 
   function automatic void finish_run();
+    stalls.finish();
+    while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
+    for (int lane = 0; lane < LANES; lane++) $display("%s", stalls.lane_line(lane));
     for (int lane = 0; lane < LANES; lane++) begin
       int missing = pending_events(lane);
       if (missing > 0) fail($sformatf("lane %0d: %0d expected events never arrived", lane, missing));
@@ -252,13 +256,21 @@ module anise_evc_tb;
         end
       end
       if (monitor_on && hit_valid[lane] && hit_ready[lane] === 1'b1) begin
+        stalls.word_begin(lane, hit_data[lane]);
         model.put_word(lane, hit_data[lane], core_cycle, $realtime);
+        stalls.word_end(lane, hit_data[lane], core_cycle);
         accepted[lane]++;
         if (log_accepts) accept_log[lane].push_back(core_cycle);
         void'(hit_queue[lane].pop_front());
       end
     end
     while (model.faults.size() > 0) fail(model.faults.pop_front());
+
+    if (monitor_on) begin
+      stalls.edge_begin(core_cycle, rst_core_n, rst_evt_n);
+      for (int lane = 0; lane < LANES; lane++) stalls.check_lane(lane, hit_ready[lane], hit_valid[lane], hit_data[lane]);
+      while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
+    end
 
     for (int lane = 0; lane < LANES; lane++) begin
       hit_valid[lane] <= monitor_on && hit_queue[lane].size() > 0;
@@ -304,6 +316,7 @@ module anise_evc_tb;
       reply_open = 0;
     end
     match_event(lane, word, now);
+    stalls.event_received(lane);
     last_rx_ns[lane] = now;
     rx_history[lane].push_back(now);
     if (rx_history[lane].size() > 16) void'(rx_history[lane].pop_front());
@@ -401,6 +414,7 @@ module anise_evc_tb;
 
   function automatic void receive_reply(logic [31:0] word, realtime now);
     last_reply_ns = now;
+    stalls.reply_received();
     if (word[29]) begin
       if (reply_open) begin
         if (reply_window()) close_cut_reply();
@@ -1252,7 +1266,11 @@ module anise_evc_tb;
 
       // across lanes: every lane closes a cluster in the same cycles. This
       // is more than a bank and an event port retire, which is contention.
-      latency_off = 1;
+      // A lane without credit shows at no port, so from here on the stall
+      // check puts every stall down to back-pressure.
+      latency_off         = 1;
+      stalls.bank_overrun = 1;
+      $display("banks: a lane may wait for credit from the cross-lane traffic on, so the stall check counts every stall from there as back-pressure");
       repeat (3) begin
         for (int lane = 0; lane < LANES; lane++) bin_lists[lane].delete();
         for (int step = 0; step < 200; step++) begin
@@ -1319,7 +1337,8 @@ module anise_evc_tb;
       wait_sent();
       model.reads_during_traffic = 0;
       drain();
-      latency_off = 0;
+      latency_off         = 0;
+      stalls.bank_overrun = 0;
       final_checks();
     endtask
 
@@ -1675,6 +1694,7 @@ module anise_evc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model        = new(MODEL_DEPTH);
+    stalls       = new(model);
     runs         = new();
     ready_random = new(seed + 77);
 
@@ -1752,10 +1772,11 @@ module owner_row_cases
 
   // ------------------------------ state ---------------------------------
 
-  evc_model model;
-  string    case_name;
-  int       failures;
-  bit       released;
+  evc_model   model;
+  stall_check stalls;
+  string      case_name;
+  int         failures;
+  bit         released;
 
   // words waiting at each hit port, whether each must be taken in the
   // cycle after the word before it, and the idle cycles ahead of each
@@ -1799,6 +1820,9 @@ module owner_row_cases
 
   function automatic void finish();
     while (model.faults.size() > 0) fail(model.faults.pop_front());
+    stalls.finish();
+    while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
+    for (int lane = 0; lane < LANES; lane++) $display("%s", stalls.lane_line(lane));
     if (failures > 0) begin
       $display("BENCH FAIL: %0d failures", failures);
       $error("owner_row failed with %0d failures", failures);
@@ -1872,7 +1896,9 @@ module owner_row_cases
           fail($sformatf("lane %0d: word 0x%08h taken %0d cycles after the word before it, not at once",
                          lane, hit_data[lane], core_edges - taken_edge[lane]));
         end
+        stalls.word_begin(lane, hit_data[lane]);
         take_word(lane, hit_data[lane]);
+        stalls.word_end(lane, hit_data[lane], core_edges);
         taken_edge[lane] = core_edges;
         void'(send_words[lane].pop_front());
         void'(send_at_once[lane].pop_front());
@@ -1880,6 +1906,10 @@ module owner_row_cases
       end
     end
     while (model.faults.size() > 0) fail(model.faults.pop_front());
+
+    stalls.edge_begin(core_edges, rst_core_n, rst_evt_n);
+    for (int lane = 0; lane < LANES; lane++) stalls.check_lane(lane, hit_ready[lane], hit_valid[lane], hit_data[lane]);
+    while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
 
     for (int lane = 0; lane < LANES; lane++) begin
       bit offer;
@@ -1921,9 +1951,11 @@ module owner_row_cases
                      state.events[0].word, describe(state.events[0].word)));
     end
     void'(state.events.pop_front());
+    stalls.event_received(lane);
   endfunction
 
   function automatic void receive_reply(logic [31:0] word);
+    stalls.reply_received();
     if (word[29]) begin
       if (reply_open) fail($sformatf("reply header 0x%08h inside reply 0x%08h", word, reply_header));
       reply_open   = 1;
@@ -2150,17 +2182,19 @@ module owner_row_cases
 
   // ------------------------------ cases ---------------------------------
 
-  int errors_before [LANES];
-  int evicts_before [LANES];
+  int     errors_before [LANES];
+  int     evicts_before [LANES];
+  longint unexplained_before [LANES];
 
   task automatic begin_case(string name, int last_row);
     case_name = name;
     set_last_row(last_row);
     for (int lane = 0; lane < LANES; lane++) begin
-      events_seen[lane]   = 0;
-      singles_seen[lane]  = 0;
-      errors_before[lane] = model.error_count[lane];
-      evicts_before[lane] = model.evict_count[lane];
+      events_seen[lane]        = 0;
+      singles_seen[lane]       = 0;
+      errors_before[lane]      = model.error_count[lane];
+      evicts_before[lane]      = model.evict_count[lane];
+      unexplained_before[lane] = stalls.count[lane][CAUSE_UNEXPLAINED];
     end
   endtask
 
@@ -2184,6 +2218,11 @@ module owner_row_cases
     check_counters();
     $display("%s: %0d events per lane, errors +%0d, evictions +%0d, error_count %0d, evict_count %0d",
              case_name, events, errors, evictions, model.error_count[0], model.evict_count[0]);
+    stalls.finish();
+    while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
+    $display("%s: unexplained stall cycles by lane %0d %0d %0d %0d", case_name,
+             stalls.count[0][CAUSE_UNEXPLAINED] - unexplained_before[0], stalls.count[1][CAUSE_UNEXPLAINED] - unexplained_before[1],
+             stalls.count[2][CAUSE_UNEXPLAINED] - unexplained_before[2], stalls.count[3][CAUSE_UNEXPLAINED] - unexplained_before[3]);
   endtask
 
   // O1 case A. (2,7) must not close the entry that (2,4) joined, so (3,3)
@@ -2636,6 +2675,7 @@ module owner_row_cases
     reply_open  = 1'b0;
     case_name   = "start-up";
     model       = new(DEPTH);
+    stalls      = new(model);
 
     if ($value$plusargs("period_ns=%s", period_text)) core_period_ns = period_text.atoreal();
     if (!$value$plusargs("case=%s", selected)) selected = "all";

@@ -6,6 +6,7 @@
 package evc_tb_pkg;
 
   import evc_pkg::*;
+  import evc_model_pkg::*;
 
   localparam int SENSOR_WIDTH = 512;
   localparam int FRAME_ROWS  = 128;
@@ -214,6 +215,270 @@ package evc_tb_pkg;
           end
         end
       end
+    endfunction
+  endclass
+
+  // ---------------------------- stall check -----------------------------
+
+  localparam int CAUSE_EVICTION      = 0;
+  localparam int CAUSE_BACK_PRESSURE = 1;
+  localparam int CAUSE_CONFIGURATION = 2;
+  localparam int CAUSE_UNEXPLAINED   = 3;
+  localparam int CAUSES              = 4;
+
+  // Edges are counted from the one that takes a word (specification,
+  // section 2.3). An eviction holds the word in stage C, which commits at
+  // edge 3, for one more edge, and hit_ready is then low at edge 4, or not
+  // at all when a gap in the stream takes up the hold. Each earlier stall
+  // of the lane can delay it by one edge, and one edge is kept as margin.
+  localparam int EVICT_FIRST = 4;
+  localparam int EVICT_LAST  = 5;
+
+  // An event is written into its queue no earlier than edge 8 after its
+  // closing word (section 2.3). The writer sees a read through three
+  // synchronizer stages, with one edge more for the phase of clk_evt and
+  // one for margin. A lookup is held by a full queue only when an event
+  // is due beside the eight words that fill it (section 2.4).
+  localparam int QUEUE_DEPTH   = 8;
+  localparam int WRITE_EDGE    = 8;
+  localparam int POINTER_DELAY = 5;
+
+  // A lane can stall for a held lookup after the writer last saw its queue
+  // full, until its close slots have drained: one slot served per edge for
+  // the eight slots, five edges from close selection to the queue write
+  // (section 2.3) and two from the table to hit_ready.
+  localparam int HOLD_EDGES = 8 + 5 + 2;
+
+  // The event reset state ends at the third clk_evt edge after the pin
+  // rises and the writer's flush two clk_core edges later, so the queue
+  // shows full for up to 45 ns (six clk_core edges) after the pin
+  // (interface, section 8). One edge is kept as margin.
+  localparam int EVT_FLUSH_EDGES = 7;
+
+  // A model write is in force by edge 8 after its packet's last word
+  // (interface, section 7.3) and delays one lookup by one cycle
+  localparam int MODEL_WRITE_LAST = 8 + HOLD_EDGES;
+
+  localparam int STALL_REPORTS = 8;
+  localparam int RECENT_WORDS  = 4;
+
+  function automatic string hit_text(logic [31:0] word);
+    string text;
+    if (word[11:0] == 0 && !word[31]) return $sformatf("0x%08h control", word);
+    if (word[11:0] == 0) return $sformatf("0x%08h marker row %0d", word, word[30:21]);
+    text = $sformatf("0x%08h (%0d,%0d) %0d", word, word[30:21], word[20:12], word[11:0]);
+    if (word[31]) text = {text, " row end"};
+    return text;
+  endfunction
+
+  // Every cycle in which a lane's hit_ready is low, outside a core reset
+  // and the histogram sweep after it, is put down to an eviction, to
+  // back-pressure from the event side or to configuration, from the ports
+  // and the model alone, so that netlists run it too.
+  class stall_check;
+    evc_model model;
+    string    faults[$];
+
+    // Set by a run whose updates into one bank exceed what the bank
+    // retires, so that a lane may wait for credit
+    bit       bank_overrun;
+
+    // +stall_trace prints every stall cycle with its cause
+    bit       trace;
+
+    longint   cycle;
+    longint   count [LANES][CAUSES];
+    int       reported;
+
+    bit       core_released;
+    bit       in_reset [LANES];
+    longint   evt_reset_cycle;
+    longint   queue_bound [LANES];
+    longint   last_full [LANES];
+    longint   last_reply_cycle;
+    longint   received [LANES];
+    longint   received_log [LANES][$];
+    longint   stalled [LANES];
+    longint   evict_cycles [LANES][$];
+    longint   evict_stalled [LANES][$];
+    longint   model_write_cycles [LANES][$];
+
+    logic [31:0] recent_word [LANES][$];
+    longint      recent_cycle [LANES][$];
+
+    int       evicts_before;
+    bit       packet_word;
+    string    word_note;
+
+    function new(evc_model bench_model);
+      model            = bench_model;
+      bank_overrun     = 0;
+      trace            = $test$plusargs("stall_trace");
+      cycle            = 0;
+      reported         = 0;
+      core_released    = 0;
+      evt_reset_cycle  = -1000;
+      last_reply_cycle = -1000;
+      foreach (count[lane, cause]) count[lane][cause] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        in_reset[lane]    = 1;
+        queue_bound[lane] = 0;
+        last_full[lane]   = -1000;
+        received[lane]    = 0;
+        stalled[lane]     = 0;
+      end
+    endfunction
+
+    // ------------------------------ inputs ----------------------------
+
+    // Around the model's put_word of every word taken
+    function void word_begin(int lane, logic [31:0] word);
+      evicts_before = model.evict_count[lane];
+      packet_word   = lane == 0 && (model.in_packet || (word[11:0] == 0 && !word[31]));
+      if (trace) begin
+        word_note = "";
+        if (packet_word) word_note = " packet";
+        else if (!model.lanes[lane].frame_open) word_note = " opens a frame";
+        else word_note = $sformatf(" d %0d", int'(word[30:21]) - model.lanes[lane].expected_row);
+        if (word[31] && word[30:21] == model.last_row) word_note = {word_note, " frame end"};
+      end
+    endfunction
+
+    function void word_end(int lane, logic [31:0] word, longint taken_cycle);
+      repeat (model.evict_count[lane] - evicts_before) begin
+        evict_cycles[lane].push_back(taken_cycle);
+        evict_stalled[lane].push_back(stalled[lane]);
+      end
+      if (packet_word && !model.in_packet && model.packet_header[30:27] == OP_WRITE_MODEL) begin
+        model_write_cycles[model.packet_header[26:25]].push_back(taken_cycle);
+      end
+      if (trace) begin
+        $display("stall trace: lane %0d cycle %0d taken %s, %0d evictions,%s", lane, taken_cycle, hit_text(word),
+                 model.evict_count[lane] - evicts_before, word_note);
+      end
+      recent_word[lane].push_back(word);
+      recent_cycle[lane].push_back(taken_cycle);
+      if (recent_word[lane].size() > RECENT_WORDS) begin
+        void'(recent_word[lane].pop_front());
+        void'(recent_cycle[lane].pop_front());
+      end
+    endfunction
+
+    function void event_received(int lane);
+      received[lane]++;
+    endfunction
+
+    function void reply_received();
+      last_reply_cycle = cycle;
+    endfunction
+
+    // --------------------------- every edge ---------------------------
+
+    // Called at every clk_core edge with the reset pins, before check_lane
+    function void edge_begin(longint edge_cycle, logic rst_core_pin, logic rst_evt_pin);
+      cycle         = edge_cycle;
+      core_released = rst_core_pin === 1'b1;
+      if (rst_evt_pin !== 1'b1) evt_reset_cycle = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!core_released) in_reset[lane] = 1;
+        received_log[lane].push_back(received[lane]);
+        if (received_log[lane].size() > POINTER_DELAY + 1) void'(received_log[lane].pop_front());
+        if (queue_may_be_full(lane)) last_full[lane] = cycle;
+      end
+    endfunction
+
+    // The most words that the writer of a lane's event queue can see in
+    // it, and the event waiting beside them: every kept event due by now
+    // that has not left the port, and those that left within the pointer
+    // delay
+    function bit queue_may_be_full(int lane);
+      lane_state state = model.lanes[lane];
+      longint    words = received[lane] - received_log[lane][0];
+      if (cycle - evt_reset_cycle <= EVT_FLUSH_EDGES) return 1;
+      foreach (state.events[index]) begin
+        if (state.events[index].epoch == model.epoch && state.events[index].cycle <= cycle - WRITE_EDGE) words++;
+      end
+      queue_bound[lane] = words;
+      return words > QUEUE_DEPTH;
+    endfunction
+
+    // A reply waits in event queue 0 ahead of lane 0's events, and a packet
+    // waits on hit lane 0 until the reply of the one ahead has entered it
+    function bit reply_pending();
+      foreach (model.replies[index]) begin
+        if (model.replies[index].epoch == model.epoch) return 1;
+      end
+      return cycle - last_reply_cycle <= HOLD_EDGES;
+    endfunction
+
+    function bit take_eviction(int lane);
+      while (evict_cycles[lane].size() > 0 &&
+             evict_cycles[lane][0] < cycle - EVICT_LAST - (stalled[lane] - evict_stalled[lane][0])) begin
+        void'(evict_cycles[lane].pop_front());
+        void'(evict_stalled[lane].pop_front());
+      end
+      if (evict_cycles[lane].size() == 0 || evict_cycles[lane][0] > cycle - EVICT_FIRST) return 0;
+      void'(evict_cycles[lane].pop_front());
+      void'(evict_stalled[lane].pop_front());
+      return 1;
+    endfunction
+
+    function bit take_model_write(int lane);
+      while (model_write_cycles[lane].size() > 0 && model_write_cycles[lane][0] < cycle - MODEL_WRITE_LAST) begin
+        void'(model_write_cycles[lane].pop_front());
+      end
+      if (model_write_cycles[lane].size() == 0) return 0;
+      void'(model_write_cycles[lane].pop_front());
+      return 1;
+    endfunction
+
+    function void check_lane(int lane, logic ready, logic offered_valid, logic [31:0] offered);
+      int cause;
+
+      if (in_reset[lane]) begin
+        if (core_released && ready === 1'b1) in_reset[lane] = 0;
+        return;
+      end
+      if (ready === 1'b1) return;
+
+      if (take_eviction(lane)) cause = CAUSE_EVICTION;
+      else if (bank_overrun || cycle - last_full[lane] <= HOLD_EDGES) cause = CAUSE_BACK_PRESSURE;
+      else if (lane == 0 && reply_pending()) cause = CAUSE_CONFIGURATION;
+      else if (take_model_write(lane)) cause = CAUSE_CONFIGURATION;
+      else cause = CAUSE_UNEXPLAINED;
+      count[lane][cause]++;
+      stalled[lane]++;
+      if (trace) begin
+        $display("stall trace: lane %0d cycle %0d cause %0d bound %0d last_full %0d offered %s", lane, cycle, cause,
+                 queue_bound[lane], last_full[lane], offered_valid ? hit_text(offered) : "none");
+      end
+
+      if (cause == CAUSE_UNEXPLAINED) begin
+        string words = "";
+        reported++;
+        if (reported > STALL_REPORTS) return;
+        foreach (recent_word[lane][index]) begin
+          words = {words, $sformatf(" %0d: %s,", recent_cycle[lane][index], hit_text(recent_word[lane][index]))};
+        end
+        faults.push_back($sformatf("stall check: lane %0d, cycle %0d: hit_ready low with no eviction, back-pressure or packet to explain it; taken before:%s offered: %s",
+                                   lane, cycle, words, offered_valid ? hit_text(offered) : "none"));
+      end
+    endfunction
+
+    // ------------------------------ report ----------------------------
+
+    // Ends a part of a run that lists its own unexplained stalls
+    function void finish();
+      if (reported > STALL_REPORTS) begin
+        faults.push_back($sformatf("stall check: %0d more unexplained stall cycles not listed", reported - STALL_REPORTS));
+      end
+      reported = 0;
+    endfunction
+
+    function string lane_line(int lane);
+      return $sformatf("stalls lane %0d: %0d eviction, %0d back-pressure, %0d configuration, %0d unexplained", lane,
+                       count[lane][CAUSE_EVICTION], count[lane][CAUSE_BACK_PRESSURE],
+                       count[lane][CAUSE_CONFIGURATION], count[lane][CAUSE_UNEXPLAINED]);
     endfunction
   endclass
 
