@@ -1759,9 +1759,18 @@ module owner_row_cases
   // Must equal the default TABLE_DEPTH of the top
   localparam int DEPTH = 8;
 
+  // Must equal the event clock of the top
+  localparam real EVT_PERIOD_NS = 10.0;
+
   localparam int HIGH_THRESHOLD = 'h180;
   localparam int LAST_PEAK_CODE = 3;
   localparam int DRAIN_LIMIT    = 3000;
+
+  // L0, the latency without contention (specification, section 2.3). A
+  // word written into an empty event queue is presented by the fifth
+  // clk_evt edge after the write and taken at the sixth.
+  localparam int  LATENCY_EDGES        = 8;
+  localparam real CROSSING_EVT_PERIODS = 6.0;
 
   // A hit offered across a core reset is taken at this clk_core edge after
   // the pin rises (interface, section 8)
@@ -1799,6 +1808,15 @@ module owner_row_cases
   int     high_edges;
   int     ready_edge [LANES];
 
+  // latency
+  realtime last_rx_ns [LANES];
+  realtime rx_history [LANES][$];
+  realtime last_ready_low_ns [LANES];
+  realtime last_reply_ns;
+  int      latency_checked;
+  int      latency_uncontended;
+  real     latency_worst;
+
   // reply in progress on event lane 0
   bit          reply_open;
   logic [31:0] reply_header;
@@ -1823,6 +1841,8 @@ module owner_row_cases
     stalls.finish();
     while (stalls.faults.size() > 0) fail(stalls.faults.pop_front());
     for (int lane = 0; lane < LANES; lane++) $display("%s", stalls.lane_line(lane));
+    $display("latency: %0d clusters checked, %0d uncontended, worst %.1f core cycles at the port",
+             latency_checked, latency_uncontended, latency_worst);
     if (failures > 0) begin
       $display("BENCH FAIL: %0d failures", failures);
       $error("owner_row failed with %0d failures", failures);
@@ -1929,6 +1949,7 @@ module owner_row_cases
   // the block's state before it is arbitrary
   always @(posedge clk_evt) if (start && released) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      if (!evt_ready[lane]) last_ready_low_ns[lane] = $realtime;
       if (evt_valid[lane] === 1'b1 && evt_ready[lane]) begin
         if (lane == 0 && evt_data[lane][31:30] == CLASS_REPLY) receive_reply(evt_data[lane]);
         else receive_event(lane, evt_data[lane]);
@@ -1949,12 +1970,56 @@ module owner_row_cases
     if (state.events[0].word !== word) begin
       fail($sformatf("lane %0d: event 0x%08h (%s), model expected 0x%08h (%s)", lane, word, describe(word),
                      state.events[0].word, describe(state.events[0].word)));
+    end else begin
+      check_latency(lane, state.events[0]);
     end
     void'(state.events.pop_front());
     stalls.event_received(lane);
+    last_rx_ns[lane] = $realtime;
+    rx_history[lane].push_back($realtime);
+    if (rx_history[lane].size() > 16) void'(rx_history[lane].pop_front());
+  endfunction
+
+  // From the edge that takes the closing word to the port, L0 plus one
+  // cycle for each cluster of the lane closed ahead of it, plus the
+  // crossing. A packet, a reply or back-pressure is contention.
+  function automatic void check_latency(int lane, expected_event expected);
+    real bound;
+    real cycles;
+    int  late = 0;
+
+    if (expected.epoch != model.epoch) return;
+    if (last_ready_low_ns[lane] >= expected.accept_ns) return;
+    if (model.last_config_cycle >= expected.cycle - 20) return;
+    if (lane == 0 && (last_reply_ns >= expected.accept_ns - 20 * core_period_ns || model.replies.size() > 0)) return;
+
+    bound = expected.accept_ns + (LATENCY_EDGES + expected.ahead) * core_period_ns
+          + CROSSING_EVT_PERIODS * EVT_PERIOD_NS;
+
+    // Seven earlier words still queued when this one was due means that
+    // the eight-word queue may have been full
+    foreach (rx_history[lane][index]) begin
+      if (rx_history[lane][index] > bound - CROSSING_EVT_PERIODS * EVT_PERIOD_NS) late++;
+    end
+    if (late >= 7) return;
+
+    // The port takes one word per clk_evt cycle
+    if (last_rx_ns[lane] + EVT_PERIOD_NS + 0.01 > bound) bound = last_rx_ns[lane] + EVT_PERIOD_NS + 0.01;
+    cycles = ($realtime - expected.accept_ns) / core_period_ns;
+
+    latency_checked++;
+    if (expected.ahead == 0) begin
+      latency_uncontended++;
+      if (cycles > latency_worst) latency_worst = cycles;
+    end
+    if ($realtime > bound + 0.001) begin
+      fail($sformatf("lane %0d: event 0x%08h took %.1f core cycles with %0d ahead, over the bound of %.1f",
+                     lane, expected.word, cycles, expected.ahead, (bound - expected.accept_ns) / core_period_ns));
+    end
   endfunction
 
   function automatic void receive_reply(logic [31:0] word);
+    last_reply_ns = $realtime;
     stalls.reply_received();
     if (word[29]) begin
       if (reply_open) fail($sformatf("reply header 0x%08h inside reply 0x%08h", word, reply_header));
@@ -2661,12 +2726,18 @@ module owner_row_cases
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      hit_data[lane]   = 32'h0;
-      hit_valid[lane]  = 1'b0;
-      taken_edge[lane] = 0;
-      last_col[lane]   = -1;
-      ready_edge[lane] = 0;
+      hit_data[lane]          = 32'h0;
+      hit_valid[lane]         = 1'b0;
+      taken_edge[lane]        = 0;
+      last_col[lane]          = -1;
+      ready_edge[lane]        = 0;
+      last_rx_ns[lane]        = -1.0e9;
+      last_ready_low_ns[lane] = -1.0e9;
     end
+    last_reply_ns       = -1.0e9;
+    latency_checked     = 0;
+    latency_uncontended = 0;
+    latency_worst       = 0.0;
     failures    = 0;
     released    = 1'b0;
     next_pause  = 0;
