@@ -166,7 +166,11 @@ Open:
   mutant.
 - A frame end that carries a pixel, an applied row end and a new frame each
   cost the lane one cycle, as in release 1.0, where the requirements allow
-  a stall only on table overflow (design review, O6 and P2).
+  a stall only on table overflow (design review, O6 and P2). The
+  testbench puts every cycle of a low `hitN_ready` down to its cause, so
+  these stalls, and a close slot filled again in the cycle after it was
+  filled, now fail eight of its twelve runs on release 1.1's RTL (`make
+  test-stall-check`).
 - The cluster tables' registers draw 13.3 mW, of which 5.8 mW is clock pin
   power of registers that load the value they hold (`runs/2026-12-22-recovery.rst`).
 - The lanes' logic has no fence, and the placer did not keep it in the
@@ -204,6 +208,7 @@ Other targets:
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the simulator |
 | `make bench-assertions` | every testbench run in Verilator from a zero and an all-ones start, with assertions |
+| `make test-stall-check` | the testbench's stall check refusing release 1.1's RTL, which stalls at frame ends with a pixel, applied row ends and new frames |
 | `make owner-row`, `make test-owner-row` | each case of the `owner_row` run alone, and the run refusing a cluster table with stale reads after a row end |
 | `make test-size-code-slots`, `make test-count-bit-ten`, `make survivor-runs` | the testbench on copies of the RTL with a mutant survivor put in: refusing survivors 18 and 8, and every run passing on the three that no input shows |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
