@@ -6,7 +6,7 @@
 SURVIVOR_DIR    = $(BUILD)/tests/survivors
 SURVIVOR_OPEN   = lag_renamed flush_reset pick_head
 
-.PHONY: test-size-code-slots test-count-bit-ten survivor-runs
+.PHONY: test-size-code-slots test-count-bit-ten test-repair-then-early survivor-runs
 
 # ------------------------------ copies --------------------------------
 
@@ -49,7 +49,10 @@ test-size-code-slots: survivor-copy-slot_size
 test-count-bit-ten: survivor-copy-bank_bit
 	$(call survivor_refused,bank_bit,count_bit_ten,count_bit_ten: reply)
 
-OWN_CHECKS += test-size-code-slots test-count-bit-ten
+test-repair-then-early: survivor-copy-close_step
+	$(call survivor_refused,close_step,repair_then_early,repair_then_early: lane 0: event)
+
+OWN_CHECKS += test-size-code-slots test-count-bit-ten test-repair-then-early
 
 # ------------------------------- open ---------------------------------
 

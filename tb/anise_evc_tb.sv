@@ -2528,6 +2528,20 @@ module owner_row_cases
     end_case(6, 0, 0);
   endtask
 
+  // Repair and early close in one word. (2,50) applies the missing row end
+  // of row 1, which closes entry 1, and then closes entry 0 early. The
+  // repair's close leaves first, although its entry number is the higher.
+  task automatic repair_then_early();
+    begin_case("repair_then_early", 20);
+    pixel(0, 10);
+    pixel(0, 100, 1);
+    pixel(1, 10);
+    pixel(2, 50);
+    for (int row = 2; row <= 20; row++) marker(row);
+    send_plan();
+    end_case(3, 1, 0);
+  endtask
+
   // O7. Pixels at or left of the row's last pixel are discarded and
   // counted, and a discarded pixel's row end still ends its row. Frame 2
   // starts in row 3 again, left of frame 1's last pixel, and is taken.
@@ -2710,6 +2724,7 @@ module owner_row_cases
       "merge_bridges":        merge_bridges();
       "size_code_slots":      size_code_slots();
       "count_bit_ten":        count_bit_ten();
+      "repair_then_early":    repair_then_early();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -2721,7 +2736,7 @@ module owner_row_cases
     static string names [$] = '{"early_close_same_row", "ring_back_to_back", "row_end_back_to_back", "block_edge",
                          "reset_mid_row", "new_frame_mid_row", "frame_end_pixel", "early_close_frees",
                          "evict_back_to_back", "merge_bridges", "raster_order", "size_code_slots",
-                         "count_bit_ten"};
+                         "count_bit_ten", "repair_then_early"};
 
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
