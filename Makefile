@@ -23,6 +23,7 @@ include tools/tools.mk
 include tools/bench.mk
 include tools/scan.mk
 include tools/equiv.mk
+include tools/survivor_proofs.mk
 
 # ------------------------------ stamps --------------------------------
 
