@@ -48,12 +48,14 @@ Total                                                                           
 =======================  ======  =================================================================  ==========  ============
 
 The requirements estimate about 32,000 cells, and the table above plans
-about 37,200. The flat synthesis of release 1.1 has 62,103 logic cells,
-15,310 of them flip-flops and 391 clock gates, against 92,388 in release 1.0
-(run 12) and the sign-off limits' ceiling of 64,000, twice the estimate. The owner row of
-section 4.1, which the plan's table predates, and the merging queues of
-``hist_xbar`` make most of the difference to the plan. ``TABLE_DEPTH`` 6
-misses the throughput goal, so the depth stays at 8.
+about 37,200. The flat synthesis of release 1.2 has 63,982 logic cells,
+15,734 of them flip-flops and 433 clock gates, against 62,103 in release 1.1
+and 92,388 in release 1.0 (run 12), under the sign-off limits' ceiling of
+64,000, twice the estimate. The owner row of section 4.1, which the plan's
+table predates, and the merging queues of ``hist_xbar`` make most of the
+difference to the plan, and release 1.2's one-cycle repairs and frame-end
+slot add 1,879 to release 1.1. ``TABLE_DEPTH`` 6 misses the throughput
+goal, so the depth stays at 8.
 
 2. Sizes and margins
 ====================
@@ -600,12 +602,15 @@ the north edge. The links to ``hist_xbar`` run through the south band. The
 macros and pins are placed by queries on the instance and port names, not by
 fixed coordinates.
 
-This is the plan. The lanes' logic has no fence, and in release 1.1's
-layout the placer did not keep it in these columns: lane 1's cluster table
-and close select stand in lane 0's column and most of lane 0 in lane 1's,
-lane 2's cluster table in lane 3's column and lane 3's close select in lane
-2's (``make placement-spread``, ``runs/2026-12-22-recovery.rst`` section
-4.1). Timing is met; the cost in wire and power was not measured.
+This is the plan. The lanes' logic has no fence. In release 1.2's layout
+lanes 2 and 3 stand in their own columns, apart from lane 2's cluster table,
+which reaches into the model pair's column beside it, while lane 1's cluster
+table and close select stand in lane 0's column and most of lane 0 in lane
+1's, pulled by ``config_unit``, which reads lane 0's hit port and writes
+every lane (``make placement-spread``). Fences from these columns were tried
+at global placement in three forms and lost on wirelength, timing and
+overflow each time (``runs/2026-12-22-channels.rst``), so the placement is
+left free.
 
 6.2 Pins
 --------

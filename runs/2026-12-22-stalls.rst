@@ -1,0 +1,104 @@
+=====================================
+One-cycle row repairs and frame ends
+=====================================
+
+1. Cause
+========
+
+Release 1.1 held a lane's ``hitN_ready`` low for one cycle at a frame-end
+word that carried a pixel, at a word that needed an applied row end and at
+a word that started a new frame (design review O6, P1 and P2). The frame
+end ran in two passes in stage C, because the entry that the pixel took
+could close twice in one cycle and its close slot holds one record, and
+``hit_input`` sent each row repair as an operation of its own ahead of the
+word. The requirements allow a stall only on overflow, and every frame of
+normal traffic ends on such a word.
+
+2. Change
+=========
+
+The specification and the interface specification were changed first
+(commit ``e7d8612``), reviewed (design review, section 6, Q1 to Q7), and
+changed again before the RTL was frozen and reviewed once more (R1 to R4).
+The RTL follows them.
+
+* ``hit_input`` sends the repair with its word, and a word whose pixel is
+  discarded carries its repair alone. A word that breaks the row order and
+  the band counts two errors in one cycle.
+* Stage C applies the repair first. The open bits, the bits of entries with
+  a pixel in the current row and the previous row's last column, as the word
+  sees them after its repair, are formed a cycle ahead, so that the repair
+  stays off the grow loop.
+* Row ends, frame ends and repairs write no element of the owner row. The
+  previous row is the part of the row up to ``prev_limit``, and reads beyond
+  it are empty.
+* A frame-end word's pixel sends its entry's frame-end record to one
+  frame-end slot, which sorts by the entry number of its record. Close
+  selection orders a batch by repair, early and row-end steps, and a slot
+  served in a cycle takes a new record in the same cycle.
+* Registers that loaded through hold logic now load through clock gates:
+  the event counters, the packet header and payload, the hit port and
+  event data registers, stage C's word fields, the expected row and last
+  column of ``hit_input``, and the eviction order bits. An owner row group
+  that a pixel passes is clocked only when it holds a valid element.
+
+The model needed no change, since its one-word-at-a-time close order is
+the one that the block now keeps in every cycle.
+
+3. Size
+=======
+
+The first RTL that took each word in one cycle synthesized to 67,683 logic
+cells, over the ceiling of 64,000. Synthesis of variants with the repair
+held off and with the frame-end slot removed put 3,020 cells on the
+repair's logic and 1,500 on the slot, most of it timing repair of the grow
+loop by synthesis. Forming the repaired view a cycle ahead, one frame-end
+slot in place of two, the bound ``prev_limit`` in place of clearing columns,
+and the clock gates above brought the count down, as below.
+
+==========================================  ==========  ==========
+Synthesis (``make synth``)                  Release     This RTL
+                                            1.1         (4e1ce3b)
+==========================================  ==========  ==========
+Logic cells                                 62,103      63,982
+Flip-flops                                  15,310      15,734
+Clock gates                                 391         433
+Standard-cell area (um2)                    1,221,951   1,255,648
+==========================================  ==========  ==========
+
+``make sizes`` gives the cluster table 8,794 cells per lane (8,366 in
+release 1.1) and close selection 1,552 to 1,572 (1,195 to 1,243).
+
+4. Timing and layout
+====================
+
+The grow loop was judged at placement before any route (``make
+loop-timing``): +0.725 ns into the tables, +0.413 ns with sign-off's 5%
+derate applied to the data arrival. Its worst path runs from close
+selection's slot state through the commit into the left-neighbour flag.
+
+Global routing of this RTL at the release 1.1 settings left 7 gcell edges
+over by one track, 5 of them in lane 2's cluster table under the model pair
+of lanes 2 and 3, and 2 at the mouth of the class 1 channel. Trials up to
+global route gave the figures below. The flow takes 0.60 and two sites
+(commit after ``4e1ce3b``).
+
+===================================  ========  ==========  ==========
+Placement density, padding           Overflow  Setup (ns)  Hold (ns)
+===================================  ========  ==========  ==========
+0.62, 1 site (release 1.1)           7         +0.506      +0.045
+0.60, 1 site                         1         +0.466      +0.039
+0.62, 2 sites                        1         +0.620      +0.046
+0.58, 1 site                         1         +0.479      +0.040
+0.60, 2 sites                        0         +0.467      +0.050
+===================================  ========  ==========  ==========
+
+The flow then routed the base with no violation, setup +0.548 ns and hold
++0.073 ns after the post-route stage, and the eco script added 54 cells and
+moved 68 (0.14%).
+
+5. Not checked here
+===================
+
+The figures above are the flow's own. Sign-off's figures are those of the
+runs recorded in the run table.
