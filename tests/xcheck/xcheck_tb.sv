@@ -110,6 +110,34 @@ module xcheck_tb;
     evt_ready = 4'($urandom);
   endtask
 
+  // Every model entry is written before traffic, as a system does after
+  // power-up. An entry read before its write holds no known value, so a
+  // four-state run would carry it from the class into the histogram
+  // routing and its credits.
+  task automatic send_lane0(logic [31:0] word);
+    hit_data[0]  = word;
+    hit_valid[0] = 1'b1;
+    forever begin
+      @(negedge clk_core);
+      if (hit_ready[0] === 1'b1) begin
+        @(posedge clk_core);
+        #1;
+        break;
+      end
+    end
+    hit_valid[0] = 1'b0;
+  endtask
+
+  task automatic load_models();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address < 256; address++) begin
+        send_lane0({1'b0, 4'd3, 2'(lane), 9'(address), 4'd0, 12'd0});
+        send_lane0(32'h0);
+        send_lane0(32'h0);
+      end
+    end
+  endtask
+
   // The design's assertions wait for the core reset, which reaches the
   // logic only a few clock edges after its pin falls.
   initial begin
@@ -128,6 +156,8 @@ module xcheck_tb;
     rst_core_n = 1'b1;
     rst_evt_n  = 1'b1;
 
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    load_models();
     repeat (IDLE_CYCLES) @(posedge clk_core);
     for (int cycle = 0; cycle < BUSY_CYCLES; cycle++) begin
       @(posedge clk_core);
