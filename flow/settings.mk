@@ -122,7 +122,7 @@ export FEED_PITCH = 150
 export TIE_PINS            = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 
 export PLACE_DENSITY       = 0.60
-export PLACE_PAD_GLOBAL    = 2
+export PLACE_PAD_GLOBAL    = 1
 export PLACE_PAD_DETAIL    = 0
 export PLACE_REPAIR_TIMING = 1
 export PLACE_SETUP_MARGIN  = 0.0
