@@ -80,22 +80,39 @@ selection's slot state through the commit into the left-neighbour flag.
 Global routing of this RTL at the release 1.1 settings left 7 gcell edges
 over by one track, 5 of them in lane 2's cluster table under the model pair
 of lanes 2 and 3, and 2 at the mouth of the class 1 channel. Trials up to
-global route gave the figures below. The flow takes 0.60 and two sites
-(commit after ``4e1ce3b``).
+global route gave the figures below, with the clock tree's latest
+``clk_core`` sink at the slow corner after the tree stage, which the clock
+check holds to 3.0 ns.
 
-===================================  ========  ==========  ==========
-Placement density, padding           Overflow  Setup (ns)  Hold (ns)
-===================================  ========  ==========  ==========
-0.62, 1 site (release 1.1)           7         +0.506      +0.045
-0.60, 1 site                         1         +0.466      +0.039
-0.62, 2 sites                        1         +0.620      +0.046
-0.58, 1 site                         1         +0.479      +0.040
-0.60, 2 sites                        0         +0.467      +0.050
-===================================  ========  ==========  ==========
+=========================================  ========  ==========  =========  ===========
+Placement density, padding, tree buffers   Overflow  Setup (ns)  Hold (ns)  Latest sink
+                                                                            (ns)
+=========================================  ========  ==========  =========  ===========
+0.62, 1 site, 400 um (release 1.1)         7         +0.506      +0.045     n/a
+0.62, 1 site, routability mode             7         +0.506      +0.045     2.511
+0.61, 1 site, 400 um                       1         n/a         n/a        2.152
+0.60, 1 site, 400 um                       1         +0.466      +0.039     2.162
+0.60, 1 site, routability mode             1         +0.466      +0.039     2.162
+0.59, 1 site, 400 um                       2         n/a         n/a        2.169
+0.58, 1 site, 400 um                       1         +0.479      +0.040     2.123
+0.62, 2 sites, 400 um                      1         +0.620      +0.046     3.124
+0.60, 2 sites, 400 um                      0         +0.467      +0.050     3.114
+0.60, 2 sites, 300 um                      1         +0.247      +0.043     2.611
+0.60, 2 sites, 600 um                      1         +0.552      +0.054     2.580
+=========================================  ========  ==========  =========  ===========
 
-The flow then routed the base with no violation, setup +0.548 ns and hold
-+0.073 ns after the post-route stage, and the eco script added 54 cells and
-moved 68 (0.14%).
+Two sites of padding spread the cells evenly over the core, and the clock
+tree's latest sink moved about 1 ns later, past the 3.0 ns that the clock
+check holds, so the flow takes 0.60 and one site. That leaves one gcell edge
+over by one track at global route, in lane 2's cluster table under the
+model pair of lanes 2 and 3, where the capacity is 11 tracks against 17
+around it. The target of no overflow is missed by that edge. The placer's
+routability mode gave the same placement as the timing-driven one.
+
+With 0.60 and one site the flow routed the base with no violation, setup
++0.528 ns and hold +0.054 ns after the post-route stage, the latest
+``clk_core`` sink at 2.177 ns (slow corner), and the eco script added 50
+cells and moved 68 (0.14%).
 
 5. Not checked here
 ===================
