@@ -9,14 +9,14 @@ anise_evc-base,core_area_um2,4.58533e+06
 anise_evc-base,die_area_um2,4.70457e+06
 anise_evc-base,excepted_endpoints,682
 anise_evc-base,exceptions,14
-anise_evc-base,hold_slack_ns,0.054795
+anise_evc-base,hold_slack_ns,0.048785
 anise_evc-base,max_delays_ns,7.5
 anise_evc-base,period_ns,7.5
-anise_evc-base,power_mw,61.785
-anise_evc-base,setup_slack_ns,0.288066
-anise_evc-base,synth_cells,64352
-anise_evc-base,timed_endpoints,73306
-anise_evc-base,wire_length_um,6.20749e+06
+anise_evc-base,power_mw,58.4389
+anise_evc-base,setup_slack_ns,0.355843
+anise_evc-base,synth_cells,66035
+anise_evc-base,timed_endpoints,75510
+anise_evc-base,wire_length_um,6.34354e+06
 anise_evc-eco,bench_hits_per_cycle,3.988
 anise_evc-eco,bench_single_bin_hits_per_cycle,4
 anise_evc-eco,bench_single_bin_lowest_bank_hits_per_cycle,4
@@ -27,11 +27,11 @@ anise_evc-eco,core_area_um2,4.58533e+06
 anise_evc-eco,die_area_um2,4.70457e+06
 anise_evc-eco,excepted_endpoints,682
 anise_evc-eco,exceptions,14
-anise_evc-eco,hold_slack_ns,0.055022
+anise_evc-eco,hold_slack_ns,0.048785
 anise_evc-eco,max_delays_ns,7.5
 anise_evc-eco,period_ns,7.5
-anise_evc-eco,power_mw,61.8456
-anise_evc-eco,setup_slack_ns,0.288066
-anise_evc-eco,synth_cells,64352
-anise_evc-eco,timed_endpoints,73306
-anise_evc-eco,wire_length_um,6.27131e+06
+anise_evc-eco,power_mw,58.5127
+anise_evc-eco,setup_slack_ns,0.355843
+anise_evc-eco,synth_cells,66035
+anise_evc-eco,timed_endpoints,75510
+anise_evc-eco,wire_length_um,6.4035e+06
