@@ -99,6 +99,8 @@ Placement density, padding, tree buffers   Overflow  Setup (ns)  Hold (ns)  Late
 0.60, 2 sites, 400 um                      0         +0.467      +0.050     3.114
 0.60, 2 sites, 300 um                      1         +0.247      +0.043     2.611
 0.60, 2 sites, 600 um                      1         +0.552      +0.054     2.580
+0.60, 1 site, soft blockages (below)       1         +0.469      +0.040     2.452
+0.60, 1 site, 50% density limit (below)    6         +0.515      +0.047     2.407
 =========================================  ========  ==========  =========  ===========
 
 Two sites of padding spread the cells evenly over the core, and the clock
@@ -108,6 +110,21 @@ over by one track at global route, in lane 2's cluster table under the
 model pair of lanes 2 and 3, where the capacity is 11 tracks against 17
 around it. The target of no overflow is missed by that edge. The placer's
 routability mode gave the same placement as the timing-driven one.
+
+The edge's capacity is low because of the power grid. Below each model
+SRAM the four TopMetal1 stripes of its ``VDDARRAY!`` band run down through
+the cells about 6 um apart, and their via stacks at every rail take 6 of
+the 17 vertical tracks of the gcells between them. The last two rows of
+the table kept the cells of those bands away from the stacks, from the
+core's south edge to each model SRAM's halo. A soft blockage, which global
+placement avoids and legalization may use, cleared lane 2's edge, but the
+edge over by one track moved to the mouth of the class 1 channel between
+banks 2 and 3 (capacity 11, usage 12), where the regular stripe's stacks
+stand. A 50% density limit in the same bands, which legalization takes as
+a full blockage, left 6 edges over at that mouth. Neither reaches the
+target, so neither is adopted. The router reports the edge over its
+adjusted capacity with free tracks left on it, and detailed routing ends
+with no violation.
 
 With 0.60 and one site the flow routed the base with no violation, setup
 +0.528 ns and hold +0.054 ns after the post-route stage, the latest
