@@ -1,10 +1,10 @@
 name,figure,value
-anise_evc-base,bench_hits_per_cycle,3.988
+anise_evc-base,bench_hits_per_cycle,3.997
 anise_evc-base,bench_single_bin_hits_per_cycle,4
 anise_evc-base,bench_single_bin_lowest_bank_hits_per_cycle,4
-anise_evc-base,bench_workload_end_ns,130594
+anise_evc-base,bench_workload_end_ns,130436
 anise_evc-base,bench_workload_start_ns,51041
-anise_evc-base,cell_area_um2,1.63394e+06
+anise_evc-base,cell_area_um2,1.66841e+06
 anise_evc-base,core_area_um2,4.58533e+06
 anise_evc-base,die_area_um2,4.70457e+06
 anise_evc-base,excepted_endpoints,682
@@ -17,12 +17,12 @@ anise_evc-base,setup_slack_ns,0.355843
 anise_evc-base,synth_cells,66035
 anise_evc-base,timed_endpoints,75510
 anise_evc-base,wire_length_um,6.34354e+06
-anise_evc-eco,bench_hits_per_cycle,3.988
+anise_evc-eco,bench_hits_per_cycle,3.997
 anise_evc-eco,bench_single_bin_hits_per_cycle,4
 anise_evc-eco,bench_single_bin_lowest_bank_hits_per_cycle,4
-anise_evc-eco,bench_workload_end_ns,130594
+anise_evc-eco,bench_workload_end_ns,130436
 anise_evc-eco,bench_workload_start_ns,51041
-anise_evc-eco,cell_area_um2,1.63461e+06
+anise_evc-eco,cell_area_um2,1.66914e+06
 anise_evc-eco,core_area_um2,4.58533e+06
 anise_evc-eco,die_area_um2,4.70457e+06
 anise_evc-eco,excepted_endpoints,682
