@@ -131,6 +131,15 @@ With 0.60 and one site the flow routed the base with no violation, setup
 ``clk_core`` sink at 2.177 ns (slow corner), and the eco script added 50
 cells and moved 68 (0.14%).
 
+Run 31, a whole sign-off of the base at two sites of padding (commit
+``216dbcf``), passed every check but the record, whose file still held
+release 1.1's figures. Its other figures were lost with its build folder.
+Runs 32 (base) and 33 (eco) then wrote the record file from the layouts at
+one site (``b727f1c``), with ``--only size,constrained,slack,routing,power
+--record``: setup +0.356 ns and hold +0.049 ns on both, and 58.44 and 58.51
+mW. They left release 1.1's cell area and bench figures in the file, which
+runs 34 and 35 renewed (``2026-12-23-release.rst``, section 1).
+
 5. Not checked here
 ===================
 
