@@ -19,26 +19,24 @@ database. It moves the event pins of lanes 2 and 3 to the east edge for the
 frame builder's new floorplan and tightens the port budgets to 50% (section
 8). Both stay available until that floorplan is approved.
 
-These notes describe release 1.1, whose outline is smaller than release
-1.0's. The figures come from the views that ``make views`` built at commit
-``9f668b1``, and again at ``30017bb`` from a rebuild of the same layouts,
-which gave the same port slacks and clock arrivals and matched both pin
-order files. The base's views were written from its routed database, whose
-layout inputs are those of commit ``2bc3e2b``, and the ECO's from the
-database that ``make eco`` built on it with the ECO script of the same
-commit. The run record of the release 1.1 hand-off views in ``runs/`` lists
-both builds. The figures that only sign-off gives (power, IR drop, the port
-registers' offset from the mean, DRC and LVS) come from its whole runs 22
-(base) and 23 (ECO revision) on the same layouts, both SIGNOFF PASS ("Sign-off
-of release 1.1, both revisions"). Release 1.1, commit ``5b90407``,
-rebuilt both revisions with the same figures and passed the release bars
-(runs 28 and 29, "Release 1.1"). Release 1.0's figures are
-given only where they are named as such.
+These notes describe release 1.2, commit ``f6b0553``. Release 1.2 changed
+the RTL and laid both revisions out again with the outline, pins,
+constraints and budgets of release 1.1, and its layout inputs are unchanged
+since commit ``b727f1c``. The figures come from the views that ``make views``
+built at ``f6b0553`` and from the project's own checks on the same layouts.
+The base's views were written from its routed database, and the ECO's from
+the database that ``make eco`` built on it with the ECO script of the same
+commit. The figures that only sign-off gives (power, IR drop, the port
+registers' offset from the mean, DRC and LVS,
+and its timing of the ECO revision) come from its whole runs 36 (base) and
+37 (ECO revision), the release run of commit ``f6b0553``. Figures of
+releases 1.0 and 1.1 are given only where they are named as such.
 
 The outline below is read from the LEF abstract and the core from the routed
 layout's rows. The outline is frozen at the cell area of the release 1.1
 netlist at 52% utilization and 4:1, so later changes to the logic keep the
-die, the pins and the feed points.
+die, the pins and the feed points. Release 1.2's layouts give the same
+figures as release 1.1's.
 
 ==========================  ======================  ======================
 Figure                      Base                    ECO revision
@@ -84,10 +82,12 @@ gives, for every pin shape, its edge, its order along the edge (south to north
 on the west and east edges, west to east elsewhere), its layer, its centre and
 its size. They are generated from each revision's built LEF by ``make
 pin-order-base`` and ``make pin-order-eco``, and ``make check-pin-order``
-fails when a committed file differs from the LEF it was built from. Against
+fails when a committed file differs from the LEF it was built from. Both
+files are unchanged since release 1.1, and ``make check-pin-order`` finds
+each equal to its revision's release 1.2 LEF (432 pin shapes). Against
 release 1.0, every lane pin has moved west with its lane's column and the
-west pins have moved 77.28 um south, so the chip's floorplan must take the
-release 1.1 files.
+west pins have moved 77.28 um south, so a chip floorplan made for release
+1.0 must take the new files.
 
 Every hit and event port is driven by, or drives, a flip-flop placed at its
 pin, through a port buffer.
@@ -127,24 +127,25 @@ pin, the timing views' clock tree arcs give the earliest and latest register.
 ==============  ===================  ===================  ===================
 Clock           Corner               Mean, ideal edge     Mean, buffer driver
 ==============  ===================  ===================  ===================
-``clk_core``    ``slow_1p08V_125C``  2.055 ns             2.169 ns
-``clk_core``    ``typ_1p20V_25C``    1.312 ns             1.376 ns
-``clk_core``    ``fast_1p32V_m40C``  0.905 ns             0.941 ns
-``clk_evt``     ``slow_1p08V_125C``  1.015 ns             1.127 ns
-``clk_evt``     ``typ_1p20V_25C``    0.667 ns             0.731 ns
-``clk_evt``     ``fast_1p32V_m40C``  0.478 ns             0.513 ns
+``clk_core``    ``slow_1p08V_125C``  1.906 ns             2.030 ns
+``clk_core``    ``typ_1p20V_25C``    1.210 ns             1.280 ns
+``clk_core``    ``fast_1p32V_m40C``  0.828 ns             0.867 ns
+``clk_evt``     ``slow_1p08V_125C``  1.341 ns             1.464 ns
+``clk_evt``     ``typ_1p20V_25C``    0.869 ns             0.938 ns
+``clk_evt``     ``fast_1p32V_m40C``  0.610 ns             0.648 ns
 ==============  ===================  ===================  ===================
 
 The ECO revision keeps the clock tree, and its views give the same means
-within 4 ps (``clk_evt`` at the slow corner, 1.019 ns with an ideal edge and
-1.131 ns with the buffer driver). The
-block's own skew is 0.422 ns (``clk_core``) and 0.016 ns (``clk_evt``) at the
-slow corner, and its latest register sees ``clk_core`` 2.367 ns after the
-pin, within the limits of 0.6 ns and 3.0 ns (own clock check, ``make
-check-clocks``, on the base's routed layout). The ECO's own clock check gives
-the same figures but 0.021 ns for ``clk_evt``. Sign-off puts the lane port
-registers within 0.045 ns of the mean on the base and 0.044 ns on the ECO
-revision.
+within 3 ps (``clk_evt`` at the slow corner, 1.344 ns with an ideal edge and
+1.467 ns with the buffer driver). The block's own skew is 0.389 ns
+(``clk_core``) and 0.055 ns (``clk_evt``) at the slow corner, and its latest
+register sees ``clk_core`` 2.177 ns after the pin, within the limits of 0.6
+ns and 3.0 ns (own clock check, ``make check-clocks``, on the base's routed
+layout). The ECO's own clock check (``make eco-check-clocks``) gives the same
+``clk_core`` figures and 0.058 ns of skew for ``clk_evt``. Sign-off puts the
+lane port registers within 0.062 ns of the ``clk_core`` mean and 0.043 ns
+of the ``clk_evt`` mean at the slow corner on the base (run 36), and within
+0.063 ns and 0.046 ns on the ECO revision (run 37).
 
 4. Port budgets
 ===============
@@ -178,10 +179,10 @@ handed-over functional SDC, at the revision's own budgets.
 ===============  =============  ============  =============  ============
 Ports            Base setup     Base hold     ECO setup      ECO hold
 ===============  =============  ============  =============  ============
-Hit inputs       +2.622 ns      +0.086 ns     +1.872 ns      +0.086 ns
-Event inputs     +3.441 ns      +0.131 ns     +2.435 ns      +0.191 ns
-``hitN_ready``   +1.820 ns      +0.397 ns     +1.070 ns      +0.397 ns
-Event outputs    +3.537 ns      +0.136 ns     +2.543 ns      +0.224 ns
+Hit inputs       +2.677 ns      +0.074 ns     +1.926 ns      +0.075 ns
+Event inputs     +3.947 ns      +0.091 ns     +2.420 ns      +0.092 ns
+``hitN_ready``   +2.955 ns      +0.193 ns     +2.218 ns      +0.192 ns
+Event outputs    +4.395 ns      +0.104 ns     +2.775 ns      +0.104 ns
 ===============  =============  ============  =============  ============
 
 The frame builder files events into sub-frames by the block's latency bound,
@@ -199,24 +200,25 @@ tester clock, so every chain shifts on one clock.
 =====  ============  =====  ============
 Chain  Clock         Flops  Wire (mm)
 =====  ============  =====  ============
-0      ``clk_core``  2,155  38.4
-1      ``clk_core``  2,156  38.3
-2      ``clk_core``  2,155  37.4
-3      ``clk_core``  2,155  42.2
-4      ``clk_core``  2,155  45.5
-5      ``clk_core``  2,156  51.5
-6      ``clk_core``  2,155  52.4
-7      ``clk_evt``   223    18.5
+0      ``clk_core``  2,216  40.9
+1      ``clk_core``  2,216  41.8
+2      ``clk_core``  2,216  43.0
+3      ``clk_core``  2,215  47.9
+4      ``clk_core``  2,216  48.0
+5      ``clk_core``  2,216  47.4
+6      ``clk_core``  2,216  54.7
+7      ``clk_evt``   223    18.8
 =====  ============  =====  ============
 
-A full load of the longest chain takes 2,156 shift cycles, 108 us at 50 ns.
+A full load of the longest chain takes 2,216 shift cycles, 111 us at 50 ns.
 Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so the
 handed-over SDC and timing models do not time them. Their paths at the
 tester clock (``scan_en`` into every scan flip-flop and clock gate,
 ``test_mode`` through the reset bypass into every reset) are timed by the
-block's own test pin check against the budget above. On both revisions of
-release 1.1 every endpoint meets that budget at the slow and fast corners,
-with at least 17.7 ns of setup and 0.22 ns of hold slack. The endpoints
+block's own test pin check against the budget above (``make
+check-test-pins`` and ``make eco-check-test-pins``). On both revisions of
+release 1.2 every endpoint meets that budget at the slow and fast corners,
+with at least 16.98 ns of setup and 0.344 ns of hold slack. The endpoints
 include the enables of the 24 clock gates of the lane settings
 (``g_field``), which are opened during a core reset, so ``test_mode``
 reaches them through the reset bypass. The chip must deliver both pins
@@ -236,27 +238,29 @@ net, ``VSS`` half a pitch above ``VDD``. Their crossings with the stripes of
 the same net are the feed points, 479 for ``VDD`` and 481 for ``VSS``, at
 which sign-off measures the block's static drop. They are listed in
 ``signoff/power_sources.toml``, which ``make power-sources`` generates from
-the routed layout. The chip must strap the block at that pitch or finer.
+the routed layout, and ``make check-power-sources`` finds the list equal to
+release 1.2's. The chip must strap the block at that pitch or finer.
 
 The block's static IR drop limit is 3% on each rail. The drops add between
 the levels, so the chip's own grid may drop at most 3% less the block's drop
 up to the feed points, at the current of all four blocks. Sign-off gives
-the figures below for release 1.1, at the typical corner (1.20 V) in the
+the figures below for release 1.2, at the typical corner (1.20 V) in the
 workload run's measuring window. The supply current is the power over
 1.20 V.
 
-====================  ===============  ===============
-Figure                Base (run 22)    ECO (run 23)
-====================  ===============  ===============
-Power                 61.78 mW         61.85 mW
-Supply current        51.5 mA          51.5 mA
-Static drop, ``VDD``  0.156%           0.156%
-Static drop, ``VSS``  0.074%           0.074%
-====================  ===============  ===============
+====================  =================  =================
+Figure                Base (run 36)      ECO (run 37)
+====================  =================  =================
+Power                 58.44 mW           58.51 mW    
+Supply current        48.7 mA            48.8 mA       
+Static drop, ``VDD``  0.062%             0.062%     
+Static drop, ``VSS``  0.064%             0.064%     
+====================  =================  =================
 
-Release 1.0 drew 98.3 mW, with 0.112% drop on ``VDD`` and 0.072% on ``VSS``
-(its release run 16, on its larger outline). The ECO revision adds 56 cells to
-the base's 87,825 and keeps its grid.
+The base of release 1.1 drew 61.78 mW, with 0.156% drop on ``VDD`` and
+0.074% on ``VSS`` (its release run 28), and release 1.0 drew 98.3 mW, with
+0.112% and 0.072% (its release run 16, on its larger outline). The ECO
+revision adds 50 cells to the base's 87,026 and keeps its grid.
 
 7. Hand-off views
 =================
@@ -312,26 +316,26 @@ clock-to-output arcs of every output and the clock tree arcs of both clocks.
 The SDC that the models are written from carries sign-off's 5% derate (0.95
 early, 1.05 late), but the model writer takes it into some arcs only. Each
 model was written a second time with the derate taken off and the two were
-compared table by table (``make model-margin``). The result at the slow
-corner is given below, and the fast corner and the ECO revision's models
-give the same pattern.
+compared table by table (``make model-margin``). The base's result at the
+slow corner is given below, and the fast corner and the ECO revision's
+models give the same pattern.
 
 =======================  ======  ==========================  ==========================
 Timing type              Tables  Changed by the derate       Largest change
 =======================  ======  ==========================  ==========================
-``setup_rising``         291     all                         0.193 ns
-``hold_rising``          288     all                         0.193 ns
-``min_pulse_width``      4       all                         0.246 ns
-``minimum_period``       4       all                         0.425 ns
+``setup_rising``         291     all                         0.187 ns
+``hold_rising``          288     all                         0.187 ns
+``min_pulse_width``      4       all                         0.236 ns
+``minimum_period``       4       all                         0.426 ns
 ``rising_edge``          1,152   none                        0
 Clock tree paths         8       none                        0
 =======================  ======  ==========================  ==========================
 
 The setup and hold arcs therefore include the block's derate, and the
 clock-to-output (``rising_edge``) and clock tree arcs do not. In a probe by
-hand the writer left them unchanged also with the derate given per cell kind,
-or on every instance and net of the block, so the models can't carry it on
-those arcs.
+hand on release 1.1 the writer left them unchanged also with the derate
+given per cell kind, or on every instance and net of the block, so the
+models can't carry it on those arcs.
 The chip must derate the block instance's cell delays by 0.95 early and 1.05
 late, as sign-off derates every cell, and must not derate its timing checks
 (``-cell_check``), which would count the derate twice on the setup and hold
@@ -339,25 +343,25 @@ arcs. Section 9 gives the margin that this adds. ``make check-timing-model``
 instantiates each model alone and times its lane and scan ports under plain
 budgets with that derate, against the flat layout under the same
 constraints. On both revisions, all 288 ports agree with flat timing within
-5.9 ps in setup and hold at every corner, against a limit of 10 ps.
+1.9 ps in setup and hold at every corner, against a limit of 10 ps.
 
 Each SPEF is the revision's routed extraction by the flow, with the layout
 tool's extractor and the flow platform's rule file, which holds one nominal
 model. As in sign-off, the slow SPEF scales every capacitance by 1.12 and the
 fast SPEF by 0.88, with resistance unchanged. The scale stands in the header
 (``*C_UNIT 1.12 PF``, ``*C_UNIT 0.88 PF``), and every value is the extracted
-one. The flow's extraction gives 903.7 pF of net capacitance in all on the
-base and 911.0 pF on the ECO revision (release 1.0: 1,112.7 pF). Sign-off
-extracted release 1.1 in runs 22 and 23, but its total was not compared
-with the flow's, so the gap between the two (2.6% in release 1.0) is not
-known. The base views' worst slacks are +0.327
-ns setup and +0.184 ns hold at the slow corner, and +0.051 ns hold at the
+one. The flow's extraction gives 891.4 pF of net capacitance in all on the
+base and 900.4 pF on the ECO revision, summed over the nets' totals in the
+SPEF. Sign-off extracts release 1.2 in runs 36 and 37, but its total was
+not compared with the flow's, so the gap between the two (2.6% in release
+1.0) is not known. The worst slacks of either revision's views are +0.315
+ns setup and +0.189 ns hold at the slow corner, and +0.047 ns hold at the
 fast corner.
 
-The views of one revision build in about 40 s on four threads: one session
-of 1 s for the abstract and netlists, about 15 s and 10 s for the two mode
-SDCs, and about 4 s for each corner's model. The GDS takes about 150 MB and
-each SPEF about 140 MB.
+The views of one revision build in about 1 min 30 s on four threads: one
+session of 2 to 3 s for the abstract and netlists, about 35 s and 22 s for
+the two mode SDCs, and 9 to 15 s for each corner's model. The GDS takes
+about 150 MB and each SPEF about 140 MB.
 
 8. ECO revision
 ===============
@@ -387,16 +391,24 @@ Event lane 2    34     East   Metal3, Metal5  925.26 to 1,071.00
 Event lane 3    34     East   Metal3, Metal5  769.02 to 921.06
 ==============  =====  =====  ==============  ======================
 
-The ECO's own report gives +0.576 ns setup and +0.064 ns hold at 50%, with
-56 cells added and 68 moved (0.14% of the base's instances) and no routing
-violation. Sign-off passes the ECO revision (run 23) with +0.288 ns setup
-and +0.055 ns hold, and its worst lane output, ``hit1_ready``, meets the
-50% budget with +1.244 ns.
+The ECO's own report gives +0.528 ns setup and +0.054 ns hold at 50%, with
+50 cells added and 68 moved (0.14% of the base's instances) and no routing
+violation. ``make check-eco`` counts the same 118 of the base's 87,026
+instances without fillers (0.136%, against a limit of 3%) and finds the
+ECO's 4,582 clock cells identical to the base's. Sign-off passes the ECO
+revision (run 37) with +0.356 ns setup and +0.049 ns hold, and its
+worst lane output, ``hit0_ready``, meets the 50% budget with
++2.306 ns.
 
 9. What was not checked
 =======================
 
-The items below were not checked, or were checked only as stated.
+For these notes, ``make views``, ``check-pin-order``,
+``check-timing-model``, ``model-margin``, ``check-clocks``,
+``eco-check-clocks``, ``check-eco``, ``check-test-pins``,
+``eco-check-test-pins`` and ``check-power-sources`` were run on the layouts
+of release 1.2, and every check passed. The items below were not checked, or
+were checked only as stated.
 
 * The timing models were compared with flat timing at the lane and scan
   ports only, under plain budgets counted from the clock edge at the pin.
@@ -411,12 +423,12 @@ The items below were not checked, or were checked only as stated.
   check on each revision's routed layout, not by the views.
 * No view was read by a chip flow. Only the layout tool read the LEF
   abstracts and timing models, in the timing model check.
-* The GDS was not checked again after the copy. Sign-off's main DRC deck
-  and LVS are clean on both revisions of release 1.1 (runs 22 and 23), but
-  the kit's extra rule decks ended on neither in 6 hours, and metal
-  density was not checked.
+* The GDS was not checked again after the copy. Its DRC with the kit's
+  main deck and its LVS are clean in sign-off's runs 36 and 37. The kit's extra
+  rule decks ended on neither revision of release 1.1 in 6 hours and were
+  not run on release 1.2, and metal density was not checked.
 * Each SPEF comes from the flow's extraction, not sign-off's, and its gap to
-  sign-off's extraction was not measured on release 1.1 (section 7).
+  sign-off's extraction was not measured on release 1.2 (section 7).
 * The chip's share of the IR drop and the chip's clock balancing to the
   means of section 3 are the chip's to check.
 
@@ -428,29 +440,32 @@ early. The table gives, for the worst port of each group on the base, its
 arcs on flat timing with and without the derate, under the plain budgets of
 ``make check-timing-model`` (ideal clock edge at the pin, 10 fF load). The gap of
 an output is the margin to add. An input's setup and hold times are given
-for comparison, and the models already hold their derated values. The ECO revision gives the same figures,
-except that its worst event ports for hold and early arrival are
-``evt1_ready`` and ``evt3_data[13]``, whose margins are within 15 ps of
-those below.
+for comparison, and the models already hold their derated values. The ECO
+revision gives the same figures on the hit and scan ports. Its worst event
+ports are ``evt2_ready`` for setup (+0.152 ns slow, +0.064 ns fast),
+``evt2_data[21]`` for the late clock-to-output (+0.155 ns, +0.063 ns) and
+``evt1_data[8]`` for the early one (-0.092 ns, -0.041 ns), and its event
+input hold is that of the base.
 
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
 Ports          Arc                    Worst, slow        No derate  Derated  Gap     Worst, fast        No derate  Derated  Gap
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
-Hit outputs    Clock-to-output late   ``hit1_ready``     4.264      4.477    +0.213  ``hit1_ready``     1.781      1.870    +0.089
-Hit outputs    Clock-to-output early  ``hit0_ready``     3.549      3.371    -0.177  ``hit0_ready``     1.448      1.375    -0.072
-Event outputs  Clock-to-output late   ``evt0_data[1]``   3.026      3.177    +0.151  ``evt0_data[1]``   1.163      1.221    +0.058
-Event outputs  Clock-to-output early  ``evt2_data[28]``  1.526      1.450    -0.076  ``evt2_data[21]``  0.687      0.653    -0.034
-Scan outputs   Clock-to-output late   ``scan_out[6]``    3.305      3.470    +0.165  ``scan_out[6]``    1.370      1.438    +0.068
-Scan outputs   Clock-to-output early  ``scan_out[4]``    2.697      2.562    -0.135  ``scan_out[7]``    1.107      1.052    -0.055
-Hit inputs     Setup                  ``hit0_valid``     -0.667     -0.516   +0.151  ``hit0_valid``     -0.414     -0.352   +0.062
-Hit inputs     Hold                   ``hit2_data[14]``  1.516      1.635    +0.119  ``hit2_data[14]``  0.674      0.726    +0.052
-Event inputs   Setup                  ``evt0_ready``     1.019      1.151    +0.132  ``evt0_ready``     0.314      0.370    +0.056
-Event inputs   Hold                   ``evt3_ready``     0.423      0.492    +0.068  ``evt3_ready``     0.246      0.277    +0.031
-Scan inputs    Setup                  ``scan_in[5]``     -1.010     -0.875   +0.135  ``scan_in[5]``     -0.496     -0.437   +0.059
-Scan inputs    Hold                   ``scan_in[2]``     1.278      1.409    +0.131  ``scan_in[0]``     0.628      0.680    +0.052
+Hit outputs    Clock-to-output late   ``hit0_ready``     3.098      3.253    +0.155  ``hit0_ready``     1.264      1.327    +0.063
+Hit outputs    Clock-to-output early  ``hit2_ready``     2.706      2.571    -0.135  ``hit1_ready``     1.137      1.080    -0.057
+Event outputs  Clock-to-output late   ``evt0_data[11]``  2.515      2.641    +0.126  ``evt0_data[11]``  1.024      1.076    +0.051
+Event outputs  Clock-to-output early  ``evt3_data[6]``   1.816      1.725    -0.091  ``evt3_data[6]``   0.809      0.768    -0.040
+Scan outputs   Clock-to-output late   ``scan_out[6]``    3.061      3.214    +0.153  ``scan_out[6]``    1.258      1.321    +0.063
+Scan outputs   Clock-to-output early  ``scan_out[7]``    2.244      2.132    -0.112  ``scan_out[7]``    0.940      0.893    -0.047
+Hit inputs     Setup                  ``hit0_valid``     -0.557     -0.414   +0.143  ``hit0_valid``     -0.343     -0.285   +0.058
+Hit inputs     Hold                   ``hit1_data[0]``   1.396      1.504    +0.108  ``hit1_data[0]``   0.618      0.665    +0.047
+Event inputs   Setup                  ``evt0_ready``     0.227      0.305    +0.078  ``evt0_ready``     0.034      0.071    +0.036
+Event inputs   Hold                   ``evt1_ready``     0.819      0.900    +0.080  ``evt1_ready``     0.403      0.439    +0.036
+Scan inputs    Setup                  ``scan_in[1]``     -0.980     -0.856   +0.124  ``scan_in[4]``     -0.463     -0.409   +0.054
+Scan inputs    Hold                   ``scan_in[6]``     1.266      1.380    +0.114  ``scan_in[6]``     0.590      0.639    +0.049
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
 
-All figures are in ns. The largest margin is 0.213 ns late and 0.177 ns
-early, on ``hitN_ready`` at the slow corner. The clock tree arcs lack the
-same 5%, which moves the latest ``clk_core`` register by about 0.11 ns at the
-slow corner for the chip's clock balancing.
+All figures are in ns. The largest margin is 0.155 ns late and 0.135 ns
+early, on ``hitN_ready`` at the slow corner, and the ECO's ``evt2_data[21]``
+needs the same 0.155 ns late. The clock tree arcs lack the same 5%, which
+moves the latest ``clk_core`` register by about 0.11 ns at the slow corner
+for the chip's clock balancing.
