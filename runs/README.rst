@@ -8,9 +8,10 @@ gives the stage each run reached and its figures at the slow corner
 and for runs 5 to 17 and from run 20 on as sign-off reported them (run 5's
 setup is the route stage's ``clk_core`` group, as its sign-off report was
 not kept whole). Hold is sign-off's worst over every corner from run 5 on,
-except runs 18 and 19, which stopped at the flow. Overflow is counted at
+except runs 18, 19 and 30, which stopped at the flow. Overflow is counted at
 global route in gcell edges. A run that ended before its DRC says none in
-that column, and n/a stands where the run's figure was lost with it. Cell
+that column, and n/a stands where the run's figure was lost with it or
+where a partial run did not measure it. Cell
 area is the standard-cell area without the macros (861,000 um2).
 
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
@@ -46,6 +47,14 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 27   2026-12-22-signoff.rst            ef142b3  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
 28   2026-12-22-release.rst            5b90407  sign-off       +0.288    0.000     +0.055     68        0      1,633,936   54.4
 29   2026-12-22-release.rst            5b90407  eco sign-off   +0.288    0.000     +0.055     68        0      1,634,611   54.4
+30   2026-12-22-channels.rst           0bbecb3  detail route   +0.554    0.000     +0.073     0         0      n/a         n/a
+31   2026-12-22-stalls.rst             216dbcf  sign-off       n/a       n/a       n/a        0         0      n/a         n/a
+32   2026-12-22-stalls.rst             b727f1c  sign-off part  +0.356    0.000     +0.049     1         none   n/a         n/a
+33   2026-12-22-stalls.rst             b727f1c  eco, part      +0.356    0.000     +0.049     1         none   n/a         n/a
+34   2026-12-23-release.rst            fb161e2  sign-off part  n/a       n/a       n/a        1         none   1,668,408   55.2
+35   2026-12-23-release.rst            fb161e2  eco, part      n/a       n/a       n/a        1         none   1,669,145   55.2
+36   2026-12-23-release.rst            f6b0553  sign-off       +0.356    0.000     +0.049     1         0      1,668,408   55.2
+37   2026-12-23-release.rst            f6b0553  eco sign-off   +0.356    0.000     +0.049     1         0      1,669,145   55.2
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
