@@ -16,12 +16,41 @@ lane port to 50%.
 
 ![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the routed base revision of release 1.1 (drawn by
-`flow/picture.tcl` from the frozen base's layout and reduced by `make
+The picture shows the routed base revision of release 1.2 (drawn by
+`flow/picture.tcl` from the release run's base layout and reduced by `make
 picture-routed`): the model SRAM pairs and the three histogram bank pairs
 hang from the north edge, with the logic of the four lanes between and below
 them. The eco revision differs only by its 68 east pins, their port buffers
-and 56 repeaters.
+and repeaters (50 cells added and 68 moved).
+
+## Release 1.2
+
+Release 1.2 takes every word of a lane in one cycle where release 1.1 held
+the lane for an extra cycle: a frame-end word that carries a pixel, a word
+that needs an applied row end and a word that starts a new frame (design
+review O6, P1 and P2). `hit_input` sends the row repair with its word, the
+cluster table applies it in the same cycle from a view formed a cycle
+ahead, and the frame-end record of the pixel's own cluster goes to a
+frame-end slot (`doc/spec.rst`, section 4.1). The testbench now checks every
+cycle in which a lane holds `hitN_ready` low against the causes that the
+interface specification allows (section 9), and refuses release 1.1's RTL
+(`make test-stall-check`). In the same freeze, row ends no longer clock the
+owner row, passed groups and idle registers load through clock gates, the
+tie cells and antenna diodes of the SRAM pins no longer crowd the bank
+channels, and the placement density is 0.60
+(`runs/2026-12-22-stalls.rst`, `runs/2026-12-22-channels.rst`).
+
+Release 1.2 is commit `f6b0553`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=12` rebuilt both revisions and gave
+SIGNOFF PASS on each with the release bars (run 36, base, and run 37, eco), with
+every own check passing (`runs/2026-12-23-release.rst`). The commits after it add
+run records and documents; the RTL, testbench, constraints, flow and layouts
+are those of `f6b0553`.
+
+The frozen RTL of release 1.2 is that of commit `4e1ce3b`. The outline, pins,
+constraints and targets are those of release 1.1. The changed plan was
+reviewed twice before the RTL was frozen (`doc/design_review.rst`,
+section 6).
 
 ## Release 1.1
 
@@ -38,12 +67,10 @@ mm2, and draws 61.8 mW against 98.3 mW in the workload window
 
 Release 1.1 is commit `5b90407`. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS on
-each with the release bars (run 28, base, and run 29, eco), with the
-figures recorded in `runs/signoff.csv` (record check 20 of 20) and every
-own check passing (`runs/2026-12-22-release.rst`). The commits after it
-add run records, a placement report (`make placement-spread`) and
-corrections to the documents; the RTL, testbench, constraints, flow and
-layouts are those of `5b90407`.
+each with the release bars (run 28, base, and run 29, eco), with every own
+check passing (`runs/2026-12-22-release.rst`). To rebuild it, check out that
+commit into a clean folder and run the same command there; its README gives
+its figures.
 
 The first candidate, commit `93edf17`, failed the release bars on mutants
 alone (runs 24 and 25). At a release sign-off counts only the mutants that
@@ -55,8 +82,8 @@ catches 27 of 30 mutants and 20 of 20 in control logic
 (`runs/2026-12-22-testbench.rst`). The RTL, constraints, flow and layouts
 are those of the candidate.
 
-The frozen RTL is that of commit `00c0c48`, and the outline is frozen at
-`2bc3e2b`; neither changed after. The routed netlists of both revisions are
+Release 1.1's RTL was frozen at commit `00c0c48`, and the outline at
+`2bc3e2b`, which release 1.2 keeps. The routed netlists of both revisions are
 proved equal to the frozen RTL with scan enable low (`make equiv-final`,
 `make eco-equiv`). The changed plan of the cluster table was reviewed twice
 (`doc/design_review.rst`, sections 4 and 5). The first review's record
@@ -73,39 +100,39 @@ SIGNOFF_FLAGS=--release` there; its README gives its figures.
 ## Targets
 
 The table below compares the targets with the measured results of the
-release runs 28 (base) and 29 (eco) at commit `5b90407` (layouts of
-`2bc3e2b`), and of the own checks of the same build. Their figures equal
-those of the whole runs 22 to 27 on the frozen build.
+release runs 36 (base) and 37 (eco) at commit `f6b0553`, and of the own
+checks of a build of the same commit (`runs/2026-12-23-release.rst`).
 Every run is recorded in `runs/`.
 
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
-| Sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (22, 26) | SIGNOFF PASS (23, 27) |
-| Sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS (28) | SIGNOFF PASS (29) |
-| Setup, routed, both modes, every corner | slack >= 0 | +0.288 ns (func, slow) | +0.288 ns (func, slow) |
-| Hold, routed, both modes, every corner | slack >= 0 | +0.055 ns (fast) | +0.055 ns (fast) |
-| Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit1_ready` +1.994 ns | met; worst output `hit1_ready` +1.244 ns; SDC at 50% on all 272 lane ports (own check) |
+| Sign-off with the release bars, whole run | SIGNOFF PASS | SIGNOFF PASS (36) | SIGNOFF PASS (37) |
+| Setup, routed, both modes, every corner | slack >= 0 | +0.356 ns (func, slow) | +0.356 ns (func, slow) |
+| Hold, routed, both modes, every corner | slack >= 0 | +0.049 ns (fast) | +0.049 ns (fast) |
+| Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit0_ready` +3.055 ns | met; worst output `hit0_ready` +2.306 ns; SDC at 50% on all 272 lane ports (own check) |
 | Capacitance, slew and fanout, every corner | no pin over | none over | none over |
-| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.422, 0.184 ns; `clk_evt` 0.016, 0.018 ns | `clk_core` 0.422, 0.184 ns; `clk_evt` 0.021, 0.022 ns |
-| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.367, 1.088 ns; `clk_evt` 1.154, 0.563 ns | `clk_core` 2.367, 1.088 ns; `clk_evt` 1.159, 0.566 ns |
-| Port registers against the mean clock arrival (sign-off) | near the mean | 0.045 ns | 0.044 ns |
-| Throughput, workload run | >= 3.96 hits per cycle | 3.988 | 3.988 |
+| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.389, 0.162 ns; `clk_evt` 0.055, 0.037 ns | `clk_core` 0.389, 0.161 ns; `clk_evt` 0.058, 0.039 ns |
+| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.177, 0.985 ns; `clk_evt` 1.509, 0.713 ns | `clk_core` 2.177, 0.985 ns; `clk_evt` 1.512, 0.715 ns |
+| Port registers against the mean clock arrival (sign-off) | near the mean | `clk_core` 0.062 ns, `clk_evt` 0.043 ns | `clk_core` 0.063 ns, `clk_evt` 0.046 ns |
+| Cycles with `hitN_ready` low, outside reset and sweep | only for the causes of interface section 9 | stall check passes in all twelve runs and refuses release 1.1's RTL; 5 close slot stall cycles in the workload run (open) | same RTL |
+| Throughput, workload run | >= 3.96 hits per cycle | 3.997 | 3.997 |
 | Throughput, single-bin workload | 4 hits per cycle | 4.000 | 4.000 |
-| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run) | 8 |
-| Logic cells, synthesis (sign-off's count) | about 32,000; ceiling 64,000 | 62,103 at `TABLE_DEPTH` 8 | 62,103 |
-| Power in the workload window (sign-off) | as low as the function allows | 61.78 mW (98.34 in release 1.0) | 61.85 mW (98.42 in release 1.0) |
-| Utilization (cells and macros over the core) | 52% at floorplan | 52.4% placed, 54.4% routed | 54.4% routed |
+| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run, `owner_row` included) | 8 |
+| Logic cells, synthesis (sign-off's count) | about 32,000; ceiling 64,000 | 63,982 at `TABLE_DEPTH` 8 | 63,982 |
+| Power in the workload window (sign-off) | as low as the function allows | 58.44 mW (61.78 in release 1.1) | 58.51 mW (61.85 in release 1.1) |
+| Utilization (cells and macros over the core) | 52% at floorplan | 53.4% placed, 55.2% routed | 55.2% routed |
 | Outline | 4:1, die <= 4,705,000 um2 | die 4,306.56 x 1,092.42 um (4,704,572 um2), core 4.01:1 | same outline |
-| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 124 of 87,825 (0.141%) |
-| Clock cells of the eco against the base's (own check) | identical | | 4,288 identical |
-| Static IR drop at the chip's feed points | <= 3% per rail | 0.156% VDD, 0.074% VSS | 0.156% VDD, 0.074% VSS |
+| Global route overflow | none | 1 gcell edge over by 1 track (open) | same layout |
+| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 118 of 87,026 (0.136%) |
+| Clock cells of the eco against the base's (own check) | identical | | 4,582 identical |
+| Static IR drop at the chip's feed points | <= 3% per rail | 0.062% VDD, 0.064% VSS | 0.062% VDD, 0.064% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | not run to completion: no end after 180 min, over 4 h 35 min and 6 h 7 min in three attempts | not run to completion: no end after 2 h 23 min, over 4 h 35 min and 6 h 7 min |
+| DRC, the kit's extra rule decks (run alone) | clean | not run on release 1.2; three attempts on release 1.1 did not end | same |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
-| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.710 ns, hold +0.222 ns | setup +17.700 ns, hold +0.222 ns |
-| Line and branch coverage | >= 90% | 99.6%, 97.4% | 99.6%, 97.4% |
+| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +16.988 ns, hold +0.344 ns | setup +16.988 ns, hold +0.345 ns |
+| Line and branch coverage | >= 90% | 99.4%, 97.6% | 99.4%, 97.6% |
 | Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) |
 | Hand-off views and pin order files | built and checked | built; pin order against the LEF and timing models against flat timing checked; not read by a chip flow | same |
 
@@ -116,14 +143,25 @@ Closed:
 - Specification, interface, design review and integration notes for both
   revisions (`doc/`), with the team's pin order file of each revision
   (`doc/pins/`).
-- Release 1.1 at the release bars, both revisions (runs 28 and 29).
+- Release 1.2 at the release bars, both revisions (runs 36 and 37).
+- A lane holds `hitN_ready` low only for the causes that the interface
+  specification lists (section 9): a frame-end word with a pixel, an
+  applied row end and a new frame are each taken in one cycle. Every
+  testbench run puts each stall down to its cause, and the check refuses
+  release 1.1's RTL (`make test-stall-check`).
 - Reference model (`model/`) and the self-checking testbench (`tb/`), twelve
   runs passing in Verilator and in the simulator, from a zero start and from
   an all-ones start with the lane's assertions on, and at gate level. The
-  twelfth run, `owner_row`, holds the thirteen directed cases of the owner
-  row, among them the two that catch mutant survivors 8 and 18.
-- The frozen RTL of release 1.1 (`rtl/`) at `TABLE_DEPTH` 8, at 62,103
-  logic cells, under the sign-off limits' ceiling of 64,000.
+  `owner_row` run holds the directed cases of the owner row and checks its
+  own latency.
+- The frozen RTL of release 1.2 (`rtl/`, commit `4e1ce3b`) at `TABLE_DEPTH`
+  8, at 63,982 logic cells, under the sign-off limits' ceiling of 64,000.
+  The owner row groups, the eviction order bits and the registers that held
+  their value through hold logic load through clock gates
+  (`runs/2026-12-22-stalls.rst`).
+- The bank channels: tie cells and antenna diodes no longer crowd them, and
+  their overflow of release 1.1 (68 gcell edges) is gone
+  (`runs/2026-12-22-channels.rst`).
 - Constraints by mode (`constraints/`), the sign-off configuration of both
   revisions (`signoff/`) and the chip's feed points for the IR analysis.
 - The flow from synthesis through scan stitching, clock trees, routing, a
@@ -134,59 +172,68 @@ Closed:
   with and without supply pins, and the SDC of each mode, with the margin
   that the chip adds where the models' clock-to-output arcs carry no derate
   (`doc/integration.rst`, section 9).
-- The project's own checks (`scripts/`, `tests/`, `make own-checks`). Each
-  check script was seen to refuse a bad input. The eco's scan shift,
-  four-state, clock and test pin checks and its proof run the base's
+- The project's own checks (`scripts/`, `tests/`, `make own-checks`, 42
+  targets). Each check script was seen to refuse a bad input. The eco's scan
+  shift, four-state, clock and test pin checks and its proof run the base's
   scripts, whose tests ran on the base, and `make whatif` is a report with
   no bad input.
 
 Open:
 
+- Global routing leaves one gcell edge over its adjusted capacity by one
+  track, against the target of none. It lies where the via stacks of the
+  stripes below a model SRAM, or of the stripe in the class 1 bank channel,
+  leave 11 of 17 vertical tracks. The placement trials of
+  `runs/2026-12-22-stalls.rst` (section 4), among them density, padding,
+  the placer's routability mode, the tree's buffer distance and blockages
+  over the stripe bands, moved it or left more, or put the clock tree's
+  latest sink over 3.0 ns. The router finds free tracks on the edge, and
+  detailed routing ends with no violation.
 - The eco's 50% port budgets are not judged by sign-off's `sdc` check (a
   fault of the command, listed in `signoff/pending`; tried again with
   sign-off 1.6d on release 1.1, where the eco's SDC read at 40% still
-  passed, `runs/2026-12-22-release.rst`, section 4); the own check `make check-eco-budgets` stands in, and
-  sign-off's `slack` check times every lane port at 50%.
+  passed, `runs/2026-12-22-release.rst`, section 4, and on release 1.2's
+  eco, `runs/2026-12-23-release.rst`); the own check `make
+  check-eco-budgets` stands in, and sign-off's `slack` check times every
+  lane port at 50%.
 - The kit's extra rule decks (`-D decks=extra --only drc`) have not run to
-  completion on either revision (`runs/2026-12-22-extra-decks.rst`). In the
-  first attempt the base's reached sign-off's time-out of 180 minutes and
-  the eco's was stopped after 2 hours 23 minutes. In the second, with a
-  patience of 6 (six hours), both had run over 4 hours 35 minutes beside
-  the release run when their session ended. In the third, both side by
-  side from a session's first minutes with only light jobs beside them,
-  neither had ended after 6 hours 7 minutes, when both were stopped by
-  hand to land the work, and no marker was written. A run that ends needs
-  more than a session allows. The kit's main deck is clean on both
-  revisions. Metal density
-  was not checked (the block has no fill).
-- Survivors 3, 10 and 19 are argued to show at no port
-  (`runs/2026-12-22-mutants.rst`). Survivor 3 sits in the renaming of the
-  owner row's `lag` register, whose renamed value is never stored or read;
-  the logic stays, since the project does not change the design to remove a
+  completion on either revision (`runs/2026-12-22-extra-decks.rst`), and
+  were not run again on release 1.2. In the first attempt the base's
+  reached sign-off's time-out of 180 minutes and the eco's was stopped
+  after 2 hours 23 minutes. In the second, with a patience of 6 (six
+  hours), both had run over 4 hours 35 minutes beside the release run when
+  their session ended. In the third, neither had ended after 6 hours 7
+  minutes. A run that ends needs more than a session allows. The kit's
+  main deck is clean on both revisions. Metal density was not checked (the
+  block has no fill).
+- Survivors 3 and 10 of the mutant draw are argued to show at no port, and
+  the equivalence tool left both undecided; survivor 19 is proved equal to
+  the design at the block's ports (`runs/2026-12-22-survivor-proofs.rst`).
+  The logic stays, since the project does not change the design to remove a
   mutant.
-- A frame end that carries a pixel, an applied row end and a new frame each
-  cost the lane one cycle, as in release 1.0, where the requirements allow
-  a stall only on table overflow (design review, O6 and P2). The
-  testbench puts every cycle of a low `hitN_ready` down to its cause, so
-  these stalls, and a close slot filled again in the cycle after it was
-  filled, now fail eight of its twelve runs on release 1.1's RTL (`make
-  test-stall-check`).
-- The cluster tables' registers draw 13.3 mW, of which 5.8 mW is clock pin
-  power of registers that load the value they hold (`runs/2026-12-22-recovery.rst`).
-- The lanes' logic has no fence, and the placer did not keep it in the
-  floorplan's columns: lanes 0 and 1 stand largely in each other's
-  columns, lane 2's cluster table in lane 3's, and 5 gates of lane 3's
-  close select 1.6 mm from their lane (`make placement-spread`,
-  `runs/2026-12-22-recovery.rst`, section 4.1). Timing is met; the cost in
-  wire and power was not measured, and release 1.1's layout keeps it.
+- One stall is left beyond overflow and the event side: a cluster that
+  closes while an earlier record of its entry, or an earlier frame-end
+  record of its lane, still waits for close selection holds the lane until
+  that record is served (interface specification, section 9, third cause;
+  design review, section 6, Q1, Q2 and R4). The requirements allow a stall
+  only when more clusters are open than the table has entries. A pool of
+  close slots that any close may take would remove it, at a cost in cells
+  that the ceiling does not leave. The workload run has 5 such stall
+  cycles (2 in lane 1 and 3 in lane 2).
+- The lanes' logic has no fence. Lanes 2 and 3 stand in their own columns,
+  while lane 0's hit input, lookup and event queue stand in lane 1's column
+  near `config_unit` and lane 1's cluster table in lane 0's. Fences were
+  tried and cost wire, timing and overflow, so they were not adopted
+  (`runs/2026-12-22-channels.rst`, section 3; `make placement-spread`).
 - The views were not read by a chip flow, and the shift mode has no timing
   model (`doc/integration.rst`, section 9).
-- The block has 62,103 logic cells against the requirements' estimate of
+- The block has 63,982 logic cells against the requirements' estimate of
   about 32,000. Most of the difference is the cluster tables' owner rows
   and the crossbar's merging queues (`doc/spec.rst`, section 1), and
   `TABLE_DEPTH` 6, which would save cells, misses the throughput goal
   (3.926 hits per cycle, `runs/2026-12-21-table-depth.rst`). The count
-  stands under the sign-off limits' ceiling of 64,000, twice the estimate.
+  stands under the sign-off limits' ceiling of 64,000, twice the estimate,
+  with 18 cells to spare.
 
 ## Use
 
@@ -210,7 +257,10 @@ Other targets:
 | `make bench-assertions` | every testbench run in Verilator from a zero and an all-ones start, with assertions |
 | `make test-stall-check` | the testbench's stall check refusing release 1.1's RTL, which stalls at frame ends with a pixel, applied row ends and new frames |
 | `make owner-row`, `make test-owner-row` | each case of the `owner_row` run alone, and the run refusing a cluster table with stale reads after a row end |
-| `make test-size-code-slots`, `make test-count-bit-ten`, `make survivor-runs` | the testbench on copies of the RTL with a mutant survivor put in: refusing survivors 18 and 8, and every run passing on the three that no input shows |
+| `make test-size-code-slots`, `make test-count-bit-ten`, `make test-repair-then-early` | the testbench on copies of the RTL with a mutant survivor put in, refusing each: survivors 18 and 8 of release 1.1's draw and survivor 30 of release 1.2's |
+| `make survivor-runs` | every testbench run on copies of the RTL with each survivor that no input shows |
+| `make survivor-proofs`, `make test-survivor-proofs` | the equivalence proofs of the survivors argued to show at no port, and the proof refusing a mutation that shows |
+| `make loop-timing` | the grow loop's paths into the cluster tables at placement, slow corner, with sign-off's derate on the data |
 | `make synth TABLE_DEPTH=N` | synthesis at the slow corner |
 | `make synth-unit UNIT=NAME` | one unit synthesized alone, with its cell report |
 | `make sizes` | cells, flops and clock gates of every unit and of the main structures |
