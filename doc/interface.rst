@@ -237,8 +237,8 @@ word. The result of other settings is not defined.
 
 Each lane works on its own hit stream one word at a time, in stream order, and
 the block's output equals that of a model that does the same. The rules below
-are that model. Entry numbers are visible only through the close order and the
-merge target, and the testbench model must keep them.
+are that model. Which table entry holds a cluster is not visible at the
+ports, and the model needs no entry numbers.
 
 5.1 Word intake
 ---------------
@@ -279,10 +279,9 @@ A pixel at row r and column c is taken in these steps.
 2. **Match.** The pixel joins every cluster that holds a pixel at (r - 1, c - 1),
    (r - 1, c), (r - 1, c + 1) or (r, c - 1). This is exact 8-connectivity. A
    cluster that only surrounds the pixel without touching it is not joined.
-   When the pixel joins several clusters, they merge into the one in the
-   lowest-numbered entry and the other entries are freed. When it joins none,
-   it takes the lowest-numbered free entry, counting the entries freed in
-   step 1.
+   When the pixel joins several clusters, they merge into one and the other
+   entries are freed. When it joins none, it takes a free entry, counting the
+   entries freed in step 1.
 3. **Eviction.** When a new entry is needed and none is free, the open cluster
    whose last pixel is oldest in raster order closes and ``evict_count`` rises
    by one. The pixel then takes that entry. The lane stalls for exactly one
@@ -308,8 +307,15 @@ hot before this pixel.
 The closes caused by one word come in a fixed order. Those of a new frame or
 of an applied row end (section 5.1) come first, then the early closes, then the
 eviction, and last the row-end and frame-end closes. Within one step they go in
-ascending entry order. The
-events of a lane leave in close order.
+the raster order of their last pixels, the oldest first, so at a frame end the
+cluster of the word's own pixel goes last. The events of a lane leave in close
+order.
+
+Release 1.2 and earlier ordered the closes of one step by entry number. The
+entry that a new cluster takes now depends on the state of close selection
+(specification, section 4.2), and so on the event side's timing, so the order
+is taken from the clusters' own pixels, which keeps the event order a function
+of the hit stream alone.
 
 5.3 Filter and band ownership
 -----------------------------
@@ -574,21 +580,19 @@ Cause                                               Cycles
 ==================================================  ==================================
 An eviction (section 5.2, step 3)                   Exactly one for each eviction
 A full event queue, a lane without credit, a reply  While it lasts, and until the
-that holds event queue 0, or a held lookup          records that it held up are served
-A cluster that closes while an earlier record of    Until close selection serves the
-its entry, or an earlier frame-end record of its    earlier record
-lane, still waits for close selection
+that holds event queue 0, or a lookup held by any   records that it held up are served
+of these
 A packet on hit lane 0 that waits for the one       While it waits
 ahead of it (section 6)
+A WRITE_MODEL, which holds the lane's lookup for    Until the records that it held up
+one cycle (section 7.3)                             are served
 ==================================================  ==================================
 
-Close selection serves one closed cluster per cycle, so a record waits only
-behind other records of its lane. The third cause follows either a held
-lookup path or a model write, or a burst of closes after which an entry is
-taken and closed again, or another frame ends, before the earlier record
-comes up. With no lookup held it needs a burst of several closes and a
-cluster that closes within a few cycles of its first pixel. This is the one
-stall left that neither an overflow nor the event side explains.
+Close selection serves one closed cluster per cycle and can hold a record for
+every table entry. With its lookup path free it never holds a lane, however
+the closes come: a burst of closes at a frame end, an entry that closes again
+while its earlier record waits, or frame ends back to back
+(specification, section 4.2, gives the bound).
 
 The stated limit is traffic that
 sends more than one update per cycle, to different bins, into one bank. A bank
@@ -610,7 +614,9 @@ must be at most 10. Contention is any of the following:
 
 A cluster that closes while k earlier clusters of its lane wait for close
 selection, with no other contention, is written at most L0 + k cycles after its
-closing word. A burst of closes at a frame end therefore enters the queue one
+closing word. The cluster of a frame-end word's own pixel enters close
+selection one cycle after the word's other closes, so alone it is written
+L0 + 1 cycles after the word, and behind k others at most L0 + k. A burst of closes at a frame end therefore enters the queue one
 cluster per cycle. At the port, the word is presented on ``evtN_valid`` no
 later than the fifth ``clk_evt`` edge after the write, when the queue holds no
 earlier word and ``evtN_ready`` is 1. The testbench allows for that crossing on

@@ -191,7 +191,9 @@ Clusters of one lane that close together share close selection, the model SRAM
 port and the event queue, so each cluster ahead of another adds one cycle. With
 8 cycles the first three clusters closed by the same word still meet 10, and a
 longer burst, as at a frame end, is bounded by L0 + k as the interface
-specification states. The frame builder files events by that bound.
+specification states. The cluster of a frame-end word's own pixel enters close
+selection a cycle after the word's other closes (section 4.1), so alone it
+takes 9 cycles. The frame builder files events by that bound.
 
 2.4 Event queue depth
 ---------------------
@@ -452,9 +454,9 @@ not read, and for early close every entry is tested against its ``curr_hi``
 (the older word's own entry against its pixel's column, when the older word
 took a pixel in the previous cycle).
 
-Stage C then closes early, matches, merges into the lowest entry, takes the
-lowest free entry (counting those that the repair and its own early closes
-freed) or evicts, updates the entry, applies the row end or frame end, and
+Stage C then closes early, matches, merges into the lowest entry, takes a
+free entry by the rule of section 4.2 (counting those that the repair and its
+own early closes freed) or evicts, updates the entry, applies the row end or frame end, and
 writes the entries, the row and the close slots, all in one cycle. A word
 held in stage C (an eviction or a full close slot) keeps its corrected reads
 and corrects them again for each commit. An eviction happens only when
@@ -462,20 +464,16 @@ neither the repair nor an early close frees an entry. Its cycle writes the
 eviction alone, as a batch of its own, and the whole word, repair included,
 commits in the next cycle.
 
-A frame end closes every open entry in one batch, in entry order, which is
-the order that section 5.2, step 5, of the interface specification gives.
-When the word carries a pixel, the entry that the pixel takes can have
-written a record to its own slot in that cycle (closed by the repair or
-early) or in the cycle before (evicted), and closes again at the frame end.
-The frame-end record of the pixel's entry, with the pixel's update,
-therefore goes to the frame-end slot in place of the entry's own slot, and
-keeps the entry's place in the batch. The slot is free again once close
-selection reaches its record. Frames of one row of equal size, ended back to
-back, find it free, but a frame that ends while the record of an earlier
-frame end still waits behind other records stalls its lane until that
-record is served (interface specification, section 9). With these
-corrections the table equals the one-word-at-a-time model of the interface
-specification section 5.
+A frame end closes every open entry in one batch. When the word carries a
+pixel, the entry of the pixel commits the pixel's update like any other
+word and is marked closing. It is neither open nor free, and in the next
+cycle its record, read from the entry with the update, goes to its own slot
+ahead of every close of the next word. Its cluster holds the latest last
+pixel, so it is the last of the frame-end step in any case (interface
+specification, section 5.2). The next word needs no entry that is closing,
+since a frame end has just freed every other one. With these corrections the
+table equals the one-word-at-a-time model of the interface specification
+section 5.
 
 Against the two arrays of 144 elements that release 1.0 used (previous and
 current row, both renamed on every merge and copied at every row end), the
@@ -490,22 +488,22 @@ only on a pixel's commit.
 A closing entry's record moves into that entry's own close slot in the same
 cycle, so the entry is free on the next cycle, and close selection serves the
 slots in close order (section 4.2). A slot that close selection serves in a
-cycle takes a new record in the same cycle. An eviction costs one cycle.
-Otherwise a lane stalls only when an entry closes while its slot still holds
-a record that close selection has not reached, which needs a held lookup path
-or a burst of closes ahead of that record (interface specification, section
-9).
+cycle takes a new record in the same cycle. An eviction costs one cycle. The
+entry that a new cluster takes is chosen so that its slot is free again
+before the cluster can close (section 4.2), so a lane does not stall for a
+slot while its lookup path is free.
 
 4.2 Close selection, lookup and classification
 ----------------------------------------------
 
-``close_select`` holds a slot for each entry and the frame-end slot. It
-serves one slot per cycle, the oldest batch first, where a batch is the records
-written in one cycle. Within a batch the closes of the repair go first, then
-the early closes, then the row-end and frame-end closes, and within each step
-the lowest entry goes first. A frame-end slot sorts by the entry number of its
-record. This keeps the lane's close order (interface specification, section
-5.2). It applies the hot and band filter,
+``close_select`` holds one slot for each table entry and serves one slot per
+cycle, the oldest batch first, where a batch is the records written in one
+cycle. Within a batch the entry of a frame-end pixel, closing from the cycle
+before, goes first, then the closes of the repair, the early closes and the
+eviction, and last the row-end and frame-end closes. Within each step the
+entry with the older last pixel goes first, read from the table's order bits
+of eviction. This keeps the lane's close order (interface specification,
+section 5.2). It applies the hot and band filter,
 and a dropped record uses its cycle but no lookup. The band rule reads of a
 cluster's extent only whether it reaches ``outer_lo`` or ``outer_hi``, so the
 entries and slots keep two flags for that in place of ``col_min`` and
@@ -515,6 +513,53 @@ the SRAM address, reads the macro, registers the read data beside its pins,
 and classifies in the next stage. A model write from ``config_unit`` takes the
 SRAM port for one cycle ahead of lookups. An event fires only when both the
 event queue and the histogram link can take it.
+
+The number of records that can wait follows from the lane's rates. Let n be
+the number of open clusters plus the records held for close selection,
+counting a closing frame-end entry as a record, and D the table depth. A word
+takes at most one pixel, so it opens at most one cluster, and closes, merges
+and evictions only move clusters out of the table or into the slots. n
+therefore grows by at most one per cycle. While a record is held and the
+lookup path takes one in every cycle, close selection serves one record per
+cycle and n does not grow. When no record is held, n is the number of open
+clusters, at most D. After every edge, then, n is at most D + 1, and it is
+D + 1 only in a cycle that opens a cluster, which is then open or closing.
+At most D records are in the slots, so D slots suffice. The burst of a frame
+end with a pixel, nine clusters at the nominal depth, leaves nothing open and
+enters in two cycles.
+
+The slots suffice only if a new cluster takes an entry whose slot is free
+before the cluster can close, which is at the earliest in the next cycle.
+Close selection tells the table, from its registers, which slots are empty,
+which one is served in the current cycle and which one in the next, assuming
+that the lookup path takes a record in every cycle. A new cluster takes the
+first of these that exists:
+
+1. The lowest free entry whose slot is empty or served in the current cycle.
+2. The free entry whose slot holds the record served in the next cycle.
+3. When every entry was open or closing before the word, the entry of the
+   word's first close in close order, the oldest of its repair's closes or,
+   without a repair, the oldest of its early closes.
+4. The lowest free entry, which happens only after a held lookup.
+
+Suppose that no entry of the first kind exists. Let O be the clusters open
+after the word, without the new one, and Q the records held after the edge.
+By the bound, O + Q + 1 <= D + 1. Each of the D - O free entries holds a
+record, so Q = D - O, every held record sits in the slot of a free entry, and
+the record served next belongs to a free entry. It is the record of the
+second kind when a record written before the word remains. Otherwise no entry
+was free before the word, and it is the word's first close, of the third
+kind. Either way the slot is served in the next cycle. A close therefore finds
+its slot free whenever the lookup path has taken a record in every cycle.
+When the event side or a model write holds the lookup, the fourth kind can
+put a cluster in an entry whose record still waits, and its close then holds
+the lane until that record is served. The interface specification, section
+9, counts that stall as the event side's.
+
+The entry that a cluster takes therefore depends on close selection's timing,
+which is why the close order within a step comes from the last pixels and
+not from entry numbers. Merges still go into the lowest entry, which is not
+visible at the ports.
 
 4.3 Histogram path
 ------------------
