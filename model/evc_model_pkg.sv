@@ -284,11 +284,26 @@ package evc_model_pkg;
       return (outer_lo[lane] + BAND_W - 1 < SENSOR_COLS - 1) ? outer_lo[lane] + BAND_W - 1 : SENSOR_COLS - 1;
     endfunction
 
+    // The closes of one step go in the raster order of the clusters' last
+    // pixels, the oldest first.
+    function void close_by_age(int lane, bit chosen [MAX_DEPTH]);
+      lane_state state = lanes[lane];
+      int        order [$];
+
+      for (int entry = 0; entry < depth; entry++) begin
+        if (chosen[entry]) order.push_back(entry);
+      end
+      order.sort(entry) with (state.last_pos[entry]);
+      foreach (order[index]) close_entry(lane, order[index]);
+    endfunction
+
     function void close_all(int lane);
       lane_state state = lanes[lane];
-      for (int entry = 0; entry < depth; entry++) begin
-        if (state.open[entry]) close_entry(lane, entry);
+      bit        chosen [MAX_DEPTH];
+      for (int entry = 0; entry < MAX_DEPTH; entry++) begin
+        chosen[entry] = entry < depth && state.open[entry];
       end
+      close_by_age(lane, chosen);
       for (int col = band_first(lane); col <= band_last(lane); col++) begin
         state.prev_owner[col] = NO_ENTRY;
         state.cur_owner[col]  = NO_ENTRY;
@@ -298,10 +313,12 @@ package evc_model_pkg;
     function void row_end_step(int lane, int row);
       lane_state state = lanes[lane];
       bit        frame_end = (row == last_row);
+      bit        chosen [MAX_DEPTH];
 
-      for (int entry = 0; entry < depth; entry++) begin
-        if (state.open[entry] && (frame_end || state.cur_hi[entry] < 0)) close_entry(lane, entry);
+      for (int entry = 0; entry < MAX_DEPTH; entry++) begin
+        chosen[entry] = entry < depth && state.open[entry] && (frame_end || state.cur_hi[entry] < 0);
       end
+      close_by_age(lane, chosen);
 
       for (int entry = 0; entry < depth; entry++) begin
         state.prev_hi[entry] = state.cur_hi[entry];
@@ -326,13 +343,14 @@ package evc_model_pkg;
       int        best_col;
       int        total;
       int        size;
+      bit        early [MAX_DEPTH];
 
       // early close
-      for (int entry = 0; entry < depth; entry++) begin
-        if (state.open[entry] && state.cur_hi[entry] < 0 && state.prev_hi[entry] + 1 < col) begin
-          close_entry(lane, entry);
-        end
+      for (int entry = 0; entry < MAX_DEPTH; entry++) begin
+        early[entry] = entry < depth && state.open[entry] && state.cur_hi[entry] < 0
+                    && state.prev_hi[entry] + 1 < col;
       end
+      close_by_age(lane, early);
 
       // match through the owner arrays
       foreach (member[entry]) begin
