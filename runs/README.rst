@@ -122,6 +122,16 @@ revisions equal to the frozen RTL with scan enable low, and both passed
 among the own checks of that run. An RTL change after freeze needs a reason
 from a report, a review or a failing test.
 
+Release 1.2 has its RTL frozen at commit ``4e1ce3b``. Its message names
+the clock pin power work only. The reasons for the changes after release
+1.1's freeze were design review rows O6, P1 and P2 (a word that needs an
+applied row end or a new frame, and a frame-end word that carries a pixel,
+taken in one cycle, with the frame-end slot) and the clock pin power of
+the owner row, the order bits and ``hit_input``'s registers
+(``2026-12-22-stalls.rst`` and ``2026-12-22-power.rst``). The frozen-RTL
+proofs ``make equiv-final`` and ``make eco-equiv`` passed on release 1.2's
+routed netlists (runs 36 and 37).
+
 In release 1.0 (commit ``9e475cb``, runs 16 and 17) the RTL freeze was
 declared at commit ``1e86df7``, and the frozen RTL is that of commit
 ``2fd2043``. It carries the size change of commit ``42c6b81``, which
