@@ -300,12 +300,15 @@ test-check-clocks:
 
 # ------------------------------ sign-off ------------------------------
 
-# The whole sign-off of both revisions, then the project's own checks,
-# each of which was seen to refuse a bad input. Every step runs, and the
+# The whole sign-off of both revisions, and beside it the project's own
+# checks, each of which was seen to refuse a bad input. The own checks
+# run mostly on one to three threads, so they share the machine with the
+# sign-off runs and log to a file of their own. Every step runs, and the
 # target fails if any of them failed. SIGNOFF_FLAGS takes --release for
 # the release run.
-SIGNOFF_CORES = 12
+SIGNOFF_CORES = 11
 SIGNOFF_FLAGS ?=
+OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 
 OWN_CHECKS += check-floorplan test-check-floorplan check-clocks test-check-clocks \
              scan-sim test-scan-sim xcheck test-xcheck check-power-sources test-check-power-sources \
@@ -315,9 +318,11 @@ OWN_CHECKS += check-floorplan test-check-floorplan check-clocks test-check-clock
 
 signoff: gds eco
 	@status=0; \
+	  $(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	  signoff run signoff/anise_evc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/anise_evc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
+	  wait $$own || status=1; \
+	  grep -E '^own checks (passed|failed)' $(OWN_CHECKS_LOG) || { echo "own checks ended without a verdict, see $(OWN_CHECKS_LOG)"; status=1; }; \
 	  exit $$status
 
 own-checks:
