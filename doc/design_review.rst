@@ -315,18 +315,18 @@ stall as a cause of its own.
 ===  ========  ============================================  ============================================  ==================================
 ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
 ===  ========  ============================================  ============================================  ==================================
-Q1   moderate  Two frame ends within the service of an       None in release 1.2. The stall is the third   Not covered by a run; listed in
-               eight-cluster frame-end burst fill both       cause of interface section 9, and the README  the README
-               frame-end slots. With ``last_row`` 1, a       lists it as open. Release 1.2 keeps one
-               third frame ending 6 cycles after the burst   frame-end slot, which serves frames of one
-               stalls its lane 3 cycles, with no lookup      row ended back to back (specification,
-               held and no overflow.                         section 4.1), so a frame that ends within
-                                                             the service of a burst waits as well.
-Q2   moderate  After a burst of 8 closes, (0,0), (0,50,RE),  None in release 1.2, as Q1. A pool of         Not covered by a run; listed in
-               a row marker, (2,0,RE) and a row marker       close slots that any close may take would     the README
-               close entry 0 twice before close selection    leave only overflow and the event side.
-               reaches its first record: a 4-cycle stall
-               with at most two clusters open, which the
+Q1   moderate  Two frame ends within the service of an       None in release 1.2, which listed the stall   ``owner_row`` q1_frame_ends; the
+               eight-cluster frame-end burst fill both       as the third cause of interface section 9.    stall check; make
+               frame-end slots. With ``last_row`` 1, a       Release 1.3 removes it: the frame-end slot    test-close-slot-stall refuses
+               third frame ending 6 cycles after the burst   is gone, a frame-end pixel's entry closes     release 1.2 on it
+               stalls its lane 3 cycles, with no lookup      from its own slot a cycle later, and a new
+               held and no overflow.                         cluster takes an entry whose slot is free
+                                                             before it can close (section 7).
+Q2   moderate  After a burst of 8 closes, (0,0), (0,50,RE),  None in release 1.2, as Q1. Release 1.3       ``owner_row`` q2_entry_twice; the
+               a row marker, (2,0,RE) and a row marker       chooses the entry of a new cluster by the     stall check; make
+               close entry 0 twice before close selection    state of close selection, so no entry         test-close-slot-stall
+               reaches its first record: a 4-cycle stall     closes again while its record waits
+               with at most two clusters open, which the     (section 7).
                requirements do not allow.
 Q3   moderate  The corrected reads kept the older word's     Section 4.1 now says that a frame end         ``owner_row`` frame_end_pixel;
                pixel after a frame end, so (R,40,RE) then    empties every element, its own pixel's        rows; the stall check
@@ -389,13 +389,12 @@ R3   moderate  The view formed a cycle ahead was not said    The cycle of an evi
                so a repair word held for an eviction would   Section 4.1 says where the view comes from    on the view
                see eight entries open again and evict        and gives the loop's slack at placement.
                again.
-R4   minor     With one frame-end slot, a frame of one row   None in release 1.2 beyond the text, which    Not covered by a run; listed in
-               that ends while an earlier frame-end record   now says which frames stall. Writing the      the README with Q1 and Q2
-               waits behind other records stalls, for        record to the entry's own slot when it is
-               example a 3-cluster frame and then a          free would remove these stalls, but costs a
-               1-cluster frame with last_row 0, and the      record multiplexer on every slot, which the
-               text said one slot serves frames of one row.  cell ceiling does not leave room for. It is
-                                                             the third cause of interface section 9.
+R4   minor     With one frame-end slot, a frame of one row   None in release 1.2 beyond the text. Release  ``owner_row`` r4_one_row_frames;
+               that ends while an earlier frame-end record   1.3 has no frame-end slot: the pixel's entry  the stall check; make
+               waits behind other records stalls, for        closes from its own slot in the next cycle,   test-close-slot-stall
+               example a 3-cluster frame and then a          read from the entry, so no record
+               1-cluster frame with last_row 0, and the      multiplexer is needed (section 7).
+               text said one slot serves frames of one row.
 ===  ========  ============================================  ============================================  ==================================
 
 The second reviewer found no fault in reads at the ``prev_limit`` boundary,
@@ -404,7 +403,88 @@ an applied row end, in renames of stale elements, in a word held for a full
 slot, in a frame end followed by a new frame, in back-to-back frames of one
 row of equal size, or in a core reset in the middle of traffic.
 
-7. Coverage in the flow
+7. Review of the close slots
+============================
+
+Release 1.2 held a lane when a cluster closed while an earlier record of its
+entry, or an earlier frame-end record, still waited for close selection
+(rows Q1, Q2 and R4). Release 1.3 keeps one slot for each entry, chooses the
+entry of a new cluster by the state of close selection, closes a frame-end
+pixel's entry from its own slot a cycle later, and orders the closes of one
+step by their last pixels (specification, sections 4.1 and 4.2, and interface
+specification, sections 5.2 and 9). The changed plan went to a reviewer who
+had no part in it and was given only the requirements and the plan. The
+reviewer worked the cases below by hand and with a cycle model of the plan's
+rules, which also ran random traffic at depths 6, 7, 8 and 12, with and
+without held lookups, and reported the faults in the following table. The
+text was fixed before the RTL was frozen, and the RTL follows the fixed text.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix, or reason for none                       Covered by
+===  ========  ============================================  ============================================  ==================================
+T1   serious   A hold's effect did not end under steady      While a record waits and the lookup path      owner_row hold_then_diagonal; the
+               traffic. On lane 1 rows 0 to 19 each carry    does not take it, the table takes no word,    stall check in every run; the
+               pixels at offsets 4i + 2r (i = 0 to 7) with   so the bound of section 4.2 holds at every    table's assertion on the entry
+               the row end on i = 7, so every pixel closes   edge. Interface section 9 now gives the       choice
+               one cluster early and opens one, and one      event side's and the model write's stalls
+               record waits. A WRITE_MODEL to lane 1 holds   only while the lookup is held and a record
+               the lookup for one cycle at cycle 20. From    waits, and the fourth kind of entry choice,
+               then on open clusters and waiting records     which only a hold could reach, is gone.
+               stay at D + 2, and 140 cycles later the row
+               marker for row 20 finds entry 7's slot full:
+               a one-cycle stall long after the hold. A
+               12-cycle flush gave 7 stall cycles at the
+               marker.
+T2   serious   A closing frame-end entry could find its      A closing entry keeps its record until its    owner_row frame_end_full_queue
+               slot full. With last_row 0, eight one-pixel   slot is free, and no word is taken
+               clusters of row 0 and a row marker close      meanwhile, which the RTL does
+               into slots 0 to 7; (0,5,RE) then takes entry  (specification, section 4.1, now says so).
+               0, whose record is served next, and with the  With T1's fix the table already waits while
+               lookup held in the next two cycles the        the lookup is held.
+               closing entry's record would meet the
+               waiting record of (0,0). The text gave no
+               rule, and a record would be lost.
+T3   moderate  The close order came from the table's live    Close selection fixes each record's place     owner_row order_after_retake
+               order bits, which reload when a waiting       when its batch is written, from the order
+               record's entry is taken again. After a nine-  bits as they stood before that cycle's pixel
+               close burst with last_row 1, (0,0,RE) takes   (specification, section 4.2). The RTL
+               entry 1 by the second kind; read at service,  already latches the order matrix at the
+               entry 1 would look newest and (0,10) would    write.
+               leave after (0,70).
+T4   moderate  Interface section 9 said an uncontended       The latency is at most L0, or L0 + 1 for a    owner_row frame_end_pixel; the
+               cluster takes at most L0, and also that a     frame-end pixel's cluster, and L0 + 1 must    latency check of every run; the
+               frame-end pixel's cluster alone takes L0 +    be at most 10. The lane's budget assertion    lane's budget assertion
+               1. A lone hot (0,5,RE) with last_row 0 is     now sums the frame-end segment of 2 cycles.
+               written at 9.
+T5   moderate  An eviction holds the word behind it for a    Interface section 9 lists an eviction as      overflow; the latency check
+               cycle, which the contention list did not      contention. The latency check already skips
+               name. After (0,20) to (0,90,RE), (1,0)        words taken while the lane was held. This
+               evicts and a row marker follows; the          was so in release 1.2 as well.
+               marker's first close (0,30) is written at 9.
+T6   minor     The bound's proof said that n does not grow   The proof now treats that case: it follows a  r4_one_row_frames
+               while a record is held, which fails when the  frame end that left nothing else open, so n
+               only record is a closing frame-end entry not  is at most 2.
+               yet in its slot: (0,5,RE) then (0,9) with
+               last_row 0 takes n from 1 to 2.
+===  ========  ============================================  ============================================  ==================================
+
+The cases worked without a fault, with the lookup free, were: Q1 (frame ends
+within the service of an eight-cluster burst, and one 6 cycles after it), Q2
+(an entry closed twice before close selection reaches its first record), R4
+(frames of one row back to back after a three-cluster frame), a nine-close
+burst followed by single-pixel clusters that close every second cycle for 20
+cycles, at depths 8 and 7, an entry closing three times while its first
+record waits, a frame end during a burst's service, an eviction with a full
+table and an eviction at a frame end, a new frame and an applied row end with
+every entry open, merges, dropped records, the word after a closing frame-end
+entry, a core reset in the middle of a burst, and the histogram sweep. The
+queue that fills during a burst and the event reset in the middle of one
+failed through T1 and T2. In the cycle model the bound held in every random
+run with the lookup free, the order matched the one-word model, and with the
+fixes of T1 and T2 random holds gave no order error and no stall outside the
+cycles of a hold.
+
+8. Coverage in the flow
 =======================
 
 Every testbench run named above lands with the trial netlist, and runs on the

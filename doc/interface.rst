@@ -579,20 +579,20 @@ only for the causes in the table below.
 Cause                                               Cycles
 ==================================================  ==================================
 An eviction (section 5.2, step 3)                   Exactly one for each eviction
-A full event queue, a lane without credit, a reply  While it lasts, and until the
-that holds event queue 0, or a lookup held by any   records that it held up are served
-of these
+A full event queue, a lane without credit, a reply  While it lasts and a closed
+that holds event queue 0, or a lookup held by any   cluster of the lane waits for
+of these                                            close selection
 A packet on hit lane 0 that waits for the one       While it waits
 ahead of it (section 6)
-A WRITE_MODEL, which holds the lane's lookup for    Until the records that it held up
-one cycle (section 7.3)                             are served
+A WRITE_MODEL, which holds the lane's lookup for    That cycle, when a closed cluster
+one cycle (section 7.3)                             of the lane waits
 ==================================================  ==================================
 
 Close selection serves one closed cluster per cycle and can hold a record for
-every table entry. With its lookup path free it never holds a lane, however
-the closes come: a burst of closes at a frame end, an entry that closes again
-while its earlier record waits, or frame ends back to back
-(specification, section 4.2, gives the bound).
+every table entry. It never holds a lane for itself, however the closes come:
+a burst of closes at a frame end, an entry that closes again while its
+earlier record waits, or frame ends back to back (specification, section
+4.2, gives the bound).
 
 The stated limit is traffic that
 sends more than one update per cycle, to different bins, into one bank. A bank
@@ -602,8 +602,9 @@ and so does a clear during traffic within the four bins of section 7.1.
 
 Latency is counted in ``clk_core`` cycles from the edge that accepts the word
 that closes a cluster to the edge that writes its event word into the lane's
-event queue. Without contention it is at most L0, the RTL's figure, and L0
-must be at most 10. Contention is any of the following:
+event queue. Without contention it is at most L0, the RTL's figure, or L0 + 1
+for the cluster of a frame-end word's own pixel, and L0 + 1 must be at most
+10. Contention is any of the following:
 
 * Other clusters of the same lane that closed earlier and wait for close
   selection, which serves one closed cluster per cycle in close order,
@@ -611,6 +612,8 @@ must be at most 10. Contention is any of the following:
 * A WRITE_MODEL to the lane's model, which delays a lookup by one cycle.
 * A full event queue, a lane without credit, or a reply that holds event
   queue 0.
+* An eviction, which holds the word that evicts and the words behind it for
+  one cycle.
 
 A cluster that closes while k earlier clusters of its lane wait for close
 selection, with no other contention, is written at most L0 + k cycles after its

@@ -468,7 +468,9 @@ A frame end closes every open entry in one batch. When the word carries a
 pixel, the entry of the pixel commits the pixel's update like any other
 word and is marked closing. It is neither open nor free, and in the next
 cycle its record, read from the entry with the update, goes to its own slot
-ahead of every close of the next word. Its cluster holds the latest last
+ahead of every close of the next word. Should that slot still be full, which
+needs a held lookup, the entry stays closing and no word is taken until the
+slot is free. Its cluster holds the latest last
 pixel, so it is the last of the frame-end step in any case (interface
 specification, section 5.2). The next word needs no entry that is closing,
 since a frame end has just freed every other one. With these corrections the
@@ -501,9 +503,11 @@ cycle, the oldest batch first, where a batch is the records written in one
 cycle. Within a batch the entry of a frame-end pixel, closing from the cycle
 before, goes first, then the closes of the repair, the early closes and the
 eviction, and last the row-end and frame-end closes. Within each step the
-entry with the older last pixel goes first, read from the table's order bits
-of eviction. This keeps the lane's close order (interface specification,
-section 5.2). It applies the hot and band filter,
+entry with the older last pixel goes first. Each record's place is fixed when
+its batch is written, from the table's order bits of eviction as they stood
+before that cycle's pixel, since a record can wait while its entry is taken
+again and its order bits reloaded. This keeps the lane's close order
+(interface specification, section 5.2). It applies the hot and band filter,
 and a dropped record uses its cycle but no lookup. The band rule reads of a
 cluster's extent only whether it reaches ``outer_lo`` or ``outer_hi``, so the
 entries and slots keep two flags for that in place of ``col_min`` and
@@ -519,28 +523,31 @@ the number of open clusters plus the records held for close selection,
 counting a closing frame-end entry as a record, and D the table depth. A word
 takes at most one pixel, so it opens at most one cluster, and closes, merges
 and evictions only move clusters out of the table or into the slots. n
-therefore grows by at most one per cycle. While a record is held and the
-lookup path takes one in every cycle, close selection serves one record per
-cycle and n does not grow. When no record is held, n is the number of open
-clusters, at most D. After every edge, then, n is at most D + 1, and it is
-D + 1 only in a cycle that opens a cluster, which is then open or closing.
-At most D records are in the slots, so D slots suffice. The burst of a frame
-end with a pixel, nine clusters at the nominal depth, leaves nothing open and
-enters in two cycles.
+therefore grows by at most one per cycle. While a record waits in a slot and
+the lookup path does not take it, the table takes no word, so n does not
+grow. While a record waits in a slot and is served, n does not grow either.
+When no record waits in a slot, either nothing is held and n is the number
+of open clusters, at most D, or only a closing frame-end entry is held, which
+follows a frame end that left nothing else open, so n is at most 2. After
+every edge, then, n is at most D + 1, and it is D + 1 only in a cycle that
+opens a cluster, which is then open or closing. At most D records are in the
+slots, so D slots suffice. The burst of a frame end with a pixel, nine
+clusters at the nominal depth, leaves nothing open and enters in two cycles.
 
 The slots suffice only if a new cluster takes an entry whose slot is free
 before the cluster can close, which is at the earliest in the next cycle.
 Close selection tells the table, from its registers, which slots are empty,
-which one is served in the current cycle and which one in the next, assuming
-that the lookup path takes a record in every cycle. A new cluster takes the
-first of these that exists:
+which one is served in the current cycle and which one in the next. A word
+is taken only in a cycle in which the lookup path takes a waiting record, so
+these hold whenever a word commits, and a slot served next is served no
+later than the next word that commits. A new cluster takes the first of
+these that exists:
 
 1. The lowest free entry whose slot is empty or served in the current cycle.
-2. The free entry whose slot holds the record served in the next cycle.
-3. When every entry was open or closing before the word, the entry of the
-   word's first close in close order, the oldest of its repair's closes or,
-   without a repair, the oldest of its early closes.
-4. The lowest free entry, which happens only after a held lookup.
+2. The free entry whose slot holds the record served next.
+3. Otherwise, the entry of the word's first close in close order, the oldest
+   of its repair's closes or, without a repair, the oldest of its early
+   closes.
 
 Suppose that no entry of the first kind exists. Let O be the clusters open
 after the word, without the new one, and Q the records held after the edge.
@@ -548,13 +555,11 @@ By the bound, O + Q + 1 <= D + 1. Each of the D - O free entries holds a
 record, so Q = D - O, every held record sits in the slot of a free entry, and
 the record served next belongs to a free entry. It is the record of the
 second kind when a record written before the word remains. Otherwise no entry
-was free before the word, and it is the word's first close, of the third
-kind. Either way the slot is served in the next cycle. A close therefore finds
-its slot free whenever the lookup path has taken a record in every cycle.
-When the event side or a model write holds the lookup, the fourth kind can
-put a cluster in an entry whose record still waits, and its close then holds
-the lane until that record is served. The interface specification, section
-9, counts that stall as the event side's.
+was free before the word, so every free entry was freed by the word, and the
+record is the word's first close, of the third kind. Either way the slot is
+served before the cluster can close, and a close never finds its slot full
+unless a held lookup has already stopped the table (interface specification,
+section 9).
 
 The entry that a cluster takes therefore depends on close selection's timing,
 which is why the close order within a step comes from the last pixels and
