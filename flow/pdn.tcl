@@ -28,8 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # A turned SRAM has its supply pins as east-west bars on Metal4, in three
 # bands across its width: VDD! by the pin edge, VDDARRAY! on the far
 # side and VSS! throughout. The TopMetal1 stripes over a macro are placed
-# from its own pin shapes so that each band is crossed, and they run the
-# full height of the core, down into the rails under the macro.
+# from its own pin shapes so that each band is crossed.
 proc pin_band {inst pin_name} {
   set transform [$inst getTransform]
   set low  ""
@@ -56,11 +55,13 @@ proc pin_band {inst pin_name} {
   return [list $low $high]
 }
 
-set core      [$block getCoreArea]
-set width     [expr {round($::env(STRIPE_TM1_WIDTH) * $dbu)}]
-set spacing   [expr {round($::env(MACRO_TM1_SPACING) * $dbu)}]
-set clearance [expr {round($::env(MACRO_HALO) * $dbu)}]
-set grid_step [[ord::get_db_tech] getManufacturingGrid]
+set core       [$block getCoreArea]
+set width      [expr {round($::env(STRIPE_TM1_WIDTH) * $dbu)}]
+set spacing    [expr {round($::env(MACRO_TM1_SPACING) * $dbu)}]
+set clearance  [expr {round($::env(MACRO_HALO) * $dbu)}]
+set half_pitch [expr {round($::env(STRIPE_TM1_PITCH) * $dbu / 2.0)}]
+set grid_step  [[ord::get_db_tech] getManufacturingGrid]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set macros [list]
 foreach inst [$block getInsts] {
@@ -69,10 +70,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each macro and its halo form a zone. The stripes of a zone end a few
+# rows below its halo, where each joins one rail of its net, and the rows
+# further south take stripes at the regular pitch. Carried down to the
+# core's south edge, the zone's stripes stood 6 um apart with a via stack
+# at every rail, and the gcells between them kept 11 of 17 vertical
+# tracks.
+set zones [list]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
+    [expr {[$box yMin] - $clearance - $::env(MACRO_STRIPE_ROWS) * $row_height}]]
+}
+set zones [lsort -integer -index 0 $zones]
+
+# A stripe is given by its x, its net, the part of the core that it runs
+# over (all, north or south) and, for a part, the y at which it ends.
+set north_stripes [list]
+
 # One VDD and one VSS stripe in the VDD! band, and two of each in the
 # VDDARRAY! band, centred in each band.
-set stripes [list]
 foreach inst $macros {
+  set box [$inst getBBox]
+  set cut [expr {[$box yMin] - $clearance - $::env(MACRO_STRIPE_ROWS) * $row_height}]
   foreach {pin_name pairs} {VDD! 1 VDDARRAY! 2} {
     lassign [pin_band $inst $pin_name] low high
     set used [expr {2 * $pairs * $width + (2 * $pairs - 1) * $spacing}]
@@ -82,28 +102,75 @@ foreach inst $macros {
     set left [expr {$low + ($high - $low - $used) / 2}]
     for {set stripe 0} {$stripe < 2 * $pairs} {incr stripe} {
       set net [lindex {VDD VSS} [expr {$stripe % 2}]]
-      lappend stripes [list [expr {$left + $stripe * ($width + $spacing)}] $net]
+      lappend north_stripes [list [expr {$left + $stripe * ($width + $spacing)}] $net north $cut]
     }
   }
 }
 
-# Elsewhere the stripes keep a regular pitch, VDD and VSS in turn, and
-# stay clear of the macro columns.
-set half_pitch [expr {round($::env(STRIPE_TM1_PITCH) * $dbu / 2.0)}]
+# A gap between zones narrower than the stripe pitch is a bank channel.
+# Its rows get one stripe of each net, a quarter of the channel in from
+# either side, which end below its mouth like those of the macros.
+set channels [list]
+foreach west [lrange $zones 0 end-1] east [lrange $zones 1 end] {
+  lassign $west west_low west_high west_cut
+  lassign $east east_low east_high east_cut
+  set gap [expr {$east_low - $west_high}]
+  if {$gap <= 0 || $gap >= 2 * $half_pitch} {
+    continue
+  }
+  set cut [expr {min($west_cut, $east_cut)}]
+  lappend channels [list $west_high $east_low $cut]
+  lappend north_stripes [list [expr {$west_high + $gap / 4 - $width / 2}] VDD north $cut]
+  lappend north_stripes [list [expr {$east_low - $gap / 4 - $width / 2}] VSS north $cut]
+}
+
+# Elsewhere the stripes keep a regular pitch, VDD and VSS in turn. Below
+# a zone or channel they serve the rows south of its stripes, and move
+# aside where they would come nearer to one of those than its spacing.
+proc zone_cut {low high areas} {
+  set cut ""
+  foreach area $areas {
+    lassign $area area_low area_high area_cut
+    if {$high > $area_low && $low < $area_high && ($cut eq "" || $area_cut < $cut)} {
+      set cut $area_cut
+    }
+  }
+  return $cut
+}
+
+set taken [list]
+foreach stripe $north_stripes {
+  set x [lindex $stripe 0]
+  lappend taken [list [expr {$x - $spacing - $width}] [expr {$x + $width + $spacing}]]
+}
+set keep_clear [list]
+foreach span [lsort -integer -index 0 $taken] {
+  lassign $span low high
+  if {[llength $keep_clear] > 0 && $low <= [lindex $keep_clear end 1]} {
+    lset keep_clear end 1 [expr {max($high, [lindex $keep_clear end 1])}]
+  } else {
+    lappend keep_clear [list $low $high]
+  }
+}
+
+set stripes $north_stripes
 set index 0
 for {set x [expr {[$core xMin] + $half_pitch / 2}]} {$x + $width < [$core xMax]} {incr x $half_pitch} {
   set net [lindex {VDD VSS} [expr {$index % 2}]]
   incr index
-  set free 1
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {$x + $width > [$box xMin] - $clearance && $x < [$box xMax] + $clearance} {
-      set free 0
+  set cut [zone_cut $x [expr {$x + $width}] [concat $zones $channels]]
+  if {$cut eq ""} {
+    lappend stripes [list $x $net all ""]
+    continue
+  }
+  set place $x
+  foreach span $keep_clear {
+    lassign $span low high
+    if {$place > $low && $place < $high} {
+      set place [expr {$place - $low < $high - $place ? $low : $high}]
     }
   }
-  if {$free} {
-    lappend stripes [list $x $net]
-  }
+  lappend stripes [list $place $net south $cut]
 }
 
 # ------------------------------ grid ----------------------------------
@@ -126,7 +193,32 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid macros -layers {Metal4 TopMetal1}
 
+# The grid builder cuts stripes at routing obstructions, so each stripe
+# that ends at a zone gets one on TopMetal1 beyond its end, for the
+# build alone.
+set top_metal   [[ord::get_db_tech] findLayer TopMetal1]
+set margin      [expr {round(0.1 * $dbu)}]
+set obstructions [list]
+foreach stripe $stripes {
+  lassign $stripe x net part cut
+  if {$part eq "north"} {
+    set low  [expr {[$core yMin] - $dbu}]
+    set high $cut
+  } elseif {$part eq "south"} {
+    set low  $cut
+    set high [expr {[$core yMax] + $dbu}]
+  } else {
+    continue
+  }
+  lappend obstructions [odb::dbObstruction_create $block $top_metal \
+    [expr {$x - $margin}] $low [expr {$x + $width + $margin}] $high]
+}
+
 pdngen
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ------------------------------ Metal5 stripes ------------------------
 
@@ -137,8 +229,6 @@ pdngen
 # the via stacks of that rail. It blocks no via stack of the rails
 # beside it. The stripes stop at the macro halos, which leaves Metal5
 # over the macros to signals.
-set row_site   [[lindex [$block getRows] 0] getSite]
-set row_height [$row_site getHeight]
 set half_width [expr {round($::env(STRIPE_M5_WIDTH) * $dbu / 2.0)}]
 set pitch      [expr {round($::env(STRIPE_M5_PITCH) * $dbu)}]
 set metal5     [[ord::get_db_tech] findLayer Metal5]
