@@ -187,7 +187,11 @@ foreach stripe [lsort -integer -index 0 $stripes] {
     -pitch [expr {[$core dx] / double($dbu)}] -offset $offset \
     -number_of_straps 1 -nets $net
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# The via stacks down to the rails are narrower than the stripes. At the
+# stripe's width each stack took about five vertical tracks on Metal2
+# and on Metal4, and a gcell with one kept 11 of its 17.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 
 # The macros' own grids only join their pins to the stripes above.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -grid_over_boundary

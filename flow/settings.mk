@@ -109,6 +109,7 @@ export STRIPE_TM1_PITCH  = 75.6
 export MACRO_TM1_WIDTH   = 2.2
 export MACRO_TM1_SPACING = 4.0
 export MACRO_STRIPE_ROWS = 2
+export RAIL_VIA_COLUMNS  = 2
 
 # The chip's TopMetal2 straps, every 150 um for each net, feed the
 # TopMetal1 stripes where they cross. Sign-off takes these points as
