@@ -125,8 +125,13 @@ foreach west [lrange $zones 0 end-1] east [lrange $zones 1 end] {
 }
 
 # Elsewhere the stripes keep a regular pitch, VDD and VSS in turn. Below
-# a zone or channel they serve the rows south of its stripes, and move
-# aside where they would come nearer to one of those than its spacing.
+# a zone or channel, a stripe of the net above that lies within a quarter
+# pitch of the regular place, and that far from any other such stripe,
+# runs on to the south edge. The feed points lie only on stripes longer
+# than half the core, and with short stripes alone the rows below the
+# banks dropped 3% in the flow's estimate. The other places below a zone
+# get a stripe of their own, moved aside where it would come nearer to a
+# stripe above than their spacing.
 proc zone_cut {low high areas} {
   set cut ""
   foreach area $areas {
@@ -153,14 +158,36 @@ foreach span [lsort -integer -index 0 $taken] {
   }
 }
 
-set stripes $north_stripes
+set south_stripes [list]
+set through_x     [list]
 set index 0
 for {set x [expr {[$core xMin] + $half_pitch / 2}]} {$x + $width < [$core xMax]} {incr x $half_pitch} {
   set net [lindex {VDD VSS} [expr {$index % 2}]]
   incr index
   set cut [zone_cut $x [expr {$x + $width}] [concat $zones $channels]]
   if {$cut eq ""} {
-    lappend stripes [list $x $net all ""]
+    lappend south_stripes [list $x $net all ""]
+    lappend through_x $x
+    continue
+  }
+  set candidates [list]
+  foreach stripe $north_stripes position [lsearch -all $north_stripes *] {
+    lassign $stripe north_x north_net
+    if {$north_net eq $net && abs($north_x - $x) <= $half_pitch / 2} {
+      lappend candidates [list [expr {abs($north_x - $x)}] $position $north_x]
+    }
+  }
+  set through ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance position north_x
+    if {[lsearch -exact [lmap other $through_x { expr {abs($other - $north_x) < $half_pitch / 2} }] 1] < 0} {
+      set through $position
+      break
+    }
+  }
+  if {$through ne ""} {
+    lset north_stripes $through 2 all
+    lappend through_x [lindex $north_stripes $through 0]
     continue
   }
   set place $x
@@ -170,8 +197,9 @@ for {set x [expr {[$core xMin] + $half_pitch / 2}]} {$x + $width < [$core xMax]}
       set place [expr {$place - $low < $high - $place ? $low : $high}]
     }
   }
-  lappend stripes [list $place $net south $cut]
+  lappend south_stripes [list $place $net south $cut]
 }
+set stripes [concat $north_stripes $south_stripes]
 
 # ------------------------------ grid ----------------------------------
 
