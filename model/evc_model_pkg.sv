@@ -71,11 +71,6 @@ package evc_model_pkg;
     longint        close_cycles[$];
     expected_event events[$];
 
-    // For the testbench's stall check: the entries closed, in close order,
-    // and the entry that the last pixel joined or took
-    int            closed[$];
-    int            pixel_entry;
-
     function void clear_table();
       frame_open = 0;
       expected_row = 0;
@@ -452,7 +447,6 @@ package evc_model_pkg;
         if (state.cur_owner[near] != NO_ENTRY && member[state.cur_owner[near]]) state.cur_owner[near] = target;
       end
       state.cur_owner[col] = target;
-      state.pixel_entry    = target;
     endfunction
 
     // ------------------------ close and lookup ------------------------
@@ -473,7 +467,6 @@ package evc_model_pkg;
       int            bin;
 
       state.open[entry] = 0;
-      state.closed.push_back(entry);
       for (int col = band_first(lane); col <= band_last(lane); col++) begin
         if (state.prev_owner[col] == entry) state.prev_owner[col] = NO_ENTRY;
         if (state.cur_owner[col] == entry) state.cur_owner[col] = NO_ENTRY;

@@ -223,9 +223,8 @@ package evc_tb_pkg;
   localparam int CAUSE_EVICTION      = 0;
   localparam int CAUSE_BACK_PRESSURE = 1;
   localparam int CAUSE_CONFIGURATION = 2;
-  localparam int CAUSE_CLOSE_SLOT    = 3;
-  localparam int CAUSE_UNEXPLAINED   = 4;
-  localparam int CAUSES              = 5;
+  localparam int CAUSE_UNEXPLAINED   = 3;
+  localparam int CAUSES              = 4;
 
   // Edges are counted from the one that takes a word (specification,
   // section 2.3). An eviction holds the word in stage C, which commits at
@@ -259,16 +258,6 @@ package evc_tb_pkg;
   // A model write is in force by edge 8 after its packet's last word
   // (interface, section 7.3) and delays one lookup by one cycle
   localparam int MODEL_WRITE_LAST = 8 + HOLD_EDGES;
-
-  // A word's closes go into the close slots when it commits at edge 3, a
-  // slot is served no earlier than the next edge and close selection
-  // serves one record per edge in close order (specification, sections 2.3,
-  // 4.1 and 4.2). A close into a slot whose earlier record is not yet
-  // served holds the word (interface, section 9). The table's own slots
-  // are numbered by entry and the frame-end slot follows them.
-  localparam int COMMIT_EDGE  = 3;
-  localparam int FRAME_SLOT   = MAX_DEPTH;
-  localparam int SLOT_MARGIN  = 2;
 
   localparam int STALL_REPORTS = 8;
   localparam int RECENT_WORDS  = 4;
@@ -314,14 +303,6 @@ package evc_tb_pkg;
     longint   evict_stalled [LANES][$];
     longint   model_write_cycles [LANES][$];
 
-    // close selection as the specification times it, with no lookup held
-    longint   slot_served [LANES][FRAME_SLOT+1];
-    longint   server_free [LANES];
-    longint   last_commit [LANES];
-    longint   slot_hold_start [LANES][$];
-    longint   slot_hold_end   [LANES][$];
-    int       slot_hold_left  [LANES][$];
-
     logic [31:0] recent_word [LANES][$];
     longint      recent_cycle [LANES][$];
 
@@ -345,9 +326,6 @@ package evc_tb_pkg;
         last_full[lane]   = -1000;
         received[lane]    = 0;
         stalled[lane]     = 0;
-        server_free[lane] = 0;
-        last_commit[lane] = 0;
-        for (int slot = 0; slot <= FRAME_SLOT; slot++) slot_served[lane][slot] = 0;
       end
     endfunction
 
@@ -355,8 +333,6 @@ package evc_tb_pkg;
 
     // Around the model's put_word of every word taken
     function void word_begin(int lane, logic [31:0] word);
-      model.lanes[lane].closed.delete();
-      model.lanes[lane].pixel_entry = -1;
       evicts_before = model.evict_count[lane];
       packet_word   = lane == 0 && (model.in_packet || (word[11:0] == 0 && !word[31]));
       if (trace) begin
@@ -368,64 +344,7 @@ package evc_tb_pkg;
       end
     endfunction
 
-    // Times the word's closes through the slots and keeps the cycles that
-    // a close into a slot still waiting for close selection holds the word
-    function void time_closes(int lane, logic [31:0] word, longint taken_cycle, bit evicted);
-      lane_state state     = model.lanes[lane];
-      bit        frame_end = word[31] && word[30:21] == model.last_row;
-      int        slots [$];
-      longint    commit;
-      longint    ready;
-      int        last_pixel_close = -1;
-
-      if (frame_end && state.pixel_entry >= 0) begin
-        foreach (state.closed[index]) begin
-          if (state.closed[index] == state.pixel_entry) last_pixel_close = index;
-        end
-      end
-      foreach (state.closed[index]) begin
-        slots.push_back(index == last_pixel_close ? FRAME_SLOT : state.closed[index]);
-      end
-
-      commit = taken_cycle + COMMIT_EDGE + (evicted ? 1 : 0);
-      if (commit <= last_commit[lane]) commit = last_commit[lane] + 1;
-      ready = commit;
-      foreach (slots[index]) begin
-        if (slot_served[lane][slots[index]] > ready) ready = slot_served[lane][slots[index]];
-      end
-      if (ready > commit) begin
-        slot_hold_start[lane].push_back(commit + 1);
-        slot_hold_end[lane].push_back(ready + 1 + SLOT_MARGIN);
-        slot_hold_left[lane].push_back(int'(ready - commit) + 1);
-      end
-      last_commit[lane] = ready;
-      foreach (slots[index]) begin
-        longint served = (server_free[lane] > ready) ? server_free[lane] : ready + 1;
-        slot_served[lane][slots[index]] = served;
-        server_free[lane] = served + 1;
-      end
-      state.closed.delete();
-    endfunction
-
-    function bit take_close_slot(int lane);
-      while (slot_hold_end[lane].size() > 0 &&
-             (slot_hold_end[lane][0] < cycle || slot_hold_left[lane][0] == 0)) begin
-        void'(slot_hold_start[lane].pop_front());
-        void'(slot_hold_end[lane].pop_front());
-        void'(slot_hold_left[lane].pop_front());
-      end
-      for (int index = 0; index < slot_hold_start[lane].size(); index++) begin
-        if (slot_hold_start[lane][index] <= cycle && cycle <= slot_hold_end[lane][index]
-            && slot_hold_left[lane][index] > 0) begin
-          slot_hold_left[lane][index]--;
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
-
     function void word_end(int lane, logic [31:0] word, longint taken_cycle);
-      time_closes(lane, word, taken_cycle, model.evict_count[lane] != evicts_before);
       repeat (model.evict_count[lane] - evicts_before) begin
         evict_cycles[lane].push_back(taken_cycle);
         evict_stalled[lane].push_back(stalled[lane]);
@@ -504,13 +423,13 @@ package evc_tb_pkg;
       return 1;
     endfunction
 
-    function bit take_model_write(int lane);
+    // A lookup held by a model write delays every record behind it, so the
+    // lane may stall until they are served and not for one cycle alone
+    function bit model_write_holds(int lane);
       while (model_write_cycles[lane].size() > 0 && model_write_cycles[lane][0] < cycle - MODEL_WRITE_LAST) begin
         void'(model_write_cycles[lane].pop_front());
       end
-      if (model_write_cycles[lane].size() == 0) return 0;
-      void'(model_write_cycles[lane].pop_front());
-      return 1;
+      return model_write_cycles[lane].size() > 0;
     endfunction
 
     function void check_lane(int lane, logic ready, logic offered_valid, logic [31:0] offered);
@@ -525,8 +444,7 @@ package evc_tb_pkg;
       if (take_eviction(lane)) cause = CAUSE_EVICTION;
       else if (bank_overrun || cycle - last_full[lane] <= HOLD_EDGES) cause = CAUSE_BACK_PRESSURE;
       else if (lane == 0 && reply_pending()) cause = CAUSE_CONFIGURATION;
-      else if (take_model_write(lane)) cause = CAUSE_CONFIGURATION;
-      else if (take_close_slot(lane)) cause = CAUSE_CLOSE_SLOT;
+      else if (model_write_holds(lane)) cause = CAUSE_CONFIGURATION;
       else cause = CAUSE_UNEXPLAINED;
       count[lane][cause]++;
       stalled[lane]++;
@@ -558,9 +476,9 @@ package evc_tb_pkg;
     endfunction
 
     function string lane_line(int lane);
-      return $sformatf("stalls lane %0d: %0d eviction, %0d back-pressure, %0d configuration, %0d close slot, %0d unexplained",
-                       lane, count[lane][CAUSE_EVICTION], count[lane][CAUSE_BACK_PRESSURE],
-                       count[lane][CAUSE_CONFIGURATION], count[lane][CAUSE_CLOSE_SLOT], count[lane][CAUSE_UNEXPLAINED]);
+      return $sformatf("stalls lane %0d: %0d eviction, %0d back-pressure, %0d configuration, %0d unexplained", lane,
+                       count[lane][CAUSE_EVICTION], count[lane][CAUSE_BACK_PRESSURE],
+                       count[lane][CAUSE_CONFIGURATION], count[lane][CAUSE_UNEXPLAINED]);
     endfunction
   endclass
 
