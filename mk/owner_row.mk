@@ -8,7 +8,8 @@ OWNER_ROW_DIR     = $(BUILD)/owner_row
 OWNER_ROW_CASES   = early_close_same_row ring_back_to_back row_end_back_to_back block_edge \
                     reset_mid_row new_frame_mid_row frame_end_pixel raster_order \
                     early_close_frees evict_back_to_back merge_bridges \
-                    size_code_slots count_bit_ten repair_then_early
+                    size_code_slots count_bit_ten repair_then_early q1_frame_ends \
+                    q2_entry_twice r4_one_row_frames burst_then_singles entry_thrice
 
 OWNER_ROW_FAULT      = tests/cases/owner_row_kept.sed
 OWNER_ROW_FAULT_DIR  = $(BUILD)/tests/owner_row_kept

@@ -2183,6 +2183,7 @@ module owner_row_cases
     logic [9:0] offset;
     logic       pixel;
     logic       outside;
+    logic       cold;
     logic       row_end;
     logic       at_once;
     logic [3:0] pause;
@@ -2191,9 +2192,10 @@ module owner_row_cases
   step_t plan [$];
   int    next_pause;
 
-  function automatic void add_step(int row, int offset, bit is_pixel, bit outside, bit row_end, bit at_once);
-    plan.push_back('{row: 10'(row), offset: 10'(offset), pixel: is_pixel, outside: outside, row_end: row_end,
-                     at_once: at_once, pause: 4'(next_pause)});
+  function automatic void add_step(int row, int offset, bit is_pixel, bit outside, bit row_end, bit at_once,
+                                   bit cold = 0);
+    plan.push_back('{row: 10'(row), offset: 10'(offset), pixel: is_pixel, outside: outside, cold: cold,
+                     row_end: row_end, at_once: at_once, pause: 4'(next_pause)});
     next_pause = 0;
   endfunction
 
@@ -2211,6 +2213,12 @@ module owner_row_cases
     add_step(row, 200, 1, 1, row_end, 0);
   endfunction
 
+  // a pixel at or below the high threshold, so that its cluster is
+  // dropped at close unless a hot pixel joins it
+  function automatic void pixel_cold(int row, int offset, bit row_end = 0);
+    add_step(row, offset, 1, 0, row_end, 0, 1);
+  endfunction
+
   function automatic void marker(int row);
     add_step(row, 0, 0, 0, 1, 0);
   endfunction
@@ -2226,6 +2234,12 @@ module owner_row_cases
     return 400 + (index * 211) % 600;
   endfunction
 
+  // Below the reset value of high_threshold as well, because the cases
+  // after reset_mid_row run with it
+  function automatic int cold_energy_of(int index);
+    return 100 + (index * 53) % 150;
+  endfunction
+
   // The plan's words, each lane's columns from its own_lo, or from its
   // outer_lo when from_outer is set
   task automatic send_plan(bit from_outer = 0);
@@ -2235,8 +2249,9 @@ module owner_row_cases
         int col = plan[index].outside ? (model.own_lo[lane] + plan[index].offset) % SENSOR_WIDTH
                                       : base + plan[index].offset;
         if (plan[index].pixel) begin
-          push(lane, pixel_word(plan[index].row, col, energy_of(index), plan[index].row_end),
-               plan[index].at_once, plan[index].pause);
+          int energy = plan[index].cold ? cold_energy_of(index) : energy_of(index);
+          push(lane, pixel_word(plan[index].row, col, energy, plan[index].row_end), plan[index].at_once,
+               plan[index].pause);
         end else begin
           push(lane, marker_word(plan[index].row, base), 0, plan[index].pause);
         end
@@ -2638,6 +2653,106 @@ module owner_row_cases
     end_case(5, 0, 0);
   endtask
 
+  // Eight clusters in one row, of which clusters 1, 3 and 5 stay below the
+  // high threshold, so that the events of a burst alone never fill the
+  // event queue and a held lane can't be put down to it
+  function automatic void eight_in_row(int row);
+    for (int cluster = 0; cluster < DEPTH; cluster++) begin
+      if (cluster % 2 == 1 && cluster < 6) pixel_cold(row, 10 + 8 * cluster, cluster == DEPTH - 1);
+      else pixel(row, 10 + 8 * cluster, cluster == DEPTH - 1);
+    end
+  endfunction
+
+  // Q1. With last_row 1, the frame-end pixel (1,66) closes the seven other
+  // clusters of row 0 early and its own in the frame-end step, eight
+  // records in one cycle. Two frames of one cluster end while these are
+  // served, and a third ends 6 cycles after the burst. Empty frames
+  // follow at once, so that a held word shows at the port.
+  task automatic q1_frame_ends();
+    begin_case("q1_frame_ends", 1);
+    eight_in_row(0);
+    pixel(1, 66, 1);
+    for (int frame = 0; frame < 3; frame++) begin
+      pixel(0, 12 + 10 * frame, 1);
+      pixel(1, 12 + 10 * frame, 1);
+    end
+    for (int frame = 0; frame < 2; frame++) begin
+      marker(0);
+      marker(1);
+    end
+    send_plan();
+    end_case(8, 0, 0);
+  endtask
+
+  // Q2. A frame-end marker closes eight clusters. The next frame's two
+  // clusters of row 0 close at the marker of row 1, and the cluster of
+  // row 2 closes at the frame-end marker of row 3, both while the burst
+  // is still being served. An empty frame follows at once.
+  task automatic q2_entry_twice();
+    begin_case("q2_entry_twice", 3);
+    eight_in_row(2);
+    marker(3);
+    pixel(0, 0);
+    pixel(0, 50, 1);
+    marker(1);
+    pixel(2, 0, 1);
+    marker(3);
+    for (int row = 0; row <= 3; row++) marker(row);
+    send_plan();
+    end_case(8, 0, 0);
+  endtask
+
+  // R4. With last_row 0 every row is a frame. A frame of three clusters
+  // ends on its third pixel, and a frame of one cluster ends in the next
+  // cycle while the records of the first still wait. The same follows a
+  // frame of five clusters, and empty frames follow at once.
+  task automatic r4_one_row_frames();
+    begin_case("r4_one_row_frames", 0);
+    pixel(0, 10);
+    pixel(0, 20);
+    pixel(0, 30, 1);
+    pixel(0, 40, 1);
+    for (int cluster = 0; cluster < 5; cluster++) pixel(0, 5 + 12 * cluster, cluster == 4);
+    pixel(0, 70, 1);
+    repeat (4) marker(0);
+    send_plan();
+    end_case(10, 0, 0);
+  endtask
+
+  // A frame-end pixel at (23,5) with eight clusters open joins none of
+  // them and closes none early, so it evicts the oldest and the frame end
+  // closes the other seven and its own, nine closes in two cycles. The
+  // next frame then closes a one-pixel cluster every second cycle for 20
+  // cycles, and its empty rows follow.
+  task automatic burst_then_singles();
+    begin_case("burst_then_singles", 23);
+    eight_in_row(22);
+    pixel(23, 5, 1);
+    for (int row = 0; row < 20; row += 2) begin
+      pixel(row, 12 + 9 * (row / 2), 1);
+      marker(row + 1);
+    end
+    for (int row = 20; row <= 23; row++) marker(row);
+    send_plan();
+    end_case(16, 0, 1);
+  endtask
+
+  // A row marker closes eight clusters, and three one-pixel clusters, each
+  // closed by the next marker, follow at once. All three close while the
+  // first of them still waits behind the burst. Empty rows follow.
+  task automatic entry_thrice();
+    begin_case("entry_thrice", 12);
+    eight_in_row(1);
+    marker(2);
+    for (int cluster = 0; cluster < 3; cluster++) begin
+      pixel(3 + 2 * cluster, 10 + 10 * cluster, 1);
+      marker(4 + 2 * cluster);
+    end
+    for (int row = 9; row <= 12; row++) marker(row);
+    send_plan();
+    end_case(8, 0, 0);
+  endtask
+
   // Eight one-pixel clusters in one row take entries 0 to 7 and close
   // together at the next row end, so each close slot serves one kept
   // cluster. Under the graded windows each of them is single, and a
@@ -2725,6 +2840,11 @@ module owner_row_cases
       "size_code_slots":      size_code_slots();
       "count_bit_ten":        count_bit_ten();
       "repair_then_early":    repair_then_early();
+      "q1_frame_ends":        q1_frame_ends();
+      "q2_entry_twice":       q2_entry_twice();
+      "r4_one_row_frames":    r4_one_row_frames();
+      "burst_then_singles":   burst_then_singles();
+      "entry_thrice":         entry_thrice();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -2736,7 +2856,8 @@ module owner_row_cases
     static string names [$] = '{"early_close_same_row", "ring_back_to_back", "row_end_back_to_back", "block_edge",
                          "reset_mid_row", "new_frame_mid_row", "frame_end_pixel", "early_close_frees",
                          "evict_back_to_back", "merge_bridges", "raster_order", "size_code_slots",
-                         "count_bit_ten", "repair_then_early"};
+                         "count_bit_ten", "repair_then_early", "q1_frame_ends", "q2_entry_twice",
+                         "r4_one_row_frames", "burst_then_singles", "entry_thrice"};
 
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
