@@ -16,11 +16,11 @@ module close_select
   input  logic [DEPTH-1:0] close_valid,
   input  cluster_rec_t     close_rec [DEPTH],
   input  logic [1:0]       close_step [DEPTH],
+  input  logic [DEPTH-1:0] close_older [DEPTH],
   output logic [DEPTH-1:0] slot_busy,
-  input  logic             frame_valid,
-  input  cluster_rec_t     frame_rec,
-  input  logic [$clog2(DEPTH)-1:0] frame_entry,
-  output logic             frame_free,
+  output logic [DEPTH-1:0] slot_clear,
+  output logic [DEPTH-1:0] slot_next,
+  output logic             lookup_held,
   output logic             lk_valid,
   output cluster_rec_t     lk_rec,
   output logic [7:0]       lk_addr,
@@ -30,17 +30,14 @@ module close_select
 
   // ------------------------------ slots -------------------------------
 
-  // One slot per entry, then the frame-end slot. A slot's place in its
-  // batch is its step and the entry number of its record.
-  localparam int ID_W  = $clog2(DEPTH);
-  localparam int SLOTS = DEPTH + 1;
-  localparam int FRAME = DEPTH;
+  // One slot per entry. A slot's place in its batch is its step and the
+  // age of its cluster's last pixel.
+  localparam int SLOTS = DEPTH;
 
   cluster_rec_t     slot_rec  [SLOTS];
   cluster_rec_t     write_rec [SLOTS];
   logic [SLOTS-1:0] write;
   logic [1:0]       write_step  [SLOTS];
-  logic [ID_W-1:0]  write_entry [SLOTS];
   logic [SLOTS-1:0] slot_full;
   logic [SLOTS-1:0] ahead    [SLOTS];
   logic [SLOTS-1:0] head;
@@ -48,21 +45,15 @@ module close_select
   logic [SLOTS-1:0] busy;
 
   // A slot that is served in this cycle takes a new record at once.
-  assign busy       = slot_full & ~take;
-  assign slot_busy  = busy[DEPTH-1:0];
-  assign frame_free = !busy[FRAME];
+  assign busy      = slot_full & ~take;
+  assign slot_busy = busy;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      write[i]       = close_valid[i];
-      write_rec[i]   = close_rec[i];
-      write_step[i]  = close_step[i];
-      write_entry[i] = ID_W'(i);
+    for (int i = 0; i < SLOTS; i++) begin
+      write[i]      = close_valid[i];
+      write_rec[i]  = close_rec[i];
+      write_step[i] = close_step[i];
     end
-    write[FRAME]       = frame_valid;
-    write_rec[FRAME]   = frame_rec;
-    write_step[FRAME]  = 2'd2;
-    write_entry[FRAME] = frame_entry;
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : slot
@@ -119,10 +110,9 @@ module close_select
   // ------------------------------ order -------------------------------
 
   // ahead[i][j] marks slot j as served before slot i. Records of one cycle
-  // go after every record already held. Inside that cycle the repair's
-  // closes go first, then the early closes, then the row-end step, and the
-  // lower entry goes first within a step. The matrix changes only in a
-  // cycle with a close, so it is clocked only then.
+  // go after every record already held, by step and then by the age of the
+  // last pixel. The matrix changes only in a cycle with a close, so it is
+  // clocked only then.
   logic order_clk;
 
   clock_gate u_order_gate (
@@ -143,7 +133,7 @@ module close_select
           if (write[i]) begin
             if (write[j]) begin
               ahead[i][j] <= (write_step[j] < write_step[i])
-                          || (write_step[j] == write_step[i] && write_entry[j] < write_entry[i]);
+                          || (write_step[j] == write_step[i] && close_older[i][j]);
             end else begin
               ahead[i][j] <= busy[j];
             end
@@ -158,6 +148,15 @@ module close_select
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       head[i] = slot_full[i] && !(|(ahead[i] & slot_full));
+    end
+  end
+
+  // What the table may give a new cluster, assuming that a record leaves in
+  // every cycle: a slot that is empty or served now, or the one served next.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_clear[i] = !slot_full[i] || head[i];
+      slot_next[i]  = slot_full[i] && !head[i] && !(|(ahead[i] & slot_full & ~head));
     end
   end
 
@@ -189,6 +188,8 @@ module close_select
   assign lk_free  = !lk_valid || lk_ready;
   assign send     = any_head && !cold && !outside && lk_free;
   assign take     = head & {SLOTS{send || (any_head && (cold || outside))}};
+
+  assign lookup_held = any_head && !(|take);
 
   assign size_code = (head_rec.count >= COUNT_W'(16)) ? 4'd15 : 4'(head_rec.count - 1'b1);
 
@@ -258,7 +259,7 @@ module close_select
     (write & busy) == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
-    frame_valid |-> frame_free);
+    $onehot0(slot_next));
 
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     lk_valid && !lk_ready |=> lk_valid && $stable(lk_rec));

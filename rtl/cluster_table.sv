@@ -21,11 +21,11 @@ module cluster_table
   output logic [DEPTH-1:0]    close_valid,
   output cluster_rec_t        close_rec [DEPTH],
   output logic [1:0]          close_step [DEPTH],
+  output logic [DEPTH-1:0]    close_older [DEPTH],
   input  logic [DEPTH-1:0]    slot_busy,
-  output logic                frame_valid,
-  output cluster_rec_t        frame_rec,
-  output logic [$clog2(DEPTH)-1:0] frame_entry,
-  input  logic                frame_free,
+  input  logic [DEPTH-1:0]    slot_clear,
+  input  logic [DEPTH-1:0]    slot_next,
+  input  logic                lookup_held,
   output logic                evict_pulse
 );
 
@@ -96,6 +96,7 @@ module cluster_table
   logic [DEPTH-1:0]       has_curr_in;
   logic [COL_W-1:0]       prev_hi    [DEPTH];
   logic [DEPTH-1:0]       before_q   [DEPTH];
+  logic [DEPTH-1:0]       closing;
 
   logic                   c_valid;
   table_op_t              c_op;
@@ -332,11 +333,45 @@ module cluster_table
   logic [DEPTH-1:0] target_mask;
   logic [DEPTH-1:0] victim_mask;
 
-  assign free_mask  = ~open_repaired | early;
-  assign free_low   = lowest_set(free_mask);
+  assign free_mask  = (~open_repaired | early) & ~closing;
   assign alloc      = eff_pixel && !any_member;
   assign need_evict = alloc && !(|free_mask);
   assign target     = alloc ? free_low : member_low;
+
+  // A new cluster takes an entry whose slot is free before the cluster can
+  // close. Without an empty slot or one served now or next, every free
+  // entry was freed by this word, and its first close is served next.
+  logic [DEPTH-1:0] free_before;
+  logic [DEPTH-1:0] clear_pick;
+  logic [DEPTH-1:0] next_pick;
+  logic [DEPTH-1:0] first_step;
+  logic [DEPTH-1:0] first_close;
+
+  assign free_before = ~open & ~closing;
+  assign clear_pick  = free_before & slot_clear;
+  assign next_pick   = free_before & slot_next;
+  assign first_step  = (|repair_closes) ? repair_closes : early;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      first_close[i] = first_step[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i && first_step[j] && precedes(j, i)) begin
+          first_close[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (|clear_pick) begin
+      free_low = lowest_set(clear_pick);
+    end else if (|next_pick) begin
+      free_low = lowest_set(next_pick);
+    end else begin
+      free_low = lowest_set(first_close);
+    end
+  end
 
   always_comb begin
     target_mask = '0;
@@ -377,9 +412,9 @@ module cluster_table
   assign oldest = lowest_set(oldest_mask);
 
   // closes
-  // At a frame end the pixel's own entry may already close in this cycle,
-  // by the repair, early or by the eviction before it, so its frame-end
-  // record goes to a frame-end slot and not to the entry's own slot.
+  // At a frame end the pixel's own entry may already have closed in this
+  // cycle, by the repair or early, so it commits the pixel and closes from
+  // its own slot in the next cycle, ahead of the next word's closes.
   logic [DEPTH-1:0] open_after;
   logic [DEPTH-1:0] has_curr_after;
   logic [DEPTH-1:0] late_close;
@@ -402,24 +437,40 @@ module cluster_table
   logic do_commit;
   logic do_evict;
 
-  assign do_commit = c_valid && !need_evict && !(|(closes & slot_busy)) && !(frame_pixel && !frame_free);
-  assign do_evict  = c_valid && need_evict && !slot_busy[oldest];
-  assign op_ready  = !c_valid || do_commit;
+  // While a record waits behind a held lookup, no word is taken, so that
+  // open clusters and waiting records never exceed the depth plus one.
+  logic closing_held;
 
-  assign close_valid = do_commit ? closes : (do_evict ? oldest_mask : '0);
-  assign frame_valid = do_commit && frame_pixel;
-  assign frame_rec   = new_entry.rec;
-  assign frame_entry = target;
+  assign closing_held = |(closing & slot_busy);
+  assign do_commit    = c_valid && !lookup_held && !closing_held && !need_evict && !(|(closes & slot_busy));
+  assign do_evict     = c_valid && !lookup_held && !closing_held && need_evict && !slot_busy[oldest];
+  assign op_ready     = !c_valid || do_commit;
+
+  assign close_valid = (closing_held ? '0 : closing)
+                     | (do_commit ? closes : (do_evict ? oldest_mask : '0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= '0;
+    end else if (!closing_held) begin
+      closing <= (do_commit && frame_pixel) ? target_mask : '0;
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       close_rec[e] = entries[e].rec;
-      if (repair_closes[e]) begin
+      if (closing[e]) begin
         close_step[e] = 2'd0;
-      end else if (early[e] || do_evict) begin
+      end else if (repair_closes[e]) begin
         close_step[e] = 2'd1;
-      end else begin
+      end else if (early[e] || do_evict) begin
         close_step[e] = 2'd2;
+      end else begin
+        close_step[e] = 2'd3;
+      end
+      for (int j = 0; j < DEPTH; j++) begin
+        close_older[e][j] = (j != e) && precedes(j, e);
       end
     end
   end
@@ -964,6 +1015,11 @@ module cluster_table
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
     last_valid && last_owner.valid |-> open[last_owner.id]);
 
+
+  // A new cluster finds an empty slot, or one served now or next, unless
+  // every entry was open or closing before its word
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)
+    do_commit && alloc && !(|clear_pick) && !(|next_pick) |-> !(|free_before) && (|first_close));
 
   // raster order within a row, which hit_input enforces
   assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n)

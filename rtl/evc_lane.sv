@@ -205,11 +205,11 @@ module evc_lane
   logic [TABLE_DEPTH-1:0]    close_valid;
   cluster_rec_t              close_rec  [TABLE_DEPTH];
   logic [1:0]                close_step [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0]    close_older [TABLE_DEPTH];
   logic [TABLE_DEPTH-1:0]    slot_busy;
-  logic                      frame_valid;
-  cluster_rec_t              frame_rec;
-  logic [$clog2(TABLE_DEPTH)-1:0] frame_entry;
-  logic                      frame_free;
+  logic [TABLE_DEPTH-1:0]    slot_clear;
+  logic [TABLE_DEPTH-1:0]    slot_next;
+  logic                      lookup_held;
 
   cluster_table #(
     .DEPTH (TABLE_DEPTH)
@@ -227,11 +227,11 @@ module evc_lane
     .close_valid    (close_valid),
     .close_rec      (close_rec),
     .close_step     (close_step),
+    .close_older    (close_older),
     .slot_busy      (slot_busy),
-    .frame_valid    (frame_valid),
-    .frame_rec      (frame_rec),
-    .frame_entry    (frame_entry),
-    .frame_free     (frame_free),
+    .slot_clear     (slot_clear),
+    .slot_next      (slot_next),
+    .lookup_held    (lookup_held),
     .evict_pulse    (evict_pulse)
   );
 
@@ -251,11 +251,11 @@ module evc_lane
     .close_valid     (close_valid),
     .close_rec       (close_rec),
     .close_step      (close_step),
+    .close_older     (close_older),
     .slot_busy       (slot_busy),
-    .frame_valid     (frame_valid),
-    .frame_rec       (frame_rec),
-    .frame_entry     (frame_entry),
-    .frame_free      (frame_free),
+    .slot_clear      (slot_clear),
+    .slot_next       (slot_next),
+    .lookup_held     (lookup_held),
     .band_drop_pulse (band_drop_pulse),
     .lk_valid        (lk_valid),
     .lk_rec          (lk_rec),
@@ -373,17 +373,20 @@ module evc_lane
   localparam int CLOSE_TO_QUEUE = 5;
   localparam int LATENCY_LIMIT  = 10;
 
+  // A frame-end pixel's own entry closes a cycle after its word
+  localparam int FRAME_END_TO_CLOSE = TABLE_TO_CLOSE + 1;
+
   latency_budget: assert property (@(posedge clk_core)
-    PORT_TO_TABLE + TABLE_TO_CLOSE + CLOSE_TO_QUEUE <= LATENCY_LIMIT);
+    PORT_TO_TABLE + FRAME_END_TO_CLOSE + CLOSE_TO_QUEUE <= LATENCY_LIMIT);
 
   // Assertion helpers, with no load in the design
   cluster_rec_t closing_record;
 
   logic                     lone_close;
-  logic [TABLE_DEPTH:0]     closing;
+  logic [TABLE_DEPTH-1:0]   closing;
 
   always_comb begin
-    closing_record = frame_valid ? frame_rec : '0;
+    closing_record = '0;
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
       if (close_valid[entry]) begin
         closing_record = close_rec[entry];
@@ -391,7 +394,7 @@ module evc_lane
     end
   end
 
-  assign closing    = {close_valid, frame_valid};
+  assign closing    = close_valid;
   assign lone_close = (closing != '0) && ((closing & (closing - 1'b1)) == '0);
 
   function automatic logic kept_record(input cluster_rec_t record, input lane_cfg_t cfg);
