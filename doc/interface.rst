@@ -13,7 +13,7 @@ The hit lanes and all the processing run on ``clk_core`` (133.3 MHz). The event
 lanes run on ``clk_evt`` (100 MHz), which is asynchronous to ``clk_core``.
 
 The top has one parameter, ``TABLE_DEPTH``, the number of open-cluster entries
-of each lane. It defaults to 8, and values from 6 to 12 are legal. Every rule
+of each lane. It defaults to 7, and values from 6 to 12 are legal. Every rule
 below holds for any legal depth.
 
 2. Ports

@@ -6,7 +6,7 @@
 # ------------------------------ design --------------------------------
 
 export DESIGN_TOP   = anise_evc
-export TABLE_DEPTH ?= 8
+export TABLE_DEPTH ?= 7
 export FLOW_THREADS = 8
 
 export FLOW_SDC       ?= constraints/func.sdc

@@ -6,7 +6,7 @@
 module anise_evc
   import evc_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 8
+  parameter int TABLE_DEPTH = 7
 ) (
   input  logic        clk_core,
   input  logic        clk_evt,

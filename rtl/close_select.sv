@@ -6,7 +6,7 @@
 module close_select
   import evc_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -7,7 +7,7 @@ module evc_lane
   import evc_pkg::*;
 #(
   parameter int LANE        = 0,
-  parameter int TABLE_DEPTH = 8
+  parameter int TABLE_DEPTH = 7
 ) (
   input  logic               clk_core,
   input  logic               core_rst_n,

@@ -12,7 +12,7 @@ module anise_evc_tb;
   import evc_tb_pkg::*;
 
   // Must equal the default TABLE_DEPTH of the top
-  localparam int MODEL_DEPTH = 8;
+  localparam int MODEL_DEPTH = 7;
 
   // A word written into an empty event queue is presented by the fifth
   // clk_evt edge after the write and taken at the sixth
@@ -1757,7 +1757,7 @@ module owner_row_cases
 );
 
   // Must equal the default TABLE_DEPTH of the top
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 7;
 
   // Must equal the event clock of the top
   localparam real EVT_PERIOD_NS = 10.0;
