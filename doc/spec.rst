@@ -205,10 +205,10 @@ later and taken at the next edge. A slot freed by that read crosses three
 ``clk_core`` stages back. The writer therefore sees its first freed slot
 between about 60 and 90 ns after its first write, or 8 to 12 ``clk_core``
 cycles. A frame end that carries a pixel can close every entry of a lane and
-the pixel's new cluster in one word, nine clusters at the nominal depth, and
-the closed clusters are written one per cycle. A depth of 8 takes the first
-eight of them without help from the reader, and the ninth can wait a few
-cycles for a slot, as the last clusters of a burst at depth 12 can. That wait
+the pixel's new cluster in one word, eight clusters at the nominal depth of
+7, and the closed clusters are written one per cycle. The queue's 8 words take
+all of them without help from the reader. At larger depths the last clusters
+of such a burst can wait a few cycles for a slot, as at depth 12. That wait
 counts as contention. In steady traffic a
 lane writes at most one event per three cycles (44 million a second), far below
 the read rate of 100 million, so the queue never limits throughput.
@@ -531,7 +531,7 @@ of open clusters, at most D, or only a closing frame-end entry is held, which
 follows a frame end that left nothing else open, so n is at most 2. After
 every edge, then, n is at most D + 1, and it is D + 1 only in a cycle that
 opens a cluster, which is then open or closing. At most D records are in the
-slots, so D slots suffice. The burst of a frame end with a pixel, nine
+slots, so D slots suffice. The burst of a frame end with a pixel, eight
 clusters at the nominal depth, leaves nothing open and enters in two cycles.
 
 The slots suffice only if a new cluster takes an entry whose slot is free
@@ -686,6 +686,16 @@ and ``VSS!`` across the whole depth. Stripes placed by query from each macro's
 pin shapes cross all three bands and join them through stacked vias, with
 ``VDD!`` and ``VDDARRAY!`` both on VDD. The first floorplan run must show
 every macro supply pin connected. The static drop limit is 3% on each rail.
+
+The stripes over each SRAM and each bank channel end two rows below its
+halo, where they join one rail, so that their via stacks stay out of the
+rows between the macros and the core's south edge. Those rows take stripes
+at the regular pitch, and one stripe of each net from above runs on to the
+south edge where it lies near a regular place, so that the band keeps feed
+points. The via stacks from TopMetal1 to the rails are two cuts wide. Each
+stack takes 0.61 um of Metal2 to Metal4 where one as wide as the stripe took
+1.84 um, and with the stacks of release 1.2 a gcell edge under the model
+SRAMs kept 11 of its 17 tracks and stayed over capacity at global route.
 
 6.4 Clock tree
 --------------
