@@ -547,8 +547,10 @@ module cluster_table
   logic [COUNT_W+1:0]    count_total;
   entry_t                new_entry;
 
-  assign rec_a = entries[member_a].rec;
-  assign rec_b = entries[member_b].rec;
+  // An id past the depth reads as empty, to leave synthesis no unknown to
+  // fill when the depth is not a power of two.
+  assign rec_a = (int'(member_a) < DEPTH) ? entries[member_a].rec : '0;
+  assign rec_b = (int'(member_b) < DEPTH) ? entries[member_b].rec : '0;
 
   assign b_peak_wins = two_members
                        && (rec_b.peak_energy > rec_a.peak_energy
