@@ -9,7 +9,8 @@ OWNER_ROW_CASES   = early_close_same_row ring_back_to_back row_end_back_to_back 
                     reset_mid_row new_frame_mid_row frame_end_pixel raster_order \
                     early_close_frees evict_back_to_back merge_bridges \
                     size_code_slots count_bit_ten repair_then_early q1_frame_ends \
-                    q2_entry_twice r4_one_row_frames burst_then_singles entry_thrice
+                    q2_entry_twice r4_one_row_frames burst_then_singles entry_thrice \
+                    hold_then_diagonal frame_end_full_queue order_after_retake
 
 OWNER_ROW_FAULT      = tests/cases/owner_row_kept.sed
 OWNER_ROW_FAULT_DIR  = $(BUILD)/tests/owner_row_kept

@@ -29,6 +29,9 @@ define release_stall_check
 @if [ -z "$(call release_rtl,$(1))" ]; then echo "release $(1) is not in the repository's history"; exit 1; fi
 @rm -rf $(2) && mkdir -p $(2)
 @git archive $(1) rtl | tar -x -C $(2)
+@# The testbench's model takes the current depth, so the release's top does too.
+@sed -i 's/parameter int TABLE_DEPTH = [0-9]*/parameter int TABLE_DEPTH = $(TABLE_DEPTH)/' $(2)/rtl/anise_evc.sv
+@grep -q 'parameter int TABLE_DEPTH = $(TABLE_DEPTH)$$' $(2)/rtl/anise_evc.sv || { echo "the depth of release $(1)'s copy was not set"; exit 1; }
 @$(call bench_build,$(BENCH_TOP),$(addprefix $(2)/,$(call release_rtl,$(1))) $(SRAM_FILES) $(BENCH_CELLS) $(BENCH_FILES),$(2))
 @failed=0; \
 for run in $(3); do \

@@ -62,6 +62,7 @@ module anise_evc_tb;
   logic        row_rst_evt_n;
   logic [31:0] row_hit_data  [LANES];
   logic        row_hit_valid [LANES];
+  logic        row_evt_hold  [LANES];
 
   anise_evc dut (
     .clk_core   (clk_core),
@@ -109,7 +110,8 @@ module anise_evc_tb;
     .hit_ready  (hit_ready),
     .evt_data   (evt_data),
     .evt_valid  (evt_valid),
-    .evt_ready  (evt_ready)
+    .evt_ready  (evt_ready),
+    .evt_hold   (row_evt_hold)
   );
 
   // ---------------------------- bench state -----------------------------
@@ -293,7 +295,7 @@ module anise_evc_tb;
         end
       end
       if (!evt_ready[lane]) last_ready_low_ns[lane] = $realtime;
-      evt_ready[lane] <= ready_random.below(100) < ready_percent;
+      evt_ready[lane] <= (ready_random.below(100) < ready_percent) && !(owner_row_on && row_evt_hold[lane]);
     end
   end
 
@@ -741,10 +743,13 @@ module anise_evc_tb;
       load_models(0, 7, FLAT);
       drain();
 
-      // clusters that never touch, each summing to 2000..2015 (bin 125)
+      // Clusters that never touch, each summing to 2000..2015 (bin 125). A
+      // lane sees its neighbour's clusters at the seam as well, and a cluster
+      // can hold two entries until a later pixel joins them, so each band
+      // gets two fewer than the table depth.
       do begin
         map.clear();
-        map.add_grid(random, 6, 2000, 2015);
+        map.add_grid(random, MODEL_DEPTH - 2, 2000, 2015);
         send_map(map);
         shortest = hit_queue[0].size();
         for (int lane = 1; lane < LANES; lane++) begin
@@ -1067,24 +1072,43 @@ module anise_evc_tb;
       run_case("ring and centre after a marker", 2, '{1, 10, 400, 1, 11, 400, 1, 12, 400, 1, 13, 400, 1, 14, 400,
                                                      2, 10, 400, 2, 14, 400, 4, 12, 900});
 
-      // Entries 0 to 5 open in row 0, entry 6 in row 1 and entry 7 in row 2.
-      // Row 3 closes 3 and 7, then 6, then 4 and 5, and gives entries 3, 6
-      // and 4 new clusters. Row 4 closes entry 6 again while 5 still waits.
-      run_case("slot filled again ahead of a waiting close", 12,
-               '{0, 10, 400, 0, 14, 400, 0, 18, 400, 0, 22, 400, 0, 48, 400, 0, 58, 400,
-                 1, 10, 400, 1, 14, 400, 1, 18, 400, 1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
-                 2, 10, 400, 2, 14, 400, 2, 18, 400, 2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
-                 3, 10, 400, 3, 14, 400, 3, 18, 400, 3, 29, 400, 3, 36, 400, 3, 63, 400,
-                 4, 38, 400, 4, 64, 400});
+      // At depth 8, entries 0 to 5 open in row 0, entry 6 in row 1 and entry
+      // 7 in row 2. Row 3 closes 3 and 7, then 6, then 4 and 5, and gives
+      // entries 3, 6 and 4 new clusters. Row 4 closes entry 6 again while 5
+      // still waits. The clusters at columns 18, 14 and 10 only fill the
+      // table, so a table of another depth gets one more or fewer of them
+      // for each entry.
+      if (MODEL_DEPTH < 5 || MODEL_DEPTH > 14) begin
+        fail($sformatf("the slot cases of the rows run are written for depths 5 to 14, not %0d", MODEL_DEPTH));
+      end
+      begin
+        int fill_cols [9] = '{18, 14, 10, 20, 16, 12, 8, 6, 4};
+        int pixels [$]    = '{0, 22, 400, 0, 48, 400, 0, 58, 400,
+                              1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
+                              2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
+                              3, 29, 400, 3, 36, 400, 3, 63, 400,
+                              4, 38, 400, 4, 64, 400};
+        for (int fill = 0; fill < MODEL_DEPTH - 5 && fill < 9; fill++) begin
+          for (int row = 0; row <= 3; row++) pixels = {pixels, row, fill_cols[fill], 400};
+        end
+        run_case("slot filled again ahead of a waiting close", MODEL_DEPTH + 4, pixels);
+      end
 
       // The same order with entries 2 and 3 closing behind entry 6, so that
-      // entry 3 is the close that still waits
-      run_case("slot filled again ahead of a waiting close, entry 3 waits", 12,
-               '{0, 10, 400, 0, 14, 400, 0, 48, 400, 0, 58, 400,
-                 1, 10, 400, 1, 14, 400, 1, 18, 400, 1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
-                 2, 10, 400, 2, 14, 400, 2, 18, 400, 2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
-                 3, 10, 400, 3, 14, 400, 3, 18, 400, 3, 29, 400, 3, 36, 400, 3, 63, 400,
-                 4, 38, 400, 4, 64, 400});
+      // entry 3 is the close that still waits. The table is filled by the
+      // clusters at columns 10 and 14, from row 0, and 18, from row 1.
+      begin
+        int fill_cols [9] = '{10, 14, 18, 20, 16, 12, 8, 6, 4};
+        int pixels [$]    = '{0, 48, 400, 0, 58, 400,
+                              1, 22, 400, 1, 32, 400, 1, 48, 400, 1, 58, 400,
+                              2, 22, 400, 2, 26, 400, 2, 32, 400, 2, 48, 400, 2, 58, 400,
+                              3, 29, 400, 3, 36, 400, 3, 63, 400,
+                              4, 38, 400, 4, 64, 400};
+        for (int fill = 0; fill < MODEL_DEPTH - 5 && fill < 9; fill++) begin
+          for (int row = (fill_cols[fill] == 18) ? 1 : 0; row <= 3; row++) pixels = {pixels, row, fill_cols[fill], 400};
+        end
+        run_case("slot filled again ahead of a waiting close, entry 3 waits", MODEL_DEPTH + 4, pixels);
+      end
 
       // dense random traffic with a busy event port
       ready_percent = 70;
@@ -1753,7 +1777,8 @@ module owner_row_cases
   input  logic        hit_ready [LANES],
   input  logic [31:0] evt_data  [LANES],
   input  logic        evt_valid [LANES],
-  input  logic        evt_ready [LANES]
+  input  logic        evt_ready [LANES],
+  output logic        evt_hold  [LANES]
 );
 
   // Must equal the default TABLE_DEPTH of the top
@@ -1813,6 +1838,7 @@ module owner_row_cases
   realtime rx_history [LANES][$];
   realtime last_ready_low_ns [LANES];
   realtime last_reply_ns;
+  realtime evt_reset_ns;
   int      latency_checked;
   int      latency_uncontended;
   real     latency_worst;
@@ -1992,6 +2018,7 @@ module owner_row_cases
     if (last_ready_low_ns[lane] >= expected.accept_ns) return;
     if (model.last_config_cycle >= expected.cycle - 20) return;
     if (lane == 0 && (last_reply_ns >= expected.accept_ns - 20 * core_period_ns || model.replies.size() > 0)) return;
+    if (evt_reset_ns >= expected.accept_ns - 40 * core_period_ns && evt_reset_ns <= $realtime) return;
 
     bound = expected.accept_ns + (LATENCY_EDGES + expected.ahead) * core_period_ns
           + CROSSING_EVT_PERIODS * EVT_PERIOD_NS;
@@ -2579,9 +2606,9 @@ module owner_row_cases
     end_case(5, 5, 0);
   endtask
 
-  // O8. Eight entries are open, entry 3 holding the leftmost pixel of
-  // row 1. (2,20) closes entry 3 early and joins nothing, so it takes
-  // entry 3 with no eviction.
+  // O8. Every entry is open, entry 3 holding the leftmost pixel of row 1.
+  // (2,20) closes entry 3 early and joins nothing, so it takes entry 3
+  // with no eviction. Row 1 fills the table from column 80 on.
   task automatic early_close_frees();
     begin_case("early_close_frees", 3);
     pixel(0, 60);
@@ -2591,19 +2618,16 @@ module owner_row_cases
     pixel(1, 61);
     pixel(1, 65);
     pixel(1, 69);
-    pixel(1, 80);
-    pixel(1, 84);
-    pixel(1, 88);
-    pixel(1, 92, 1);
+    for (int entry = 4; entry < DEPTH; entry++) pixel(1, 80 + 4 * (entry - 4), entry == DEPTH - 1);
     pixel_at_once(2, 20, 1);
     marker(3);
     send_plan();
-    end_case(9, 0, 0);
+    end_case(DEPTH + 1, 0, 0);
   endtask
 
-  // O10. Eight clusters open in row 1, entry 0 owning (1,30) with the
-  // oldest last pixel. (2,10) evicts it, and (2,30) right after must not
-  // join through the evicted element, so it evicts entry 1.
+  // O10. A full table of clusters opens in row 1, entry 0 owning (1,30)
+  // with the oldest last pixel. (2,10) evicts it, and (2,30) right after
+  // must not join through the evicted element, so it evicts entry 1.
   task automatic evict_back_to_back();
     begin_case("evict_back_to_back", 3);
     for (int slot = 0; slot < DEPTH; slot++) pixel(1, 30 + 4 * slot, slot == DEPTH - 1);
@@ -2611,7 +2635,7 @@ module owner_row_cases
     pixel_at_once(2, 30, 1);
     marker(3);
     send_plan();
-    end_case(10, 0, 2);
+    end_case(DEPTH + 2, 0, 2);
   endtask
 
   // Merges followed at once by a pixel that reads a renamed element: two
@@ -2653,24 +2677,36 @@ module owner_row_cases
     end_case(5, 0, 0);
   endtask
 
-  // Eight clusters in one row, of which clusters 1, 3 and 5 stay below the
-  // high threshold, so that the events of a burst alone never fill the
-  // event queue and a held lane can't be put down to it
-  function automatic void eight_in_row(int row);
+  // A full table of clusters in one row, of which clusters 1, 3 and 5 stay
+  // below the high threshold, so that the events of a burst alone never
+  // fill the event queue and a held lane can't be put down to it
+  function automatic bit full_row_cold(int cluster);
+    return cluster % 2 == 1 && cluster < 6;
+  endfunction
+
+  function automatic void full_row(int row);
     for (int cluster = 0; cluster < DEPTH; cluster++) begin
-      if (cluster % 2 == 1 && cluster < 6) pixel_cold(row, 10 + 8 * cluster, cluster == DEPTH - 1);
+      if (full_row_cold(cluster)) pixel_cold(row, 10 + 8 * cluster, cluster == DEPTH - 1);
       else pixel(row, 10 + 8 * cluster, cluster == DEPTH - 1);
     end
   endfunction
 
-  // Q1. With last_row 1, the frame-end pixel (1,66) closes the seven other
-  // clusters of row 0 early and its own in the frame-end step, eight
-  // records in one cycle. Two frames of one cluster end while these are
-  // served, and a third ends 6 cycles after the burst. Empty frames
-  // follow at once, so that a held word shows at the port.
+  // Events that the clusters of full_row give, when each closes alone
+  function automatic int full_row_events();
+    int events = 0;
+    for (int cluster = 0; cluster < DEPTH; cluster++) if (!full_row_cold(cluster)) events++;
+    return events;
+  endfunction
+
+  // Q1. With last_row 1, the frame-end pixel (1,66) closes the clusters of
+  // row 0 left of it early and its own in the frame-end step, a full table
+  // of records in one cycle. From depth 8 on it joins cluster 7, and below
+  // it opens a cluster of its own. Two frames of one cluster end while
+  // these are served, and a third ends 6 cycles after the burst. Empty
+  // frames follow at once, so that a held word shows at the port.
   task automatic q1_frame_ends();
     begin_case("q1_frame_ends", 1);
-    eight_in_row(0);
+    full_row(0);
     pixel(1, 66, 1);
     for (int frame = 0; frame < 3; frame++) begin
       pixel(0, 12 + 10 * frame, 1);
@@ -2681,16 +2717,16 @@ module owner_row_cases
       marker(1);
     end
     send_plan();
-    end_case(8, 0, 0);
+    end_case(full_row_events() + ((DEPTH < 8) ? 1 : 0) + 3, 0, 0);
   endtask
 
-  // Q2. A frame-end marker closes eight clusters. The next frame's two
+  // Q2. A frame-end marker closes a full table. The next frame's two
   // clusters of row 0 close at the marker of row 1, and the cluster of
   // row 2 closes at the frame-end marker of row 3, both while the burst
   // is still being served. An empty frame follows at once.
   task automatic q2_entry_twice();
     begin_case("q2_entry_twice", 3);
-    eight_in_row(2);
+    full_row(2);
     marker(3);
     pixel(0, 0);
     pixel(0, 50, 1);
@@ -2699,7 +2735,7 @@ module owner_row_cases
     marker(3);
     for (int row = 0; row <= 3; row++) marker(row);
     send_plan();
-    end_case(8, 0, 0);
+    end_case(full_row_events() + 3, 0, 0);
   endtask
 
   // R4. With last_row 0 every row is a frame. A frame of three clusters
@@ -2719,14 +2755,14 @@ module owner_row_cases
     end_case(10, 0, 0);
   endtask
 
-  // A frame-end pixel at (23,5) with eight clusters open joins none of
-  // them and closes none early, so it evicts the oldest and the frame end
-  // closes the other seven and its own, nine closes in two cycles. The
+  // A frame-end pixel at (23,5) with every entry open joins none of the
+  // clusters and closes none early, so it evicts the oldest and the frame
+  // end closes the others and its own, depth + 1 closes in two cycles. The
   // next frame then closes a one-pixel cluster every second cycle for 20
   // cycles, and its empty rows follow.
   task automatic burst_then_singles();
     begin_case("burst_then_singles", 23);
-    eight_in_row(22);
+    full_row(22);
     pixel(23, 5, 1);
     for (int row = 0; row < 20; row += 2) begin
       pixel(row, 12 + 9 * (row / 2), 1);
@@ -2734,15 +2770,15 @@ module owner_row_cases
     end
     for (int row = 20; row <= 23; row++) marker(row);
     send_plan();
-    end_case(16, 0, 1);
+    end_case(full_row_events() + 11, 0, 1);
   endtask
 
-  // A row marker closes eight clusters, and three one-pixel clusters, each
+  // A row marker closes a full table, and three one-pixel clusters, each
   // closed by the next marker, follow at once. All three close while the
   // first of them still waits behind the burst. Empty rows follow.
   task automatic entry_thrice();
     begin_case("entry_thrice", 12);
-    eight_in_row(1);
+    full_row(1);
     marker(2);
     for (int cluster = 0; cluster < 3; cluster++) begin
       pixel(3 + 2 * cluster, 10 + 10 * cluster, 1);
@@ -2750,11 +2786,11 @@ module owner_row_cases
     end
     for (int row = 9; row <= 12; row++) marker(row);
     send_plan();
-    end_case(8, 0, 0);
+    end_case(full_row_events() + 3, 0, 0);
   endtask
 
-  // Eight one-pixel clusters in one row take entries 0 to 7 and close
-  // together at the next row end, so each close slot serves one kept
+  // A full table of one-pixel clusters in one row closes together at the
+  // next row end, so each close slot serves one kept
   // cluster. Under the graded windows each of them is single, and a
   // wrong size code from any slot makes it backscatter.
   task automatic size_code_slots();
@@ -2803,6 +2839,183 @@ module owner_row_cases
     load_models();
   endtask
 
+  // ---------------------------- close slots -----------------------------
+
+  longint stall_mark [LANES][CAUSES];
+
+  function automatic void mark_stalls();
+    foreach (stall_mark[lane, cause]) stall_mark[lane][cause] = stalls.count[lane][cause];
+  endfunction
+
+  function automatic longint stalls_since(int lane, int cause = -1);
+    longint total = 0;
+    for (int counted = 0; counted < CAUSES; counted++) begin
+      if (cause < 0 || cause == counted) total += stalls.count[lane][counted] - stall_mark[lane][counted];
+    end
+    return total;
+  endfunction
+
+  task automatic wait_row(int lane, int row);
+    while (!model.lanes[lane].frame_open || model.lanes[lane].expected_row < row) @(posedge clk_core);
+  endtask
+
+  // Rows 0 to 19 of one frame, in which row r holds one-pixel clusters at
+  // offsets 4i + 2r, i = 0 to DEPTH - 1, with the row end on the last, and
+  // the row marker of row 20 ends the frame. No pixel touches the row
+  // before, and pixel i closes cluster i of the row before early, so every
+  // word closes one cluster and opens one. Clusters 0 and 1 of each row
+  // from first_hot on are hot, so that their records follow each other in
+  // the close order and the events stay far below the event port's rate.
+  // The packet words given are sent on lane 0 after its word at_word.
+  task automatic send_diagonal(int first_hot, logic [31:0] packet_words [$], int at_word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int base  = model.own_lo[lane];
+      int index = 0;
+      for (int row = 0; row < 20; row++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          int energy = (row >= first_hot && i < 2) ? energy_of(index) : cold_energy_of(index);
+          push(lane, pixel_word(row, base + 4 * i + 2 * row, energy, i == DEPTH - 1));
+          if (lane == 0 && index == at_word) foreach (packet_words[word]) push(0, packet_words[word]);
+          index++;
+        end
+      end
+      push(lane, marker_word(20, base));
+    end
+  endtask
+
+  // T1. A WRITE_MODEL to lane 1's model holds its lookup for one cycle
+  // while the record of hot cluster 0 of a row waits there and that of
+  // cluster 1 heads the close order, so lane 1 takes no word in that cycle.
+  // Every later word must be taken at once, the row marker of row 20 too.
+  // The packet rewrites an entry with the windows that it holds. Lanes 0,
+  // 2 and 3 carry the same rows without the hold. In a second frame
+  // rst_evt_n falls in row 2 for 12 clk_evt cycles, ahead of the first hot
+  // record, so that no event is lost. A lane stalls in the flush only while
+  // a record waits behind the held lookup, and then only for back-pressure.
+  // No lane may stall after the flush.
+  localparam int HOLD_AFTER_WORD = 19;
+
+  task automatic hold_then_diagonal();
+    logic [31:0] words [$];
+    logic [31:0] no_words [$];
+    logic [47:0] windows = varied_windows(1, 2);
+
+    begin_case("hold_then_diagonal", 20);
+    mark_stalls();
+    words = '{header_word(OP_WRITE_MODEL, 1, 2), {8'h00, windows[47:24]}, {8'h00, windows[23:0]}};
+    begin int tune = HOLD_AFTER_WORD; void'($value$plusargs("hold_word=%d", tune)); send_diagonal(0, words, tune); end
+    wait_row(1, 12);
+    if (stalls_since(1) != 1 || stalls_since(1, CAUSE_CONFIGURATION) != 1) begin
+      fail($sformatf("lane 1 stalled %0d cycles for the model write, expected exactly 1 (the write must meet a waiting hot record)",
+                     stalls_since(1)));
+    end
+    for (int lane = 2; lane < LANES; lane++) begin
+      if (stalls_since(lane) != 0) fail($sformatf("lane %0d stalled %0d cycles without a hold", lane, stalls_since(lane)));
+    end
+    mark_stalls();
+    drain("diagonal after the hold");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != 0) fail($sformatf("lane %0d stalled %0d cycles after the hold had passed", lane, stalls_since(lane)));
+    end
+    end_case(40, 0, 0);
+
+    begin_case("hold_then_diagonal", 20);
+    mark_stalls();
+    send_diagonal(2, no_words, 0);
+    wait_row(1, 2);
+    rst_evt_n    = 1'b0;
+    evt_reset_ns = $realtime;
+    repeat (12) @(posedge clk_evt);
+    rst_evt_n = 1'b1;
+    wait_row(1, 12);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != stalls_since(lane, CAUSE_BACK_PRESSURE)) begin
+        fail($sformatf("lane %0d stalled %0d cycles in the event reset, %0d of them for back-pressure, expected all of them",
+                       lane, stalls_since(lane), stalls_since(lane, CAUSE_BACK_PRESSURE)));
+      end
+    end
+    mark_stalls();
+    drain("diagonal after the event reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != 0) fail($sformatf("lane %0d stalled %0d cycles after the flush", lane, stalls_since(lane)));
+    end
+    end_case(36, 0, 0);
+  endtask
+
+  // T2. With last_row 0 and every event port held, two frames of DEPTH hot
+  // one-pixel clusters fill the event queue and hold the lookup. Then a
+  // frame of DEPTH hot clusters and its marker close a full table, and
+  // (0,5,RE) takes an entry whose record still waits and closes it again
+  // as a frame-end pixel, so that its record meets a full slot while the
+  // lookup is held. The ports are freed 30 cycles after every lane has
+  // stalled. Every event must arrive in order, and the stalls are
+  // back-pressure.
+  task automatic frame_end_full_queue();
+    int waited = 0;
+
+    begin_case("frame_end_full_queue", 0);
+    mark_stalls();
+    foreach (evt_hold[lane]) evt_hold[lane] = 1'b1;
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int cluster = 0; cluster < DEPTH; cluster++) pixel(0, 3 + 10 * cluster + frame, cluster == DEPTH - 1);
+    end
+    for (int cluster = 0; cluster < DEPTH; cluster++) pixel(0, 10 * cluster);
+    marker(0);
+    pixel(0, 5, 1);
+    marker(0);
+    send_plan();
+
+    while (hit_ready[0] === 1'b1 || hit_ready[1] === 1'b1 || hit_ready[2] === 1'b1 || hit_ready[3] === 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > DRAIN_LIMIT) begin
+        fail("the held event ports never stopped a lane");
+        break;
+      end
+    end
+    repeat (30) @(posedge clk_core);
+    foreach (evt_hold[lane]) evt_hold[lane] = 1'b0;
+
+    end_case(3 * DEPTH + 1, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane, CAUSE_BACK_PRESSURE) == 0) fail($sformatf("lane %0d never stalled for back-pressure", lane));
+    end
+  endtask
+
+  // T3. With last_row 1, the frame-end pixel (1,10*DEPTH) closes a full
+  // table of row 0 early and its own cluster, DEPTH + 1 records. (0,0,RE)
+  // right after takes an entry whose record still waits, which reloads
+  // that entry's order bits, and the marker of row 1 closes it. The events
+  // must leave in the model's order, and no lane may stall. Some clusters
+  // stay cold so that the event queue takes the burst.
+  function automatic bit retake_cold(int cluster);
+    return cluster >= 2 && cluster <= DEPTH - 2 && cluster % 2 == 0;
+  endfunction
+
+  task automatic order_after_retake();
+    int events = 2;
+
+    begin_case("order_after_retake", 1);
+    mark_stalls();
+    for (int cluster = 0; cluster < DEPTH; cluster++) begin
+      if (retake_cold(cluster)) begin
+        pixel_cold(0, 10 * cluster, cluster == DEPTH - 1);
+      end else begin
+        pixel(0, 10 * cluster, cluster == DEPTH - 1);
+        events++;
+      end
+    end
+    pixel(1, 10 * DEPTH, 1);
+    pixel_at_once(0, 0, 1);
+    marker(1);
+    send_plan();
+    drain("retake");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != 0) fail($sformatf("lane %0d stalled %0d cycles", lane, stalls_since(lane)));
+    end
+    end_case(events, 0, 0);
+  endtask
+
   // ------------------------------ main ----------------------------------
 
   task automatic start_up();
@@ -2845,6 +3058,9 @@ module owner_row_cases
       "r4_one_row_frames":    r4_one_row_frames();
       "burst_then_singles":   burst_then_singles();
       "entry_thrice":         entry_thrice();
+      "hold_then_diagonal":   hold_then_diagonal();
+      "frame_end_full_queue": frame_end_full_queue();
+      "order_after_retake":   order_after_retake();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -2857,7 +3073,8 @@ module owner_row_cases
                          "reset_mid_row", "new_frame_mid_row", "frame_end_pixel", "early_close_frees",
                          "evict_back_to_back", "merge_bridges", "raster_order", "size_code_slots",
                          "count_bit_ten", "repair_then_early", "q1_frame_ends", "q2_entry_twice",
-                         "r4_one_row_frames", "burst_then_singles", "entry_thrice"};
+                         "r4_one_row_frames", "burst_then_singles", "entry_thrice", "hold_then_diagonal",
+                         "frame_end_full_queue", "order_after_retake"};
 
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
@@ -2869,8 +3086,10 @@ module owner_row_cases
       ready_edge[lane]        = 0;
       last_rx_ns[lane]        = -1.0e9;
       last_ready_low_ns[lane] = -1.0e9;
+      evt_hold[lane]          = 1'b0;
     end
     last_reply_ns       = -1.0e9;
+    evt_reset_ns        = -1.0e9;
     latency_checked     = 0;
     latency_uncontended = 0;
     latency_worst       = 0.0;
