@@ -55,6 +55,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 35   2026-12-23-release.rst            fb161e2  eco, part      n/a       n/a       n/a        1         none   1,669,145   55.2
 36   2026-12-23-release.rst            f6b0553  sign-off       +0.356    0.000     +0.049     1         0      1,668,408   55.2
 37   2026-12-23-release.rst            f6b0553  eco sign-off   +0.356    0.000     +0.049     1         0      1,669,145   55.2
+38   2026-12-23-close-slots.rst        65f3c6f  sign-off part  +0.161    0.000     +0.061     0         none   1,574,100   53.1
+39   2026-12-23-close-slots.rst        65f3c6f  eco, part      +0.161    0.000     +0.061     0         none   1,574,800   53.1
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -131,6 +133,15 @@ the owner row, the order bits and ``hit_input``'s registers
 (``2026-12-22-stalls.rst`` and ``2026-12-22-power.rst``). The frozen-RTL
 proofs ``make equiv-final`` and ``make eco-equiv`` passed on release 1.2's
 routed netlists (runs 36 and 37).
+
+Release 1.3's RTL is frozen at commit ``08ff6a8``, for design review rows
+Q1, Q2 and R4 (no close-slot stall, section 7 of the review), for
+``TABLE_DEPTH`` 7, which the change's size at depth 8 forced, and for the
+merge's read of an id past the depth, which left the routed netlist's proof
+undecided. ``make equiv-final`` proves the relaid base equivalent to it.
+Runs 38 and 39 are sign-off's logic, layout and timing groups on the
+layouts of commit ``65f3c6f``, one RTL change before the freeze, without
+``--record``. No whole run has been made on the frozen RTL yet.
 
 In release 1.0 (commit ``9e475cb``, runs 16 and 17) the RTL freeze was
 declared at commit ``1e86df7``, and the frozen RTL is that of commit
