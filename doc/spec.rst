@@ -48,14 +48,15 @@ Total                                                                           
 =======================  ======  =================================================================  ==========  ============
 
 The requirements estimate about 32,000 cells, and the table above plans
-about 37,200. The flat synthesis of release 1.2 has 63,982 logic cells,
-15,734 of them flip-flops and 433 clock gates, against 62,103 in release 1.1
-and 92,388 in release 1.0 (run 12), under the sign-off limits' ceiling of
+about 37,200. The flat synthesis of release 1.3 has 62,116 logic cells,
+14,842 of them flip-flops and 421 clock gates, at ``TABLE_DEPTH`` 7, against
+63,982 at depth 8 in release 1.2, under the sign-off limits' ceiling of
 64,000, twice the estimate. The owner row of section 4.1, which the plan's
 table predates, and the merging queues of ``hist_xbar`` make most of the
-difference to the plan, and release 1.2's one-cycle repairs and frame-end
-slot add 1,879 to release 1.1. ``TABLE_DEPTH`` 6 misses the throughput
-goal, so the depth stays at 8.
+difference to the plan. The close slots of section 4.2 would give 64,397 at
+depth 8, over the ceiling, and depth 6 misses the throughput goal (3.936
+hits per cycle), so the depth is 7, the depth within 6 to 12 nearest the
+estimate that meets the targets.
 
 2. Sizes and margins
 ====================
@@ -774,7 +775,8 @@ The ``owner_row`` run takes the directed cases of the two reviews of the
 owner row (design review, sections 4 and 5) and two cases for mutants that
 the other runs do not catch (a kept cluster from every close slot under
 windows graded by size code, and a histogram count past 1,023 in bank 5),
-thirteen cases in turn. It drives the ports from its own stimulus and
+and the cases of the review of the close slots (design review, sections 6
+and 7), 22 cases in turn. It drives the ports from its own stimulus and
 compares every event word and counter with the same reference model.
 ``+case=NAME`` runs one case alone.
 
