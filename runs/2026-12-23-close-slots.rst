@@ -29,6 +29,29 @@ unexplained. Five owner row cases (``q1_frame_ends``, ``q2_entry_twice``,
 on the stall check on release 1.2's RTL, with 4 to 6 unexplained stall
 cycles on lane 0 (``make test-close-slot-stall``), and pass on the new RTL.
 
+On the frozen RTL at depth 7 and the testbench of commit ``5386c9e``,
+``make bench`` passed all twelve runs in Verilator (24.7 s of runs;
+workload 3.985 hits per cycle, single-bin 4.000), and the ``owner_row`` run
+passed its 22 cases, each alone too (``make owner-row``). The workload
+run's stalls by cause are below. The configuration stalls are lane 0's
+model writes and packets ahead of the traffic.
+
+====  ========  =============  =============  ===========
+Lane  Eviction  Back-pressure  Configuration  Unexplained
+====  ========  =============  =============  ===========
+0     53        0              9,955          0
+1     55        0              0              0
+2     59        0              0              0
+3     15        0              0              0
+====  ========  =============  =============  ===========
+
+The simulator's runs, the four-state runs with assertions, the gate-level
+runs, ``make test-stall-check`` and ``make test-close-slot-stall`` were not
+run at depth 7 on this testbench. ``make test-close-slot-stall`` passed at
+depth 8, before the depth changed, with 4 to 6 unexplained stall cycles on
+lane 0 of release 1.2 in each of its five cases. Mutants and coverage were
+not drawn on the new RTL.
+
 2. Table depth
 ==============
 
