@@ -135,8 +135,8 @@ ignored.
 3.4 Reply
 ---------
 
-Every packet is answered by exactly one reply on event lane 0, unless a core
-reset cuts it (section 8). A reply is a
+Every packet is answered by exactly one reply on event lane 0, unless a reset
+of either domain cuts it (section 8). A reply is a
 header word followed by the number of data words that the header gives. Every
 reply word has class 3, and bit 29 tells a header from a data word. The header
 has the fields below.
@@ -174,7 +174,7 @@ Status  Meaning          Cases                                                  
 ======  ===============  ===================================================================  ============
 0       ok               Every packet that is carried out                                     As opcode
 1       unknown opcode   Opcode 0 or 6 to 15                                                  0
-2       bad class        READ_HIST with ``lane`` = 3                                          0
+2       bad class        READ_HIST with ``lane`` = 3, whatever its range                      0
 3       bad address      WRITE_REG to a read-only or unknown address                          0
 3       bad address      READ_REG of an unknown address                                       2, both 0
 3       bad address      READ_HIST whose last bin (address + ``count``) lies past 511         0
@@ -279,12 +279,12 @@ A pixel at row r and column c is taken in these steps.
 2. **Match.** The pixel joins every cluster that holds a pixel at (r - 1, c - 1),
    (r - 1, c), (r - 1, c + 1) or (r, c - 1). This is exact 8-connectivity. A
    cluster that only surrounds the pixel without touching it is not joined.
-   When the pixel joins several clusters, they merge into one and the other
-   entries are freed. When it joins none, it takes a free entry, counting the
+   When the pixel joins several clusters, they merge into one, whose sum is
+   the sum of theirs saturated at 2^20 - 1, and the other entries are freed. When it joins none, it takes a free entry, counting the
    entries freed in step 1.
 3. **Eviction.** When a new entry is needed and none is free, the open cluster
    whose last pixel is oldest in raster order closes and ``evict_count`` rises
-   by one. The pixel then takes that entry. The lane stalls for exactly one
+   by one. The pixel then takes that entry. The lane stalls for at most one
    cycle for this.
 4. **Update.** The cluster's sum adds the energy (saturating at 2^20 - 1), its
    pixel count rises by one (saturating at 31, since only the size code of
@@ -309,13 +309,8 @@ of an applied row end (section 5.1) come first, then the early closes, then the
 eviction, and last the row-end and frame-end closes. Within one step they go in
 the raster order of their last pixels, the oldest first, so at a frame end the
 cluster of the word's own pixel goes last. The events of a lane leave in close
-order.
-
-Release 1.2 and earlier ordered the closes of one step by entry number. The
-entry that a new cluster takes now depends on the state of close selection
-(specification, section 4.2), and so on the event side's timing, so the order
-is taken from the clusters' own pixels, which keeps the event order a function
-of the hit stream alone.
+order, and that order depends on the hit stream alone, not on the event side's
+timing.
 
 5.3 Filter and band ownership
 -----------------------------
@@ -412,8 +407,10 @@ WRITE_MODEL and lookup         The write takes the lane's model port first and t
                                contents a lookup near the write sees is free within the window of section 7.3, but
                                it is never a mixture of the two.
 WRITE_REG and words in flight  The order is free within the window of section 7.3.
+READ_REG of a counter and      The order is free. The value lies between the count when traffic last drained
+words in flight                before the header and the count when traffic next drains.
 Event and reply, event lane 0  A reply is never interleaved with events. A reply waiting at a word boundary goes
-                               ahead of a waiting event.
+                               ahead of a waiting event. Otherwise the order of whole replies and events is free.
 Event and its update           The event is written into its queue in the same cycle that its update enters the
                                lane's link, and waits while either is full. No update is dropped.
 Two packets                    The second waits until the first is carried out.
@@ -446,7 +443,8 @@ the lane then holds its events for want of credit.
 
 A READ_HIST during traffic returns, for each bin, a value no smaller than the
 bin's count when traffic last drained before the packet's header, and no larger
-than its count when traffic next drains. When no update is in flight, the value
+than its count when traffic next drains or, when a later clear of its class
+passes the bin first, its count just before the clear passes it. When no update is in flight, the value
 is exact.
 
 A clear passes every bin of the cleared classes after its header is accepted
@@ -578,7 +576,13 @@ only for the causes in the table below.
 ==================================================  ==================================
 Cause                                               Cycles
 ==================================================  ==================================
-An eviction (section 5.2, step 3)                   Exactly one for each eviction
+An eviction (section 5.2, step 3)                   At most one for each eviction,
+                                                    at the fourth edge after the
+                                                    evicting word is taken when
+                                                    words follow back to back, and
+                                                    none when the input is idle or
+                                                    takes a word that needs nothing
+                                                    from the table before then
 A full event queue, a lane without credit, a reply  While it lasts and a closed
 that holds event queue 0, or a lookup held by any   cluster of the lane waits for
 of these                                            close selection
