@@ -3016,6 +3016,113 @@ module owner_row_cases
     end_case(events, 0, 0);
   endtask
 
+  // ------------------------ records behind a hold ------------------------
+
+  // With last_row 1, one frame of hot one-pixel clusters A, B and C at
+  // offsets 4, 14 and 24 of row 0, and the cold pixels of row 1 that close
+  // them early one at a time: A's closer at cycle t, B's at t + 1 and C's
+  // at t + 4, so that C closes alone while the lookup holds A's record in
+  // the stage after its SRAM read and B's in the read, with no record
+  // waiting for close selection. The marker of row 1 ends the frame and
+  // drops the cold clusters. Slot 0 is row 0's first pixel and A's closer
+  // takes slot 15. On lane 0 a READ_REG of last_row takes slot 19 - lead,
+  // whose three reply words hold event queue 0. Each lane gets three
+  // events.
+  localparam int ABC_CLOSER_SLOT = 15;
+
+  task automatic abc_frame(int lead = -1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int base = model.own_lo[lane];
+      int slot_of [$];
+      logic [31:0] word_of [$];
+      int last = -1;
+
+      slot_of = '{0, 1, 2, ABC_CLOSER_SLOT, ABC_CLOSER_SLOT + 1, ABC_CLOSER_SLOT + 4, ABC_CLOSER_SLOT + 10};
+      word_of = '{pixel_word(0, base + 4, energy_of(1)), pixel_word(0, base + 14, energy_of(2)),
+                  pixel_word(0, base + 24, energy_of(3), 1),
+                  pixel_word(1, base + 9, cold_energy_of(1)), pixel_word(1, base + 19, cold_energy_of(2)),
+                  pixel_word(1, base + 29, cold_energy_of(3)), marker_word(1, base)};
+      if (lane == 0 && lead >= 0) begin
+        int header_slot = ABC_CLOSER_SLOT + 4 - lead;
+        int at = 0;
+        while (at < slot_of.size() && slot_of[at] < header_slot) at++;
+        slot_of.insert(at, header_slot);
+        word_of.insert(at, header_word(OP_READ_REG, 0, 'h10));
+      end
+      foreach (slot_of[index]) begin
+        push(lane, word_of[index], index > 0 && slot_of[index] == last + 1, slot_of[index] - last - 1);
+        last = slot_of[index];
+      end
+    end
+  endtask
+
+  // Lane 0's READ_REG takes each slot from 15 cycles ahead of C's closer
+  // to the cycle before it, other than A's and B's, so that in one of
+  // them its reply holds event queue 0 in the three cycles after C closes.
+  // Every event must arrive in the model's order, and a lane may stall
+  // only for back-pressure.
+  task automatic close_behind_reply();
+    int frames = 0;
+
+    begin_case("close_behind_reply", 1);
+    mark_stalls();
+    for (int lead = 1; lead <= 15; lead++) begin
+      if (lead == 3 || lead == 4) continue;
+      abc_frame(lead);
+      drain($sformatf("close_behind_reply, READ_REG %0d cycles ahead of C's closer", lead));
+      frames++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != stalls_since(lane, CAUSE_BACK_PRESSURE)) begin
+        fail($sformatf("lane %0d stalled %0d cycles, %0d of them for back-pressure, expected all of them",
+                       lane, stalls_since(lane), stalls_since(lane, CAUSE_BACK_PRESSURE)));
+      end
+    end
+    end_case(3 * frames, 0, 0);
+  endtask
+
+  // Event lane 3's reader stops while a frame of nine hot clusters fills
+  // event queue 3 and its output register. The next frame's A, B and C
+  // come while the queue is still full, and the reader resumes at each
+  // clk_core edge from 12 before C's close to 6 after it, one edge a
+  // frame, so that in some frame the queue frees its first places just as
+  // A's and B's records leave the lookup. Every event must arrive in the
+  // model's order, and a lane may stall only for back-pressure.
+  localparam int QUEUE_FILL = 9;
+
+  task automatic close_behind_full_queue();
+    int frames = 0;
+
+    begin_case("close_behind_full_queue", 1);
+    mark_stalls();
+    for (int resume = -12; resume <= 6; resume++) begin
+      evt_hold[3] = 1'b1;
+      for (int cluster = 0; cluster < QUEUE_FILL; cluster++) begin
+        if (cluster < DEPTH - 1) pixel(0, 40 + 10 * cluster, cluster == DEPTH - 2);
+        else pixel(1, 40 + 10 * cluster);
+      end
+      marker(1);
+      send_plan();
+      while (send_words[3].size() > 0) @(posedge clk_core);
+      repeat (40) @(posedge clk_core);
+      abc_frame();
+      // Four words are left once row 0's last pixel is taken. C's closer
+      // follows 17 edges later, and C closes three edges after that.
+      while (send_words[3].size() > 4) @(posedge clk_core);
+      repeat (ABC_CLOSER_SLOT + 2 + 3 + resume) @(posedge clk_core);
+      evt_hold[3] = 1'b0;
+      drain($sformatf("close_behind_full_queue, reader resumed %0d edges after C's close", resume));
+      frames++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != stalls_since(lane, CAUSE_BACK_PRESSURE)) begin
+        fail($sformatf("lane %0d stalled %0d cycles, %0d of them for back-pressure, expected all of them",
+                       lane, stalls_since(lane), stalls_since(lane, CAUSE_BACK_PRESSURE)));
+      end
+    end
+    end_case(frames * (QUEUE_FILL + 3), 0, 0);
+  endtask
+
   // ------------------------------ main ----------------------------------
 
   task automatic start_up();
@@ -3061,6 +3168,8 @@ module owner_row_cases
       "hold_then_diagonal":   hold_then_diagonal();
       "frame_end_full_queue": frame_end_full_queue();
       "order_after_retake":   order_after_retake();
+      "close_behind_reply":   close_behind_reply();
+      "close_behind_full_queue": close_behind_full_queue();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -3074,7 +3183,8 @@ module owner_row_cases
                          "evict_back_to_back", "merge_bridges", "raster_order", "size_code_slots",
                          "count_bit_ten", "repair_then_early", "q1_frame_ends", "q2_entry_twice",
                          "r4_one_row_frames", "burst_then_singles", "entry_thrice", "hold_then_diagonal",
-                         "frame_end_full_queue", "order_after_retake"};
+                         "frame_end_full_queue", "order_after_retake", "close_behind_reply",
+                         "close_behind_full_queue"};
 
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
