@@ -421,12 +421,19 @@ module evc_lane
             || (op.col == $past(hit_data[20:12], PORT_TO_TABLE)
                 && op.row == $past(hit_data[30:21], PORT_TO_TABLE))));
 
-  // A lone kept close into an idle lookup path, with no model write and no
-  // hold on the way, is written into the event queue exactly on time.
+  // A lone kept close, with no record waiting for close selection or offered
+  // to the lookup, no event waiting and no model write on the way, is written
+  // into the event queue exactly on time when nothing can go ahead of it
+  // there: the lookup holds no record in its SRAM read or the stage after it
+  // at the close (records in its last stage or held show as ev_valid), or
+  // the event side takes a word in every cycle of the record's path, so that
+  // the records inside the lookup leave before it.
   close_to_queue: assert property (@(posedge clk_core)
     disable iff (!core_rst_n || !rst_core_pin_n)
     ($past(lone_close && kept_record(closing_record, cfg_q)
             && u_close_select.slot_full == '0 && !lk_valid && !ev_valid, CLOSE_TO_QUEUE)
+      && ($past(!u_model_lookup.sram_read_q && !u_model_lookup.valid_2_q, CLOSE_TO_QUEUE)
+          || ($past(ev_ready, 4) && $past(ev_ready, 3) && $past(ev_ready, 2)))
       && $past(!mw_valid, 1) && $past(!mw_valid, 2) && $past(!mw_valid, 3) && $past(!mw_valid, 4)
       && $past(ev_ready, 1) && ev_ready)
     |-> ev_valid
