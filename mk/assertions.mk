@@ -7,7 +7,7 @@ ASSERT_DIR       = $(BUILD)/assertions
 ASSERT_BINARY    = $(ASSERT_DIR)/verilator/$(BENCH_TOP)
 ASSERT_STARTS    = zeros ones
 ASSERT_CASE      = tests/cases/step_tie.sed
-ASSERT_CASE_FILE = rtl/cluster_table.sv
+ASSERT_CASE_FILE = rtl/close_select.sv
 ASSERT_CASE_DIR  = $(BUILD)/tests/step_tie
 ASSERT_CASE_RUN  = workload
 ASSERT_CASE_TEXT = more than one close slot heads the close order
@@ -53,8 +53,8 @@ bench-assertions: $(ASSERT_BINARY)
 
 # ------------------------------ own case ------------------------------
 
-# The close order assertion must stop a run whose cluster table gives an
-# early close in a frame-end word the frame end's step.
+# The close order assertion must stop a run whose close selection leaves
+# two records of one step, written in the same cycle, unordered.
 test-bench-assertions: $(BENCH_SOURCES) $(ASSERT_CASE)
 	@rm -rf $(ASSERT_CASE_DIR) && mkdir -p $(ASSERT_CASE_DIR)/rtl
 	@cp $(RTL_FILES) $(ASSERT_CASE_DIR)/rtl/

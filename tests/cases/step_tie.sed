@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
 # step_tie.sed
-# Close step that ties two records of one batch
+# Close order that ties two records of one batch
 # ----------------------------------------------------------------------
 
-# An entry that closes early in a frame-end word gets the frame end's
-# step, so its record ties with the frame-end slot of the same entry.
-s/end else if (early\[e\] || do_evict) begin/end else if (!late_close[e] || do_evict) begin/
+# Records of one step written in the same cycle are no longer ordered by
+# the age of their last pixels, so neither goes ahead of the other and
+# both head the close order.
+s/|| (write_step\[j\] == write_step\[i\] && close_older\[i\]\[j\]);/|| (write_step[j] == write_step[i] \&\& 1'b0);/
