@@ -57,6 +57,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 37   2026-12-23-release.rst            f6b0553  eco sign-off   +0.356    0.000     +0.049     1         0      1,669,145   55.2
 38   2026-12-23-close-slots.rst        65f3c6f  sign-off part  +0.161    0.000     +0.061     0         none   1,574,100   53.1
 39   2026-12-23-close-slots.rst        65f3c6f  eco, part      +0.161    0.000     +0.061     0         none   1,574,800   53.1
+40   2026-12-24-close-to-queue.rst     794a792  sign-off       +0.391    0.000     +0.044     1         0      1,584,251   53.3
+41   2026-12-24-close-to-queue.rst     794a792  eco sign-off   +0.391    0.000     +0.044     1         0      1,585,073   53.3
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -102,8 +104,10 @@ same figures as the release runs.
 
 ``signoff.csv`` holds the main figures of the last whole run of each
 revision recorded with ``signoff run signoff/anise_evc.toml --record``:
-runs 26 (base) and 27 (eco), both on the frozen build of release 1.1
-(``2026-12-22-signoff.rst``). They wrote the same file, byte for byte, as
+runs 40 (base) and 41 (eco), on the frozen build of release 1.3's RTL
+(``2026-12-24-close-to-queue.rst``). Before them it held runs 26 (base)
+and 27 (eco), both on the frozen build of release 1.1
+(``2026-12-22-signoff.rst``), which wrote the same file, byte for byte, as
 runs 22 and 23 had. It is written by that command,
 and sign-off's ``record`` check compares each whole run with it. In release
 1.0 it held runs 12 and 14. Run 11's commit ``a916bf3`` was rewritten
@@ -141,7 +145,13 @@ merge's read of an id past the depth, which left the routed netlist's proof
 undecided. ``make equiv-final`` proves the relaid base equivalent to it.
 Runs 38 and 39 are sign-off's logic, layout and timing groups on the
 layouts of commit ``65f3c6f``, one RTL change before the freeze, without
-``--record``. No whole run has been made on the frozen RTL yet.
+``--record``. The RTL was frozen again at commit ``794a792`` for the lane
+assertion ``close_to_queue``, which fired on legal contention; synthesis
+gives the netlist of ``08ff6a8`` byte for byte (``make synth-unchanged``),
+and both routed netlists are proved equal to the new frozen RTL. Runs 40
+(base) and 41 (eco) are whole runs on that build with ``--record``
+(``2026-12-24-close-to-queue.rst``), and ``signoff.csv`` now holds their
+figures.
 
 In release 1.0 (commit ``9e475cb``, runs 16 and 17) the RTL freeze was
 declared at commit ``1e86df7``, and the frozen RTL is that of commit

@@ -41,16 +41,23 @@ grid's stripes over the SRAMs and bank channels end at their halos, with
 two-cut via stacks (`doc/spec.rst`, section 6.3). The record is
 `runs/2026-12-23-close-slots.rst`.
 
-The RTL is frozen at commit `08ff6a8`. Both revisions were laid out from
-it, and the base's netlist is proved equivalent to it (`make equiv-final`).
-Release 1.3 is not yet made: the whole sign-off of each revision, the
-record file (`runs/signoff.csv`, which still holds release 1.2's figures)
-and the release run from a clean checkout have not run on the frozen RTL.
-The figures below are the flow's, of the frozen RTL's build, and of the own
-checks run on it; sign-off's partial runs 38 and 39 ran on the layouts of
-commit `65f3c6f`, one RTL change earlier.
+The RTL is frozen at commit `794a792`, which differs from the first
+freeze (`08ff6a8`) only in the lane assertion `close_to_queue`: it now
+leaves out a close behind records already inside the lookup when the event
+side holds them, and two `owner_row` cases that made the old assertion
+fire on legal contention pass (`make test-close-to-queue`,
+`runs/2026-12-24-close-to-queue.rst`). Synthesis gives the same netlist
+byte for byte (`make synth-unchanged`). Both revisions were laid out from
+it at commit `794a792`, `make equiv-final` and `make eco-equiv` prove both
+routed netlists equal to the frozen RTL, and whole sign-off runs gave
+SIGNOFF PASS on both, run 40 (base) and run 41 (eco), which wrote
+`runs/signoff.csv`. Release 1.3 is not yet made: the release run from a
+clean checkout with the release bars has not run, and one own check fails
+(see What is closed and open). Until then release 1.2 is the signed-off
+release. The figures below are sign-off's from runs 40 and 41, and the
+flow's and the own checks' of the same build.
 
-| Figure | Release 1.2 | Release 1.3 so far |
+| Figure | Release 1.2 | Release 1.3, commit `794a792` |
 |---|---|---|
 | `TABLE_DEPTH`, logic cells, flip-flops, clock gates | 8, 63,982, 15,734, 433 | 7, 62,116, 14,842, 421 |
 | Close-slot stall cycles, workload run | 5 | 0 (the stall check refuses any) |
@@ -59,8 +66,13 @@ commit `65f3c6f`, one RTL change earlier.
 | Grow loop at placement, with the derate (ns) | +0.413 | +0.172 |
 | Global route overflow, gcell edges | 1 (at a stripe's via stacks) | 1 (a horizontal edge among clock nets; 0 at `65f3c6f`) |
 | Setup, hold after post-route, flow (ns) | +0.528, +0.054 | +0.477, +0.052 |
-| Setup, hold, sign-off (ns) | +0.356, +0.049 | +0.161, +0.061 (runs 38 and 39) |
-| Power in the workload window, sign-off (mW) | 58.44, 58.51 | 56.82, 56.88 (runs 38 and 39) |
+| Sign-off, whole runs | SIGNOFF PASS (36, 37, release bars) | SIGNOFF PASS (40, 41, not release runs) |
+| Setup, hold, sign-off (ns) | +0.356, +0.049 | +0.391, +0.044 (both revisions) |
+| Worst lane port, setup, base and eco (ns) | +3.055, +2.306 | +2.862, +2.113 |
+| Power in the workload window, sign-off (mW) | 58.44, 58.51 | 57.45, 57.52 |
+| Static IR drop, VDD and VSS | 0.062%, 0.064% | 0.143%, 0.179% |
+| Line and branch coverage | 99.4%, 97.6% | 99.5%, 96.9% |
+| Mutants caught, all and control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 |
 | `clk_core` latest sink and skew, slow (ns) | 2.177, 0.389 | 2.497, 0.309 |
 | `clk_evt` latest sink and skew, slow (ns) | 1.509, 0.055 | 1.631, 0.077 |
 | Utilization at floorplan, placed, routed | 52%, 53.4%, 55.2% | 45.1%, 51.9%, 53.3% |
@@ -215,8 +227,8 @@ Closed:
   with and without supply pins, and the SDC of each mode, with the margin
   that the chip adds where the models' clock-to-output arcs carry no derate
   (`doc/integration.rst`, section 9).
-- The project's own checks (`scripts/`, `tests/`, `make own-checks`, 42
-  targets). Each check script was seen to refuse a bad input. The eco's scan
+- The project's own checks (`scripts/`, `tests/`, `make own-checks`, 47
+  targets, one failing as listed below). Each check script was seen to refuse a bad input. The eco's scan
   shift, four-state, clock and test pin checks and its proof run the base's
   scripts, whose tests ran on the base, and `make whatif` is a report with
   no bad input.
@@ -258,14 +270,26 @@ Open:
   the design at the block's ports (`runs/2026-12-22-survivor-proofs.rst`).
   The logic stays, since the project does not change the design to remove a
   mutant.
-- Release 1.3 is not made (see its section above): the whole sign-off of
-  both revisions on the frozen RTL, the record file and the release run
-  from a clean checkout are still to run. Until then release 1.2 is the
-  signed-off release.
+- Release 1.3 is not made (see its section above): both revisions of its
+  frozen RTL gave SIGNOFF PASS in whole runs 40 and 41, but the release
+  run from a clean checkout with the release bars has not run. Until then
+  release 1.2 is the signed-off release.
 - In release 1.2 a cluster that closes while an earlier record of its
   entry, or an earlier frame-end record, waits holds the lane (5 cycles in
-  the workload run). Release 1.3's RTL removes it; that RTL is not yet
-  signed off.
+  the workload run). Release 1.3's RTL removes it and is signed off in runs
+  40 and 41, not yet released.
+- The own check `make test-repair-then-early` fails: `repair_then_early`
+  passes the RTL with its survivor, the early closes' step with bit 0
+  inverted. Since release 1.3 orders the closes of a step by the age of
+  their last pixels, which within one word agrees with the order of the
+  steps, the mutant may show at no port; that is argued, not proved, and no
+  proof was tried (`runs/2026-12-24-close-to-queue.rst`, section 6).
+- Survivor 5 of sign-off's mutant draw on release 1.3's RTL is new: lane
+  0's close slot 5 keeps a stale order bit when it takes a record that its
+  neighbour does not. By reasoning it deadlocks close selection when an
+  entry closes again in the cycle its slot is served while another slot
+  waits behind it; no testbench case does that on that slot, and no test
+  was written for it. The draw still meets the bar (26 of 30).
 - The `owner_row` case `hold_then_diagonal` first expected every lane to
   stall during an event reset in row 2; the lanes do not, since no record
   waits behind the held lookup then, and the case now requires only that
@@ -278,13 +302,19 @@ Open:
   (`runs/2026-12-22-channels.rst`, section 3; `make placement-spread`).
 - The views were not read by a chip flow, and the shift mode has no timing
   model (`doc/integration.rst`, section 9).
-- The block has 63,982 logic cells against the requirements' estimate of
+- The pin order files and hand-off views now describe release 1.3's
+  build: the grid's stripe ends give 157 supply pin shapes in place of 138,
+  and the eco's east pins sit 2.1 to 10.9 um further north than in release
+  1.2, in the same order, edge and layers. `doc/integration.rst` still
+  describes release 1.2.
+- Release 1.2 has 63,982 logic cells (release 1.3 62,116, at `TABLE_DEPTH`
+  7) against the requirements' estimate of
   about 32,000. Most of the difference is the cluster tables' owner rows
   and the crossbar's merging queues (`doc/spec.rst`, section 1), and
   `TABLE_DEPTH` 6, which would save cells, misses the throughput goal
-  (3.926 hits per cycle, `runs/2026-12-21-table-depth.rst`). The count
-  stands under the sign-off limits' ceiling of 64,000, twice the estimate,
-  with 18 cells to spare.
+  (3.926 hits per cycle, `runs/2026-12-21-table-depth.rst`). Both counts
+  stand under the sign-off limits' ceiling of 64,000, twice the estimate,
+  release 1.2's with 18 cells to spare.
 
 ## Use
 
@@ -307,6 +337,8 @@ Other targets:
 | `make bench-sim` | every testbench run in the simulator |
 | `make bench-assertions` | every testbench run in Verilator from a zero and an all-ones start, with assertions |
 | `make test-stall-check` | the testbench's stall check refusing release 1.1's RTL, which stalls at frame ends with a pixel, applied row ends and new frames |
+| `make test-close-to-queue`, `make test-late-event` | the lane assertion `close_to_queue` of the RTL frozen at `08ff6a8` stopping the two cases of closes behind records inside the lookup, and the current assertion stopping a lookup that presents every event a cycle late |
+| `make synth-unchanged`, `make test-synth-unchanged` | the RTL of `08ff6a8`, synthesized by the current flow, against the current netlist, byte for byte, and the check refusing release 1.2's RTL |
 | `make owner-row`, `make test-owner-row` | each case of the `owner_row` run alone, and the run refusing a cluster table with stale reads after a row end |
 | `make test-size-code-slots`, `make test-count-bit-ten`, `make test-repair-then-early` | the testbench on copies of the RTL with a mutant survivor put in, refusing each: survivors 18 and 8 of release 1.1's draw and survivor 30 of release 1.2's |
 | `make survivor-runs` | every testbench run on copies of the RTL with each survivor that no input shows |
