@@ -772,13 +772,14 @@ Each of the first eleven runs also checks the latency of every uncontended
 cluster at the ports.
 
 The ``owner_row`` run takes the directed cases of the two reviews of the
-owner row (design review, sections 4 and 5) and two cases for mutants that
+owner row (design review, sections 4 and 5), three cases for mutants that
 the other runs do not catch (a kept cluster from every close slot under
-windows graded by size code, and a histogram count past 1,023 in bank 5),
-the cases of the review of the close slots (design review, sections 6
-and 7), and two cases that close a cluster behind records inside the lookup
-while a reply holds event queue 0 and while a stopped reader fills event
-queue 3, 24 cases in turn. It drives the ports from its own stimulus and
+windows graded by size code, a histogram count past 1,023 in bank 5, and
+each entry closing again while the rest of its batch waits), the cases of
+the review of the close slots (design review, sections 6 and 7), and two
+cases that close a cluster behind records inside the lookup while a reply
+holds event queue 0 and while a stopped reader fills event queue 3, 25
+cases in turn. It drives the ports from its own stimulus and
 compares every event word and counter with the same reference model.
 ``+case=NAME`` runs one case alone.
 

@@ -3123,6 +3123,34 @@ module owner_row_cases
     end_case(frames * (QUEUE_FILL + 3), 0, 0);
   endtask
 
+  // ------------------------- order bits of a slot -----------------------
+
+  // With last_row 1, DEPTH hot one-pixel clusters in row 0 take the
+  // entries in turn, and the clusters left of cluster oldest get a pixel
+  // below them in row 1, so that the marker of row 1 closes all of them in
+  // one batch with cluster oldest's record at its head. The frame-end pixel
+  // (1,5,RE) of the next frame, taken at once, takes that entry, whose
+  // record is served just then, and closes it a cycle later while the rest
+  // of the batch still waits behind the slot's first record. The new record
+  // must go behind them. Each entry in turn is the oldest, and every event
+  // must arrive in the model's order, with no stall.
+  task automatic reclose_behind_batch();
+    begin_case("reclose_behind_batch", 1);
+    mark_stalls();
+    for (int oldest = 0; oldest < DEPTH; oldest++) begin
+      for (int cluster = 0; cluster < DEPTH; cluster++) pixel(0, 10 + 10 * cluster, cluster == DEPTH - 1);
+      for (int cluster = 0; cluster < oldest; cluster++) pixel(1, 10 + 10 * cluster);
+      marker(1);
+      pixel_at_once(1, 5, 1);
+      send_plan();
+      drain($sformatf("reclose_behind_batch, cluster %0d oldest", oldest));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stalls_since(lane) != 0) fail($sformatf("lane %0d stalled %0d cycles", lane, stalls_since(lane)));
+    end
+    end_case(DEPTH * (DEPTH + 1), 0, 0);
+  endtask
+
   // ------------------------------ main ----------------------------------
 
   task automatic start_up();
@@ -3170,6 +3198,7 @@ module owner_row_cases
       "order_after_retake":   order_after_retake();
       "close_behind_reply":   close_behind_reply();
       "close_behind_full_queue": close_behind_full_queue();
+      "reclose_behind_batch": reclose_behind_batch();
       default:                fail($sformatf("unknown case %s", name));
     endcase
   endtask
@@ -3184,7 +3213,7 @@ module owner_row_cases
                          "count_bit_ten", "repair_then_early", "q1_frame_ends", "q2_entry_twice",
                          "r4_one_row_frames", "burst_then_singles", "entry_thrice", "hold_then_diagonal",
                          "frame_end_full_queue", "order_after_retake", "close_behind_reply",
-                         "close_behind_full_queue"};
+                         "close_behind_full_queue", "reclose_behind_batch"};
 
     rst_core_n = 1'b0;
     rst_evt_n  = 1'b0;
