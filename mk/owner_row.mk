@@ -11,7 +11,7 @@ OWNER_ROW_CASES   = early_close_same_row ring_back_to_back row_end_back_to_back 
                     size_code_slots count_bit_ten repair_then_early q1_frame_ends \
                     q2_entry_twice r4_one_row_frames burst_then_singles entry_thrice \
                     hold_then_diagonal frame_end_full_queue order_after_retake \
-                    close_behind_reply close_behind_full_queue
+                    close_behind_reply close_behind_full_queue reclose_behind_batch
 
 OWNER_ROW_FAULT      = tests/cases/owner_row_kept.sed
 OWNER_ROW_FAULT_DIR  = $(BUILD)/tests/owner_row_kept

@@ -6,7 +6,7 @@
 SURVIVOR_DIR    = $(BUILD)/tests/survivors
 SURVIVOR_OPEN   = lag_renamed flush_reset pick_head
 
-.PHONY: test-size-code-slots test-count-bit-ten test-repair-then-early survivor-runs
+.PHONY: test-size-code-slots test-count-bit-ten test-repair-then-early test-reclose-behind-batch survivor-runs
 
 # ------------------------------ copies --------------------------------
 
@@ -52,7 +52,13 @@ test-count-bit-ten: survivor-copy-bank_bit
 test-repair-then-early: survivor-copy-close_step
 	$(call survivor_refused,close_step,repair_then_early,repair_then_early: lane 0: event)
 
-OWN_CHECKS += test-size-code-slots test-count-bit-ten test-repair-then-early
+# Survivor 5 of the draw on release 1.3's RTL: lane 0's slot 5 keeps the
+# order bits behind it when it takes a record again, which deadlocks close
+# selection once an entry closes again while its batch still waits.
+test-reclose-behind-batch: survivor-copy-order_bit
+	$(call survivor_refused,order_bit,reclose_behind_batch,cluster 5 oldest: lane 0 hung)
+
+OWN_CHECKS += test-size-code-slots test-count-bit-ten test-repair-then-early test-reclose-behind-batch
 
 # ------------------------------- open ---------------------------------
 
