@@ -55,8 +55,22 @@ test-repair-then-early: survivor-copy-close_step
 # Survivor 5 of the draw on release 1.3's RTL: lane 0's slot 5 keeps the
 # order bits behind it when it takes a record again, which deadlocks close
 # selection once an entry closes again while its batch still waits.
+# The run stops either on close selection's assertion that some slot heads
+# the order while any is full, or on lane 0's hang.
+RECLOSE_LOG = $(SURVIVOR_DIR)/order_bit/reclose_behind_batch.log
+
 test-reclose-behind-batch: survivor-copy-order_bit
-	$(call survivor_refused,order_bit,reclose_behind_batch,cluster 5 oldest: lane 0 hung)
+	@if $(SURVIVOR_DIR)/order_bit/verilator/$(BENCH_TOP) +test=owner_row +case=reclose_behind_batch \
+	      +period_ns=$(BENCH_PERIOD) > $(RECLOSE_LOG) 2>&1 && ! grep -q 'BENCH FAIL' $(RECLOSE_LOG); then \
+	  echo "reclose_behind_batch passed the RTL with survivor order_bit"; exit 1; \
+	fi; \
+	first=$$(grep -m 1 'BENCH FAIL\|Assertion failed' $(RECLOSE_LOG)); \
+	if echo "$$first" | grep -qF 'cluster 5 oldest: lane 0 hung' \
+	   || echo "$$first" | grep -qF 'Assertion failed in anise_evc_tb.dut.g_lane[0].u_lane.u_close_select'; then \
+	  echo "$$first"; echo "reclose_behind_batch refused survivor order_bit, as it must"; \
+	else \
+	  echo "reclose_behind_batch failed on survivor order_bit for another reason"; tail -n 20 $(RECLOSE_LOG); exit 1; \
+	fi
 
 OWN_CHECKS += test-size-code-slots test-count-bit-ten test-repair-then-early test-reclose-behind-batch
 
