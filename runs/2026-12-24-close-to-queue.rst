@@ -196,12 +196,12 @@ Verilator builds of the fault copies took 18 to 22 minutes each.
   and no equivalence proof was attempted. The check stays in as a listed
   miss.
 * Sign-off's mutant draw on this RTL caught 26 of 30 (20 of 20 in control
-  logic), the bar. Survivor 5 is new: in lane 0, the clock gate of close
-  slot 5 is stuck off where it clears ``ahead[i][5]`` when slot 5 takes a
-  record and slot i does not. By reasoning, a stale bit then deadlocks
-  close selection when an entry closes again in the cycle its slot is
-  served while another slot waits behind it; no case of the testbench does
-  that on entry 5 of lane 0. No test was written for it here.
+  logic), the bar. Survivor 5 was new: in lane 0, the clock gate of close
+  slot 5 stuck off where it clears ``ahead[i][5]`` when slot 5 takes a
+  record and slot i does not. A stale bit then deadlocks close selection
+  when an entry closes again while the rest of its batch waits behind its
+  first record, which no case did on entry 5 of lane 0. Section 7 gives the
+  case added for it.
 * The eco's 67 east pins sit 2.1 to 10.9 um further north than in release
   1.2 (same order, edge and layers), since they keep 0.6 um from the
   stripes that release 1.3's grid moved, and the LEF has 157 supply shapes
@@ -209,3 +209,30 @@ Verilator builds of the fault copies took 18 to 22 minutes each.
 * The one gcell edge over capacity at global route (lane 0's clock nets)
   stays; the router left no violation.
 * The release run from a clean checkout was not made.
+
+7. After the sign-off runs
+==========================
+
+The ``owner_row`` case ``reclose_behind_batch`` (commit ``9789173``) closes
+DEPTH hot clusters in one batch with each entry in turn at its head, then
+lets the next frame's frame-end pixel take that entry and close it again
+while the rest of the batch waits. On the RTL it passes (56 events per
+lane, no stall). With survivor 5 put in, lane 0 hangs when cluster 5 is the
+oldest in the simulator, and in Verilator close selection's assertion that
+some slot heads the order while any is full stops the run at 17,494 ns
+(``make test-reclose-behind-batch``, 1,368 s, an own check from commit
+``41f743b``). On commit ``3eb77b7``, ``make bench`` passed all twelve runs,
+``make owner-row`` its 25 cases, ``make bench-assertions`` all 24 runs, and
+``make bench-sim`` all twelve in the simulator.
+
+``signoff run signoff/anise_evc.toml --only bench,coverage,mutants -j 10
+--out build/so_func`` on commit ``3eb77b7`` (25 min, SIGNOFF PARTIAL, no
+``--record``) caught 27 of 30 mutants, survivor 5 among them, with the same
+draw::
+
+   PASS  bench        16 of 16 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1468 s
+   PASS  coverage     3 of 3 items passed, 1498 s
+
+The remaining survivors are 3, 10 and 19. The whole runs 40 and 41 were
+not made again on this testbench.

@@ -72,7 +72,7 @@ flow's and the own checks' of the same build.
 | Power in the workload window, sign-off (mW) | 58.44, 58.51 | 57.45, 57.52 |
 | Static IR drop, VDD and VSS | 0.062%, 0.064% | 0.143%, 0.179% |
 | Line and branch coverage | 99.4%, 97.6% | 99.5%, 96.9% |
-| Mutants caught, all and control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| Mutants caught, all and control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (runs 40, 41); 27 of 30 with `reclose_behind_batch` (commit `3eb77b7`) |
 | `clk_core` latest sink and skew, slow (ns) | 2.177, 0.389 | 2.497, 0.309 |
 | `clk_evt` latest sink and skew, slow (ns) | 1.509, 0.055 | 1.631, 0.077 |
 | Utilization at floorplan, placed, routed | 52%, 53.4%, 55.2% | 45.1%, 51.9%, 53.3% |
@@ -227,11 +227,17 @@ Closed:
   with and without supply pins, and the SDC of each mode, with the margin
   that the chip adds where the models' clock-to-output arcs carry no derate
   (`doc/integration.rst`, section 9).
-- The project's own checks (`scripts/`, `tests/`, `make own-checks`, 47
-  targets, one failing as listed below). Each check script was seen to refuse a bad input. The eco's scan
+- The project's own checks (`scripts/`, `tests/`, `make own-checks`, 48
+  targets, one failing as listed below). Each check script was seen to
+  refuse a bad input. The eco's scan
   shift, four-state, clock and test pin checks and its proof run the base's
   scripts, whose tests ran on the base, and `make whatif` is a report with
   no bad input.
+- Survivor 5 of the mutant draw on release 1.3's RTL, new in runs 40 and 41
+  (lane 0's close slot 5 keeps a stale order bit when it takes a record
+  again), is caught by the `owner_row` case `reclose_behind_batch`, added
+  after those runs (`make test-reclose-behind-batch`); sign-off's bench,
+  coverage and mutants groups on commit `3eb77b7` catch 27 of 30 mutants.
 
 Open:
 
@@ -284,12 +290,6 @@ Open:
   their last pixels, which within one word agrees with the order of the
   steps, the mutant may show at no port; that is argued, not proved, and no
   proof was tried (`runs/2026-12-24-close-to-queue.rst`, section 6).
-- Survivor 5 of sign-off's mutant draw on release 1.3's RTL is new: lane
-  0's close slot 5 keeps a stale order bit when it takes a record that its
-  neighbour does not. By reasoning it deadlocks close selection when an
-  entry closes again in the cycle its slot is served while another slot
-  waits behind it; no testbench case does that on that slot, and no test
-  was written for it. The draw still meets the bar (26 of 30).
 - The `owner_row` case `hold_then_diagonal` first expected every lane to
   stall during an event reset in row 2; the lanes do not, since no record
   waits behind the held lookup then, and the case now requires only that
@@ -340,7 +340,7 @@ Other targets:
 | `make test-close-to-queue`, `make test-late-event` | the lane assertion `close_to_queue` of the RTL frozen at `08ff6a8` stopping the two cases of closes behind records inside the lookup, and the current assertion stopping a lookup that presents every event a cycle late |
 | `make synth-unchanged`, `make test-synth-unchanged` | the RTL of `08ff6a8`, synthesized by the current flow, against the current netlist, byte for byte, and the check refusing release 1.2's RTL |
 | `make owner-row`, `make test-owner-row` | each case of the `owner_row` run alone, and the run refusing a cluster table with stale reads after a row end |
-| `make test-size-code-slots`, `make test-count-bit-ten`, `make test-repair-then-early` | the testbench on copies of the RTL with a mutant survivor put in, refusing each: survivors 18 and 8 of release 1.1's draw and survivor 30 of release 1.2's |
+| `make test-size-code-slots`, `make test-count-bit-ten`, `make test-repair-then-early`, `make test-reclose-behind-batch` | the testbench on copies of the RTL with a mutant survivor put in, refusing each: survivors 18 and 8 of release 1.1's draw, survivor 30 of release 1.2's and survivor 5 of release 1.3's |
 | `make survivor-runs` | every testbench run on copies of the RTL with each survivor that no input shows |
 | `make survivor-proofs`, `make test-survivor-proofs` | the equivalence proofs of the survivors argued to show at no port, and the proof refusing a mutation that shows |
 | `make loop-timing` | the grow loop's paths into the cluster tables at placement, slow corner, with sign-off's derate on the data |
