@@ -576,13 +576,8 @@ only for the causes in the table below.
 ==================================================  ==================================
 Cause                                               Cycles
 ==================================================  ==================================
-An eviction (section 5.2, step 3)                   At most one for each eviction,
-                                                    at the fourth edge after the
-                                                    evicting word is taken when
-                                                    words follow back to back, and
-                                                    none when the input is idle or
-                                                    takes a word that needs nothing
-                                                    from the table before then
+An eviction (section 5.2, step 3)                   At most one for each eviction
+                                                    (see below)
 A full event queue, a lane without credit, a reply  While it lasts and a closed
 that holds event queue 0, or a lookup held by any   cluster of the lane waits for
 of these                                            close selection
@@ -591,6 +586,13 @@ ahead of it (section 6)
 A WRITE_MODEL, which holds the lane's lookup for    That cycle, when a closed cluster
 one cycle (section 7.3)                             of the lane waits
 ==================================================  ==================================
+
+An eviction with no other in the ten edges before or after it holds
+``hitN_ready`` low at the fourth edge after the edge that takes the evicting
+word when the lane takes words that go to the cluster table at the first and
+second edges after it, and not at all when, at either of those edges, the input
+is idle or the lane takes a word that goes to no cluster table (a control word,
+a word of a packet, or a pixel that section 5.1 discards without a row end).
 
 Close selection serves one closed cluster per cycle and can hold a record for
 every table entry. It never holds a lane for itself, however the closes come:
