@@ -19,24 +19,25 @@ database. It moves the event pins of lanes 2 and 3 to the east edge for the
 frame builder's new floorplan and tightens the port budgets to 50% (section
 8). Both stay available until that floorplan is approved.
 
-These notes describe release 1.2, commit ``f6b0553``. Release 1.2 changed
-the RTL and laid both revisions out again with the outline, pins,
-constraints and budgets of release 1.1, and its layout inputs are unchanged
-since commit ``b727f1c``. The figures come from the views that ``make views``
-built at ``f6b0553`` and from the project's own checks on the same layouts.
-The base's views were written from its routed database, and the ECO's from
-the database that ``make eco`` built on it with the ECO script of the same
-commit. The figures that only sign-off gives (power, IR drop, the port
-registers' offset from the mean, DRC and LVS,
-and its timing of the ECO revision) come from its whole runs 36 (base) and
-37 (ECO revision), the release run of commit ``f6b0553``. Figures of
-releases 1.0 and 1.1 are given only where they are named as such.
+These notes describe release 1.3, whose RTL is frozen at commit
+``794a792``. Release 1.3 changed the RTL and the power grid over the SRAMs
+and laid both revisions out again with the outline, constraints and budgets
+of release 1.1, and its layout inputs are unchanged since commit
+``794a792``. The figures come from the views that ``make views`` built from
+the layouts of that commit and from the project's own checks on the same
+layouts. The base's views were written from its routed database, and the
+ECO's from the database that ``make eco`` built on it with the ECO script of
+the same commit. The figures that only sign-off gives (power, IR drop, the
+port registers' offset from the mean, DRC and LVS, and its timing of the ECO
+revision) come from its whole runs 40 (base) and 41 (ECO revision) on the
+same layouts. Figures of earlier releases are given only where they are
+named as such.
 
 The outline below is read from the LEF abstract and the core from the routed
 layout's rows. The outline is frozen at the cell area of the release 1.1
 netlist at 52% utilization and 4:1, so later changes to the logic keep the
-die, the pins and the feed points. Release 1.2's layouts give the same
-figures as release 1.1's.
+die and the signal pins. Release 1.3's layouts give the same outline, core
+and signal pins as release 1.1's. Their supply pins differ (section 6).
 
 ==========================  ======================  ======================
 Figure                      Base                    ECO revision
@@ -44,7 +45,7 @@ Figure                      Base                    ECO revision
 Outline (LEF ``SIZE``)      4,306.56 x 1,092.42 um  4,306.56 x 1,092.42 um
 Core                        4,286.40 x 1,069.74 um  kept
 Signal pins                 294                     294
-Supply pin shapes           138 on TopMetal1        138, as in the base
+Supply pin shapes           157 on TopMetal1        157, as in the base
 ==========================  ======================  ======================
 
 2. Pins
@@ -83,11 +84,14 @@ on the west and east edges, west to east elsewhere), its layer, its centre and
 its size. They are generated from each revision's built LEF by ``make
 pin-order-base`` and ``make pin-order-eco``, and ``make check-pin-order``
 fails when a committed file differs from the LEF it was built from. Both
-files are unchanged since release 1.1, and ``make check-pin-order`` finds
-each equal to its revision's release 1.2 LEF (432 pin shapes). Against
-release 1.0, every lane pin has moved west with its lane's column and the
-west pins have moved 77.28 um south, so a chip floorplan made for release
-1.0 must take the new files.
+files were generated again from release 1.3's LEFs, and ``make
+check-pin-order`` finds each equal to its revision's LEF (451 pin shapes).
+Against release 1.2, the signal pins of the base have not moved, all but
+the top one of the ECO's east pins lie 2.1 to 10.9 um further north in the
+same order, on the same edge and layers (section 8), and both revisions have 157 supply pin shapes
+in place of 138 (section 6). Against release 1.0, every lane pin has moved
+west with its lane's column and the west pins have moved 77.28 um south, so
+a chip floorplan made for release 1.0 or 1.2 must take the new files.
 
 Every hit and event port is driven by, or drives, a flip-flop placed at its
 pin, through a port buffer.
@@ -127,25 +131,25 @@ pin, the timing views' clock tree arcs give the earliest and latest register.
 ==============  ===================  ===================  ===================
 Clock           Corner               Mean, ideal edge     Mean, buffer driver
 ==============  ===================  ===================  ===================
-``clk_core``    ``slow_1p08V_125C``  1.906 ns             2.030 ns
-``clk_core``    ``typ_1p20V_25C``    1.210 ns             1.280 ns
-``clk_core``    ``fast_1p32V_m40C``  0.828 ns             0.867 ns
-``clk_evt``     ``slow_1p08V_125C``  1.341 ns             1.464 ns
-``clk_evt``     ``typ_1p20V_25C``    0.869 ns             0.938 ns
-``clk_evt``     ``fast_1p32V_m40C``  0.610 ns             0.648 ns
+``clk_core``    ``slow_1p08V_125C``  2.249 ns             2.364 ns
+``clk_core``    ``typ_1p20V_25C``    1.396 ns             1.461 ns
+``clk_core``    ``fast_1p32V_m40C``  0.929 ns             0.965 ns
+``clk_evt``     ``slow_1p08V_125C``  1.445 ns             1.569 ns
+``clk_evt``     ``typ_1p20V_25C``    0.936 ns             1.006 ns
+``clk_evt``     ``fast_1p32V_m40C``  0.653 ns             0.692 ns
 ==============  ===================  ===================  ===================
 
 The ECO revision keeps the clock tree, and its views give the same means
-within 3 ps (``clk_evt`` at the slow corner, 1.344 ns with an ideal edge and
-1.467 ns with the buffer driver). The block's own skew is 0.389 ns
-(``clk_core``) and 0.055 ns (``clk_evt``) at the slow corner, and its latest
-register sees ``clk_core`` 2.177 ns after the pin, within the limits of 0.6
+within 5 ps (``clk_evt`` at the slow corner, 1.450 ns with an ideal edge and
+1.574 ns with the buffer driver). The block's own skew is 0.309 ns
+(``clk_core``) and 0.077 ns (``clk_evt``) at the slow corner, and its latest
+register sees ``clk_core`` 2.497 ns after the pin, within the limits of 0.6
 ns and 3.0 ns (own clock check, ``make check-clocks``, on the base's routed
-layout). The ECO's own clock check (``make eco-check-clocks``) gives the same
-``clk_core`` figures and 0.058 ns of skew for ``clk_evt``. Sign-off puts the
-lane port registers within 0.062 ns of the ``clk_core`` mean and 0.043 ns
-of the ``clk_evt`` mean at the slow corner on the base (run 36), and within
-0.063 ns and 0.046 ns on the ECO revision (run 37).
+layout). The ECO's own clock check (``make eco-check-clocks``) gives 0.310 ns
+and 2.498 ns for ``clk_core`` and 0.091 ns of skew for ``clk_evt``. Sign-off
+puts the lane port registers within 0.061 ns of the ``clk_core`` mean and
+0.054 ns of the ``clk_evt`` mean at the slow corner on the base (run 40), and
+within 0.062 ns and 0.060 ns on the ECO revision (run 41).
 
 4. Port budgets
 ===============
@@ -179,10 +183,10 @@ handed-over functional SDC, at the revision's own budgets.
 ===============  =============  ============  =============  ============
 Ports            Base setup     Base hold     ECO setup      ECO hold
 ===============  =============  ============  =============  ============
-Hit inputs       +2.677 ns      +0.074 ns     +1.926 ns      +0.075 ns
-Event inputs     +3.947 ns      +0.091 ns     +2.420 ns      +0.092 ns
-``hitN_ready``   +2.955 ns      +0.193 ns     +2.218 ns      +0.192 ns
-Event outputs    +4.395 ns      +0.104 ns     +2.775 ns      +0.104 ns
+Hit inputs       +2.703 ns      +0.117 ns     +1.953 ns      +0.117 ns
+Event inputs     +3.871 ns      +0.112 ns     +2.456 ns      +0.164 ns
+``hitN_ready``   +2.775 ns      +0.171 ns     +2.025 ns      +0.170 ns
+Event outputs    +4.070 ns      +0.090 ns     +2.982 ns      +0.112 ns
 ===============  =============  ============  =============  ============
 
 The frame builder files events into sub-frames by the block's latency bound,
@@ -200,25 +204,25 @@ tester clock, so every chain shifts on one clock.
 =====  ============  =====  ============
 Chain  Clock         Flops  Wire (mm)
 =====  ============  =====  ============
-0      ``clk_core``  2,216  40.9
-1      ``clk_core``  2,216  41.8
-2      ``clk_core``  2,216  43.0
-3      ``clk_core``  2,215  47.9
-4      ``clk_core``  2,216  48.0
-5      ``clk_core``  2,216  47.4
-6      ``clk_core``  2,216  54.7
-7      ``clk_evt``   223    18.8
+0      ``clk_core``  2,088  38.9
+1      ``clk_core``  2,089  39.2
+2      ``clk_core``  2,088  38.7
+3      ``clk_core``  2,089  43.4
+4      ``clk_core``  2,088  51.0
+5      ``clk_core``  2,089  51.7
+6      ``clk_core``  2,088  53.2
+7      ``clk_evt``   223    20.0
 =====  ============  =====  ============
 
-A full load of the longest chain takes 2,216 shift cycles, 111 us at 50 ns.
+A full load of the longest chain takes 2,089 shift cycles, 104 us at 50 ns.
 Both timed modes hold ``scan_en`` and ``test_mode`` by case analysis, so the
 handed-over SDC and timing models do not time them. Their paths at the
 tester clock (``scan_en`` into every scan flip-flop and clock gate,
 ``test_mode`` through the reset bypass into every reset) are timed by the
 block's own test pin check against the budget above (``make
 check-test-pins`` and ``make eco-check-test-pins``). On both revisions of
-release 1.2 every endpoint meets that budget at the slow and fast corners,
-with at least 16.98 ns of setup and 0.344 ns of hold slack. The endpoints
+release 1.3 every endpoint meets that budget at the slow and fast corners,
+with at least 17.267 ns of setup and 0.258 ns of hold slack. The endpoints
 include the enables of the 24 clock gates of the lane settings
 (``g_field``), which are opened during a core reset, so ``test_mode``
 reaches them through the reset bypass. The chip must deliver both pins
@@ -228,39 +232,45 @@ within the budget of the tester clock.
 ========
 
 The block's supply pins are its TopMetal1 stripes, 2.2 um wide, which run
-north-south over the whole core at a pitch of 75.6 um, with further stripes
-over each SRAM placed from its supply pins. The LEF abstract gives 69 ``VDD``
-and 69 ``VSS`` stripe shapes, which the pin order file lists with their
-positions.
+north-south at a pitch of 75.6 um for each net, with further stripes over
+each SRAM placed from its supply pins. The stripes over each SRAM and each
+bank channel end two rows below its halo, and the rows between the SRAMs
+and the core's south edge take stripes at the regular pitch (specification,
+section 6.3), so a stripe may be cut into pieces along its length. The LEF
+abstract gives 73 ``VDD`` and 84 ``VSS`` stripe shapes, which the pin order
+file lists with their positions. Release 1.2 had 69 of each.
 
 The chip's TopMetal2 straps are assumed to run east-west every 150 um for each
 net, ``VSS`` half a pitch above ``VDD``. Their crossings with the stripes of
-the same net are the feed points, 479 for ``VDD`` and 481 for ``VSS``, at
+the same net are the feed points, 447 for ``VDD`` and 415 for ``VSS``, at
 which sign-off measures the block's static drop. They are listed in
 ``signoff/power_sources.toml``, which ``make power-sources`` generates from
 the routed layout, and ``make check-power-sources`` finds the list equal to
-release 1.2's. The chip must strap the block at that pitch or finer.
+the one generated from release 1.3's base. The chip must strap the block at
+that pitch or finer.
 
 The block's static IR drop limit is 3% on each rail. The drops add between
 the levels, so the chip's own grid may drop at most 3% less the block's drop
 up to the feed points, at the current of all four blocks. Sign-off gives
-the figures below for release 1.2, at the typical corner (1.20 V) in the
+the figures below for release 1.3, at the typical corner (1.20 V) in the
 workload run's measuring window. The supply current is the power over
 1.20 V.
 
 ====================  =================  =================
-Figure                Base (run 36)      ECO (run 37)
+Figure                Base (run 40)      ECO (run 41)
 ====================  =================  =================
-Power                 58.44 mW           58.51 mW    
-Supply current        48.7 mA            48.8 mA       
-Static drop, ``VDD``  0.062%             0.062%     
-Static drop, ``VSS``  0.064%             0.064%     
+Power                 57.45 mW           57.52 mW
+Supply current        47.9 mA            47.9 mA
+Static drop, ``VDD``  0.143%             0.143%
+Static drop, ``VSS``  0.179%             0.179%
 ====================  =================  =================
 
-The base of release 1.1 drew 61.78 mW, with 0.156% drop on ``VDD`` and
-0.074% on ``VSS`` (its release run 28), and release 1.0 drew 98.3 mW, with
-0.112% and 0.072% (its release run 16, on its larger outline). The ECO
-revision adds 50 cells to the base's 87,026 and keeps its grid.
+The base of release 1.2 drew 58.44 mW, with 0.062% drop on ``VDD`` and
+0.064% on ``VSS`` (its release run 36), on its feed points of 479 and 481.
+Release 1.1 drew 61.78 mW, with 0.156% and 0.074% (its release run 28), and
+release 1.0 drew 98.3 mW, with 0.112% and 0.072% (its release run 16, on its
+larger outline). The ECO revision adds 57 cells to the base's 83,212
+(fillers not counted) and keeps its grid.
 
 7. Hand-off views
 =================
@@ -323,10 +333,10 @@ models give the same pattern.
 =======================  ======  ==========================  ==========================
 Timing type              Tables  Changed by the derate       Largest change
 =======================  ======  ==========================  ==========================
-``setup_rising``         291     all                         0.187 ns
-``hold_rising``          288     all                         0.187 ns
-``min_pulse_width``      4       all                         0.236 ns
-``minimum_period``       4       all                         0.426 ns
+``setup_rising``         291     all                         0.203 ns
+``hold_rising``          288     all                         0.203 ns
+``min_pulse_width``      4       all                         0.275 ns
+``minimum_period``       4       all                         0.396 ns
 ``rising_edge``          1,152   none                        0
 Clock tree paths         8       none                        0
 =======================  ======  ==========================  ==========================
@@ -343,25 +353,25 @@ arcs. Section 9 gives the margin that this adds. ``make check-timing-model``
 instantiates each model alone and times its lane and scan ports under plain
 budgets with that derate, against the flat layout under the same
 constraints. On both revisions, all 288 ports agree with flat timing within
-1.9 ps in setup and hold at every corner, against a limit of 10 ps.
+5.4 ps in setup and hold at every corner, against a limit of 10 ps.
 
 Each SPEF is the revision's routed extraction by the flow, with the layout
 tool's extractor and the flow platform's rule file, which holds one nominal
 model. As in sign-off, the slow SPEF scales every capacitance by 1.12 and the
 fast SPEF by 0.88, with resistance unchanged. The scale stands in the header
 (``*C_UNIT 1.12 PF``, ``*C_UNIT 0.88 PF``), and every value is the extracted
-one. The flow's extraction gives 891.4 pF of net capacitance in all on the
-base and 900.4 pF on the ECO revision, summed over the nets' totals in the
-SPEF. Sign-off extracts release 1.2 in runs 36 and 37, but its total was
+one. The flow's extraction gives 880.5 pF of net capacitance in all on the
+base and 888.4 pF on the ECO revision, summed over the nets' totals in the
+SPEF. Sign-off extracts release 1.3 in runs 40 and 41, but its total was
 not compared with the flow's, so the gap between the two (2.6% in release
-1.0) is not known. The worst slacks of either revision's views are +0.315
-ns setup and +0.189 ns hold at the slow corner, and +0.047 ns hold at the
+1.0) is not known. The worst slacks of either revision's views are +0.316
+ns setup and +0.167 ns hold at the slow corner, and +0.042 ns hold at the
 fast corner.
 
-The views of one revision build in about 1 min 30 s on four threads: one
-session of 2 to 3 s for the abstract and netlists, about 35 s and 22 s for
-the two mode SDCs, and 9 to 15 s for each corner's model. The GDS takes
-about 150 MB and each SPEF about 140 MB.
+The views of one revision build in under a minute on four threads: one
+session of about 1 s for the abstract and netlists, 11 to 13 s and 7 to 10 s
+for the two mode SDCs, and 2 to 4 s for each corner's model. The GDS takes
+about 150 MB and each SPEF about 136 MB.
 
 8. ECO revision
 ===============
@@ -380,25 +390,29 @@ The moved pins lie on the east edge as given below, spans being pin centres
 in um from the south edge. Read from north to south they keep the base's
 order from west to east, lane 2 first, so the order runs on round the
 north-east corner. Pins stand 4.2 um apart and alternate between
-Metal3 and Metal5, with wider steps of up to 6.72 um that keep the Metal5
+Metal3 and Metal5, with wider steps of up to 5.04 um that keep the Metal5
 pins clear of the grid's Metal5 stripes. Every other pin stands exactly as in
-the base, as the two pin order files show.
+the base, as the two pin order files show. Against release 1.2 the top
+east pin, ``evt2_data[0]``, stands where it did, and the other 67 lie 2.1 to
+10.9 um further north: the ECO script places them from the
+core's top edge clear of the supply's Metal5 shapes at the east end, and
+those changed with release 1.3's power grid.
 
 ==============  =====  =====  ==============  ======================
 Pins            Count  Edge   Layers          Span (um)
 ==============  =====  =====  ==============  ======================
-Event lane 2    34     East   Metal3, Metal5  925.26 to 1,071.00
-Event lane 3    34     East   Metal3, Metal5  769.02 to 921.06
+Event lane 2    34     East   Metal3, Metal5  929.88 to 1,071.00
+Event lane 3    34     East   Metal3, Metal5  779.52 to 925.68
 ==============  =====  =====  ==============  ======================
 
-The ECO's own report gives +0.528 ns setup and +0.054 ns hold at 50%, with
-50 cells added and 68 moved (0.14% of the base's instances) and no routing
-violation. ``make check-eco`` counts the same 118 of the base's 87,026
-instances without fillers (0.136%, against a limit of 3%) and finds the
-ECO's 4,582 clock cells identical to the base's. Sign-off passes the ECO
-revision (run 37) with +0.356 ns setup and +0.049 ns hold, and its
+The ECO's own report gives +0.477 ns setup and +0.052 ns hold at 50%, with
+57 cells added and 68 moved (0.15% of the base's instances) and no routing
+violation. ``make check-eco`` counts the same 125 of the base's 83,212
+instances without fillers (0.150%, against a limit of 3%) and finds the
+ECO's 4,746 clock cells identical to the base's. Sign-off passes the ECO
+revision (run 41) with +0.391 ns setup and +0.044 ns hold, and its
 worst lane output, ``hit0_ready``, meets the 50% budget with
-+2.306 ns.
++2.113 ns.
 
 9. What was not checked
 =======================
@@ -407,7 +421,7 @@ For these notes, ``make views``, ``check-pin-order``,
 ``check-timing-model``, ``model-margin``, ``check-clocks``,
 ``eco-check-clocks``, ``check-eco``, ``check-test-pins``,
 ``eco-check-test-pins`` and ``check-power-sources`` were run on the layouts
-of release 1.2, and every check passed. The items below were not checked, or
+of release 1.3, and every check passed. The items below were not checked, or
 were checked only as stated.
 
 * The timing models were compared with flat timing at the lane and scan
@@ -424,11 +438,11 @@ were checked only as stated.
 * No view was read by a chip flow. Only the layout tool read the LEF
   abstracts and timing models, in the timing model check.
 * The GDS was not checked again after the copy. Its DRC with the kit's
-  main deck and its LVS are clean in sign-off's runs 36 and 37. The kit's extra
+  main deck and its LVS are clean in sign-off's runs 40 and 41. The kit's extra
   rule decks ended on neither revision of release 1.1 in 6 hours and were
-  not run on release 1.2, and metal density was not checked.
+  not run on releases 1.2 and 1.3, and metal density was not checked.
 * Each SPEF comes from the flow's extraction, not sign-off's, and its gap to
-  sign-off's extraction was not measured on release 1.2 (section 7).
+  sign-off's extraction was not measured on release 1.3 (section 7).
 * The chip's share of the IR drop and the chip's clock balancing to the
   means of section 3 are the chip's to check.
 
@@ -442,30 +456,31 @@ arcs on flat timing with and without the derate, under the plain budgets of
 an output is the margin to add. An input's setup and hold times are given
 for comparison, and the models already hold their derated values. The ECO
 revision gives the same figures on the hit and scan ports. Its worst event
-ports are ``evt2_ready`` for setup (+0.152 ns slow, +0.064 ns fast),
-``evt2_data[21]`` for the late clock-to-output (+0.155 ns, +0.063 ns) and
-``evt1_data[8]`` for the early one (-0.092 ns, -0.041 ns), and its event
-input hold is that of the base.
+ports are ``evt2_ready`` for setup (+0.154 ns slow, +0.064 ns fast),
+``evt2_data[5]`` for the late clock-to-output (+0.150 ns, +0.061 ns),
+``evt1_data[11]`` for the early one (-0.097 ns, -0.043 ns), and
+``evt3_ready`` (+0.098 ns slow) and ``evt1_ready`` (+0.042 ns fast) for
+hold.
 
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
 Ports          Arc                    Worst, slow        No derate  Derated  Gap     Worst, fast        No derate  Derated  Gap
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
-Hit outputs    Clock-to-output late   ``hit0_ready``     3.098      3.253    +0.155  ``hit0_ready``     1.264      1.327    +0.063
-Hit outputs    Clock-to-output early  ``hit2_ready``     2.706      2.571    -0.135  ``hit1_ready``     1.137      1.080    -0.057
-Event outputs  Clock-to-output late   ``evt0_data[11]``  2.515      2.641    +0.126  ``evt0_data[11]``  1.024      1.076    +0.051
-Event outputs  Clock-to-output early  ``evt3_data[6]``   1.816      1.725    -0.091  ``evt3_data[6]``   0.809      0.768    -0.040
-Scan outputs   Clock-to-output late   ``scan_out[6]``    3.061      3.214    +0.153  ``scan_out[6]``    1.258      1.321    +0.063
-Scan outputs   Clock-to-output early  ``scan_out[7]``    2.244      2.132    -0.112  ``scan_out[7]``    0.940      0.893    -0.047
-Hit inputs     Setup                  ``hit0_valid``     -0.557     -0.414   +0.143  ``hit0_valid``     -0.343     -0.285   +0.058
-Hit inputs     Hold                   ``hit1_data[0]``   1.396      1.504    +0.108  ``hit1_data[0]``   0.618      0.665    +0.047
-Event inputs   Setup                  ``evt0_ready``     0.227      0.305    +0.078  ``evt0_ready``     0.034      0.071    +0.036
-Event inputs   Hold                   ``evt1_ready``     0.819      0.900    +0.080  ``evt1_ready``     0.403      0.439    +0.036
-Scan inputs    Setup                  ``scan_in[1]``     -0.980     -0.856   +0.124  ``scan_in[4]``     -0.463     -0.409   +0.054
-Scan inputs    Hold                   ``scan_in[6]``     1.266      1.380    +0.114  ``scan_in[6]``     0.590      0.639    +0.049
+Hit outputs    Clock-to-output late   ``hit0_ready``     3.610      3.790    +0.180  ``hit0_ready``     1.420      1.491    +0.071
+Hit outputs    Clock-to-output early  ``hit2_ready``     3.008      2.857    -0.150  ``hit2_ready``     1.233      1.172    -0.062
+Event outputs  Clock-to-output late   ``evt0_data[6]``   2.921      3.067    +0.146  ``evt0_data[6]``   1.181      1.240    +0.059
+Event outputs  Clock-to-output early  ``evt2_data[3]``   1.924      1.828    -0.096  ``evt2_data[3]``   0.850      0.808    -0.043
+Scan outputs   Clock-to-output late   ``scan_out[6]``    3.460      3.633    +0.173  ``scan_out[6]``    1.365      1.433    +0.068
+Scan outputs   Clock-to-output early  ``scan_out[7]``    2.705      2.570    -0.135  ``scan_out[7]``    1.115      1.060    -0.056
+Hit inputs     Setup                  ``hit0_valid``     -0.961     -0.800   +0.160  ``hit0_valid``     -0.463     -0.400   +0.063
+Hit inputs     Hold                   ``hit2_valid``     1.569      1.701    +0.132  ``hit2_valid``     0.662      0.717    +0.055
+Event inputs   Setup                  ``evt0_ready``     0.144      0.274    +0.130  ``evt0_ready``     -0.010     0.044    +0.054
+Event inputs   Hold                   ``evt3_ready``     0.890      0.978    +0.088  ``evt3_ready``     0.428      0.466    +0.038
+Scan inputs    Setup                  ``scan_in[3]``     -1.258     -1.111   +0.147  ``scan_in[3]``     -0.529     -0.468   +0.060
+Scan inputs    Hold                   ``scan_in[1]``     1.517      1.656    +0.139  ``scan_in[1]``     0.646      0.702    +0.056
 =============  =====================  =================  =========  =======  ======  =================  =========  =======  ======
 
-All figures are in ns. The largest margin is 0.155 ns late and 0.135 ns
-early, on ``hitN_ready`` at the slow corner, and the ECO's ``evt2_data[21]``
-needs the same 0.155 ns late. The clock tree arcs lack the same 5%, which
-moves the latest ``clk_core`` register by about 0.11 ns at the slow corner
+All figures are in ns. The largest margin is 0.180 ns late and 0.150 ns
+early, on ``hitN_ready`` at the slow corner, and the ECO's ``evt2_data[5]``
+needs 0.150 ns late. The clock tree arcs lack the same 5%, which
+moves the latest ``clk_core`` register by about 0.12 ns at the slow corner
 for the chip's clock balancing.
