@@ -59,6 +59,8 @@ Run  Record                            Commit   Stage reached  WNS (ns)  TNS (ns
 39   2026-12-23-close-slots.rst        65f3c6f  eco, part      +0.161    0.000     +0.061     0         none   1,574,800   53.1
 40   2026-12-24-close-to-queue.rst     794a792  sign-off       +0.391    0.000     +0.044     1         0      1,584,251   53.3
 41   2026-12-24-close-to-queue.rst     794a792  eco sign-off   +0.391    0.000     +0.044     1         0      1,585,073   53.3
+42   2026-12-24-release.rst            5a851db  sign-off       +0.391    0.000     +0.044     1         0      1,584,251   53.3
+43   2026-12-24-release.rst            5a851db  eco sign-off   +0.391    0.000     +0.044     1         0      1,585,073   53.3
 ===  ================================  =======  =============  ========  ========  =========  ========  =====  ==========  =====
 
 Runs that built no layout of their own are recorded as well:
@@ -151,7 +153,12 @@ gives the netlist of ``08ff6a8`` byte for byte (``make synth-unchanged``),
 and both routed netlists are proved equal to the new frozen RTL. Runs 40
 (base) and 41 (eco) are whole runs on that build with ``--record``
 (``2026-12-24-close-to-queue.rst``), and ``signoff.csv`` now holds their
-figures.
+figures. Release 1.3 is commit ``5a851db``, whose release runs 42 (base) and 43
+(eco) rebuilt both revisions from a clean checkout, with the netlist and
+routed layouts of runs 40 and 41 byte for byte, and gave SIGNOFF PASS with
+the release bars (``2026-12-24-release.rst``). That record also holds the
+eco's budget fault tried again with sign-off's ``sdc`` check alone, and the
+undecided proof of the early-step survivor.
 
 In release 1.0 (commit ``9e475cb``, runs 16 and 17) the RTL freeze was
 declared at commit ``1e86df7``, and the frozen RTL is that of commit

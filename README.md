@@ -16,14 +16,14 @@ lane port to 50%.
 
 ![Routed anise_evc](doc/images/anise_evc_routed.png)
 
-The picture shows the routed base revision of release 1.2 (drawn by
-`flow/picture.tcl` from the release run's base layout and reduced by `make
-picture-routed`): the model SRAM pairs and the three histogram bank pairs
-hang from the north edge, with the logic of the four lanes between and below
-them. The eco revision differs only by its 68 east pins, their port buffers
-and repeaters (50 cells added and 68 moved).
+The picture shows the routed base revision of release 1.3 (drawn by
+`flow/picture.tcl` from the release run's base layout and reduced with the
+command of `make picture-routed`): the model SRAM pairs and the three
+histogram bank pairs hang from the north edge, with the logic of the four
+lanes between and below them. The eco revision differs only by its 68 east
+pins, their port buffers and repeaters (57 cells added and 68 moved).
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 removes the last stall that the requirements do not allow: a
 cluster that closed while an earlier record of its entry, or an earlier
@@ -51,13 +51,20 @@ byte for byte (`make synth-unchanged`). Both revisions were laid out from
 it at commit `794a792`, `make equiv-final` and `make eco-equiv` prove both
 routed netlists equal to the frozen RTL, and whole sign-off runs gave
 SIGNOFF PASS on both, run 40 (base) and run 41 (eco), which wrote
-`runs/signoff.csv`. Release 1.3 is not yet made: the release run from a
-clean checkout with the release bars has not run, and one own check fails
-(see What is closed and open). Until then release 1.2 is the signed-off
-release. The figures below are sign-off's from runs 40 and 41, and the
-flow's and the own checks' of the same build.
+`runs/signoff.csv`.
 
-| Figure | Release 1.2 | Release 1.3, commit `794a792` |
+Release 1.3 is commit `5a851db`. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=11 FLOW_THREADS=8` rebuilt both
+revisions, with the same netlist and routed layouts as runs 40 and 41 byte
+for byte, and gave SIGNOFF PASS on each with the release bars (run 42,
+base, and run 43, eco); one own check fails and is listed as a miss (see
+What is closed and open, and `runs/2026-12-24-release.rst`). The commits
+after it add run records and documents; the RTL, testbench, constraints,
+flow and layouts are those of `5a851db`. The figures below are sign-off's
+from runs 42 and 43 (the same as runs 40 and 41), and the flow's and the
+own checks' of the same build.
+
+| Figure | Release 1.2 | Release 1.3, commit `5a851db` (RTL `794a792`) |
 |---|---|---|
 | `TABLE_DEPTH`, logic cells, flip-flops, clock gates | 8, 63,982, 15,734, 433 | 7, 62,116, 14,842, 421 |
 | Close-slot stall cycles, workload run | 5 | 0 (the stall check refuses any) |
@@ -66,13 +73,13 @@ flow's and the own checks' of the same build.
 | Grow loop at placement, with the derate (ns) | +0.413 | +0.172 |
 | Global route overflow, gcell edges | 1 (at a stripe's via stacks) | 1 (a horizontal edge among clock nets; 0 at `65f3c6f`) |
 | Setup, hold after post-route, flow (ns) | +0.528, +0.054 | +0.477, +0.052 |
-| Sign-off, whole runs | SIGNOFF PASS (36, 37, release bars) | SIGNOFF PASS (40, 41, not release runs) |
+| Sign-off, whole runs | SIGNOFF PASS (36, 37, release bars) | SIGNOFF PASS (42, 43, release bars; 40, 41 with `--record`) |
 | Setup, hold, sign-off (ns) | +0.356, +0.049 | +0.391, +0.044 (both revisions) |
 | Worst lane port, setup, base and eco (ns) | +3.055, +2.306 | +2.862, +2.113 |
 | Power in the workload window, sign-off (mW) | 58.44, 58.51 | 57.45, 57.52 |
 | Static IR drop, VDD and VSS | 0.062%, 0.064% | 0.143%, 0.179% |
 | Line and branch coverage | 99.4%, 97.6% | 99.5%, 96.9% |
-| Mutants caught, all and control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (runs 40, 41); 27 of 30 with `reclose_behind_batch` (commit `3eb77b7`) |
+| Mutants caught, all and control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (runs 42, 43; 26 of 30 in runs 40, 41, before `reclose_behind_batch`) |
 | `clk_core` latest sink and skew, slow (ns) | 2.177, 0.389 | 2.497, 0.309 |
 | `clk_evt` latest sink and skew, slow (ns) | 1.509, 0.055 | 1.631, 0.077 |
 | Utilization at floorplan, placed, routed | 52%, 53.4%, 55.2% | 45.1%, 51.9%, 53.3% |
@@ -155,39 +162,41 @@ SIGNOFF_FLAGS=--release` there; its README gives its figures.
 ## Targets
 
 The table below compares the targets with the measured results of the
-release runs 36 (base) and 37 (eco) at commit `f6b0553`, and of the own
-checks of a build of the same commit (`runs/2026-12-23-release.rst`).
-Every run is recorded in `runs/`.
+release runs 42 (base) and 43 (eco) at commit `5a851db`, and of the own
+checks of the same build or, where a figure is not in the release run's
+log, of the build of runs 40 and 41, whose netlist and routed layouts are
+the same byte for byte (`runs/2026-12-24-release.rst`,
+`runs/2026-12-24-close-to-queue.rst`). Every run is recorded in `runs/`.
 
 | Target | Limit | Base, 40% budgets | Eco, 50% budgets |
 |---|---|---|---|
-| Sign-off with the release bars, whole run | SIGNOFF PASS | SIGNOFF PASS (36) | SIGNOFF PASS (37) |
-| Setup, routed, both modes, every corner | slack >= 0 | +0.356 ns (func, slow) | +0.356 ns (func, slow) |
-| Hold, routed, both modes, every corner | slack >= 0 | +0.049 ns (fast) | +0.049 ns (fast) |
-| Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit0_ready` +3.055 ns | met; worst output `hit0_ready` +2.306 ns; SDC at 50% on all 272 lane ports (own check) |
+| Sign-off with the release bars, whole run | SIGNOFF PASS | SIGNOFF PASS (42) | SIGNOFF PASS (43) |
+| Setup, routed, both modes, every corner | slack >= 0 | +0.391 ns (func, slow) | +0.391 ns (func, slow) |
+| Hold, routed, both modes, every corner | slack >= 0 | +0.044 ns (fast) | +0.044 ns (fast) |
+| Lane port budgets, functional mode | 40% base, 50% eco | met; worst output `hit0_ready` +2.862 ns | met; worst output `hit0_ready` +2.113 ns; SDC at 50% on all 272 lane ports (own check) |
 | Capacitance, slew and fanout, every corner | no pin over | none over | none over |
-| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.389, 0.162 ns; `clk_evt` 0.055, 0.037 ns | `clk_core` 0.389, 0.161 ns; `clk_evt` 0.058, 0.039 ns |
-| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.177, 0.985 ns; `clk_evt` 1.509, 0.713 ns | `clk_core` 2.177, 0.985 ns; `clk_evt` 1.512, 0.715 ns |
-| Port registers against the mean clock arrival (sign-off) | near the mean | `clk_core` 0.062 ns, `clk_evt` 0.043 ns | `clk_core` 0.063 ns, `clk_evt` 0.046 ns |
-| Cycles with `hitN_ready` low, outside reset and sweep | only for the causes of interface section 9 | stall check passes in all twelve runs and refuses release 1.1's RTL; 5 close slot stall cycles in the workload run (open) | same RTL |
-| Throughput, workload run | >= 3.96 hits per cycle | 3.997 | 3.997 |
+| Clock skew per domain, slow and fast (own check) | <= 0.6 ns | `clk_core` 0.309, 0.146 ns; `clk_evt` 0.077, 0.052 ns | `clk_core` 0.310, 0.146 ns; `clk_evt` 0.091, 0.059 ns |
+| Insertion delay, latest sink, slow and fast (own check) | <= 3.0 ns | `clk_core` 2.497, 1.101 ns; `clk_evt` 1.631, 0.760 ns | `clk_core` 2.498, 1.101 ns; `clk_evt` 1.644, 0.767 ns |
+| Port registers against the mean clock arrival (sign-off, slow) | near the mean | `clk_core` 0.061 ns, `clk_evt` 0.054 ns | `clk_core` 0.062 ns, `clk_evt` 0.060 ns |
+| Cycles with `hitN_ready` low, outside reset and sweep | only for the causes of interface section 9 | stall check passes in all twelve runs, refuses release 1.1's RTL, and refuses release 1.2's close-slot stalls | same RTL |
+| Throughput, workload run | >= 3.96 hits per cycle | 3.985 | 3.985 |
 | Throughput, single-bin workload | 4 hits per cycle | 4.000 | 4.000 |
-| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8 (asserted in every run, `owner_row` included) | 8 |
-| Logic cells, synthesis (sign-off's count) | about 32,000; ceiling 64,000 | 63,982 at `TABLE_DEPTH` 8 | 63,982 |
-| Power in the workload window (sign-off) | as low as the function allows | 58.44 mW (61.78 in release 1.1) | 58.51 mW (61.85 in release 1.1) |
-| Utilization (cells and macros over the core) | 52% at floorplan | 53.4% placed, 55.2% routed | 55.2% routed |
+| Latency, closing hit to event queue, uncontended | <= 10 core cycles | 8, 9 for a frame-end word's own pixel (asserted in every run, `owner_row` included) | same |
+| Logic cells, synthesis (sign-off's count) | about 32,000; ceiling 64,000 | 62,116 at `TABLE_DEPTH` 7 | 62,116 |
+| Power in the workload window (sign-off) | as low as the function allows | 57.45 mW (58.44 in release 1.2) | 57.52 mW (58.51 in release 1.2) |
+| Utilization (cells and macros over the core) | 52% at floorplan | 51.9% placed, 53.3% routed | 53.3% routed |
 | Outline | 4:1, die <= 4,705,000 um2 | die 4,306.56 x 1,092.42 um (4,704,572 um2), core 4.01:1 | same outline |
 | Global route overflow | none | 1 gcell edge over by 1 track (open) | same layout |
-| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 118 of 87,026 (0.136%) |
-| Clock cells of the eco against the base's (own check) | identical | | 4,582 identical |
-| Static IR drop at the chip's feed points | <= 3% per rail | 0.062% VDD, 0.064% VSS | 0.062% VDD, 0.064% VSS |
+| Cells added or moved by the eco, fillers not counted (own check) | <= 3% | | 125 of 83,212 (0.150%) |
+| Clock cells of the eco against the base's (own check) | identical | | 4,746 identical |
+| Static IR drop at the chip's feed points | <= 3% per rail | 0.143% VDD, 0.179% VSS | 0.143% VDD, 0.179% VSS |
 | DRC (the kit's main deck), LVS, routing, antennas | clean | clean | clean |
-| DRC, the kit's extra rule decks (run alone) | clean | not run on release 1.2; three attempts on release 1.1 did not end | same |
+| DRC, the kit's extra rule decks (run alone) | clean | not run on releases 1.2 and 1.3; three attempts on release 1.1 did not end | same |
 | Register check and equivalence in sign-off | pass | pass | pass |
 | Routed netlist against the frozen RTL (own proof) | proved | EQUIVALENT | EQUIVALENT |
 | Scan shift through all 8 chains, four-state outputs | pass | pass | pass |
-| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +16.988 ns, hold +0.344 ns | setup +16.988 ns, hold +0.345 ns |
-| Line and branch coverage | >= 90% | 99.4%, 97.6% | 99.4%, 97.6% |
+| `scan_en` and `test_mode` at the 50 ns tester clock, slow and fast | slack >= 0 | setup +17.267 ns, hold +0.258 ns | setup +17.267 ns, hold +0.258 ns |
+| Line and branch coverage | >= 90% | 99.5%, 96.9% | 99.5%, 96.9% |
 | Mutants caught by the design's testbench, all and control logic | >= 85%, >= 70% | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) |
 | Hand-off views and pin order files | built and checked | built; pin order against the LEF and timing models against flat timing checked; not read by a chip flow | same |
 
@@ -197,8 +206,14 @@ Closed:
 
 - Specification, interface, design review and integration notes for both
   revisions (`doc/`), with the team's pin order file of each revision
-  (`doc/pins/`).
-- Release 1.2 at the release bars, both revisions (runs 36 and 37).
+  (`doc/pins/`). The integration notes give release 1.3's figures. Against
+  release 1.2 a chip floorplan must take the new pin order files: the
+  grid's stripe ends give 157 supply pin shapes in place of 138, and all
+  but the top one of the eco's east pins sit 2.1 to 10.9 um further north,
+  in the same order, edge and layers (`doc/integration.rst`, sections 2 and
+  8).
+- Release 1.3 at the release bars, both revisions (runs 42 and 43, commit
+  `5a851db`), and release 1.2 before it (runs 36 and 37).
 - A lane holds `hitN_ready` low only for the causes that the interface
   specification lists (section 9): a frame-end word with a pixel, an
   applied row end and a new frame are each taken in one cycle. Every
@@ -236,8 +251,8 @@ Closed:
 - Survivor 5 of the mutant draw on release 1.3's RTL, new in runs 40 and 41
   (lane 0's close slot 5 keeps a stale order bit when it takes a record
   again), is caught by the `owner_row` case `reclose_behind_batch`, added
-  after those runs (`make test-reclose-behind-batch`); sign-off's bench,
-  coverage and mutants groups on commit `3eb77b7` catch 27 of 30 mutants.
+  after those runs (`make test-reclose-behind-batch`); the release runs 42
+  and 43 catch 27 of 30 mutants and 20 of 20 in control logic.
 
 Open:
 
@@ -258,7 +273,8 @@ Open:
   sign-off 1.6d on release 1.1, where the eco's SDC read at 40% still
   passed, `runs/2026-12-22-release.rst`, section 4, on release 1.2's
   eco, `runs/2026-12-23-release.rst`, and on the relaid eco of commit
-  `65f3c6f`, `runs/2026-12-23-close-slots.rst`, section 7); the own check `make
+  `65f3c6f`, `runs/2026-12-23-close-slots.rst`, section 7, and on release
+  1.3's eco, `runs/2026-12-24-release.rst`, section 4); the own check `make
   check-eco-budgets` stands in, and sign-off's `slack` check times every
   lane port at 50%.
 - The kit's extra rule decks (`-D decks=extra --only drc`) have not run to
@@ -268,7 +284,8 @@ Open:
   after 2 hours 23 minutes. In the second, with a patience of 6 (six
   hours), both had run over 4 hours 35 minutes beside the release run when
   their session ended. In the third, neither had ended after 6 hours 7
-  minutes. A run that ends needs more than a session allows. The kit's
+  minutes. They were not run on release 1.3. A run that ends needs more
+  than a session allows. The kit's
   main deck is clean on both revisions. Metal density was not checked (the
   block has no fill).
 - Survivors 3 and 10 of the mutant draw are argued to show at no port, and
@@ -276,20 +293,16 @@ Open:
   the design at the block's ports (`runs/2026-12-22-survivor-proofs.rst`).
   The logic stays, since the project does not change the design to remove a
   mutant.
-- Release 1.3 is not made (see its section above): both revisions of its
-  frozen RTL gave SIGNOFF PASS in whole runs 40 and 41, but the release
-  run from a clean checkout with the release bars has not run. Until then
-  release 1.2 is the signed-off release.
 - In release 1.2 a cluster that closes while an earlier record of its
   entry, or an earlier frame-end record, waits holds the lane (5 cycles in
-  the workload run). Release 1.3's RTL removes it and is signed off in runs
-  40 and 41, not yet released.
+  the workload run). Release 1.3 removes it.
 - The own check `make test-repair-then-early` fails: `repair_then_early`
   passes the RTL with its survivor, the early closes' step with bit 0
   inverted. Since release 1.3 orders the closes of a step by the age of
   their last pixels, which within one word agrees with the order of the
-  steps, the mutant may show at no port; that is argued, not proved, and no
-  proof was tried (`runs/2026-12-24-close-to-queue.rst`, section 6).
+  steps, the mutant may show at no port; that is argued, not proved. The
+  equivalence tool left it undecided at the block's ports after 1,567 s
+  (`runs/2026-12-24-release.rst`, section 5).
 - The `owner_row` case `hold_then_diagonal` first expected every lane to
   stall during an event reset in row 2; the lanes do not, since no record
   waits behind the held lookup then, and the case now requires only that
@@ -302,11 +315,6 @@ Open:
   (`runs/2026-12-22-channels.rst`, section 3; `make placement-spread`).
 - The views were not read by a chip flow, and the shift mode has no timing
   model (`doc/integration.rst`, section 9).
-- The pin order files and hand-off views now describe release 1.3's
-  build: the grid's stripe ends give 157 supply pin shapes in place of 138,
-  and the eco's east pins sit 2.1 to 10.9 um further north than in release
-  1.2, in the same order, edge and layers. `doc/integration.rst` still
-  describes release 1.2.
 - Release 1.2 has 63,982 logic cells (release 1.3 62,116, at `TABLE_DEPTH`
   7) against the requirements' estimate of
   about 32,000. Most of the difference is the cluster tables' owner rows
